@@ -1,0 +1,189 @@
+.. ------------------------------------------------------------------------------
+.. design_review.rst    Review findings on the plan and their fixes
+.. ------------------------------------------------------------------------------
+
+==================
+VPD Design Review
+==================
+
+The plan was reviewed before any design work by reviewers who had only the requirements
+and the plan. They worked concrete cases through it (area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
+design's hazards), recomputed its budgets, and reported only faults they could show.
+The plan was then fixed. The bench runs named below are those of the top-level testbench
+(workload, spacing, scans, core_reset, ring_reset, views, conditioning and ring). Runs of
+the flow that have not happened yet are marked as such.
+
+
+1 Review findings
+=================
+
+The findings, their fixes and the test or run that covers each are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The reciprocal's two dependent products share a multiplier. A second ray four
+       cycles behind the first claims it in the same cycle and corrupts both rays.
+     - Serious
+     - A multiplier serves one step of one ray within CPR cycles of that ray's input bank,
+       and dependent products do not share one (19 multipliers at CPR = 3).
+     - Bench run spacing, with spacing of CPR to CPR + 3 cycles and every ray compared
+       with the model.
+   * - DR-2
+     - The first view of a scan pairs with the last view of the previous scan, and a kV
+       change at the boundary overwrites the newer view (8,192 wrong rays per scan). A
+       coefficient write between a ray's seed and Newton reads mixes coefficients.
+     - Serious
+     - ``RESTART`` command. Coefficient requests are refused while a ray is in flight.
+     - Bench run scans, with and without ``RESTART``, a write refused during streaming and
+       one accepted between scans.
+   * - DR-3
+     - With a toggle handshake, a reset of either side alone executes a cleared or stale
+       request, and the ring cannot tell that the core is in reset.
+     - Serious
+     - Four-phase level handshake, payload registers without reset, and each domain's
+       reset state synchronized into the other.
+     - Bench runs core_reset and ring_reset (each reset alone with a request pending,
+       after odd and even request counts, a request in the first cycle after each reset)
+       and ring.
+   * - DR-4
+     - For views L H L L H L, view 4 overwrites view 3, view 2 is sent twice and view 3
+       not at all.
+     - Serious
+     - A kV repeat clears both received states and is counted. Output resumes two views
+       later.
+     - Bench run views.
+   * - DR-5
+     - A view cut at 2,000 samples sends 2 x 2,096 stale rays unflagged, sample 4,097
+       wraps onto channel 0, and a dropped sample leaves a stale channel.
+     - Serious
+     - Positions saturate and advance over dropped samples. A view that is short, long or
+       has a dropped sample is faulty, which flags all rays that use it.
+     - Bench runs views and spacing.
+   * - DR-6
+     - The Newton step (about 0.25 mm\ :sup:`2`) fills 0.325 mm\ :sup:`2` of channel B
+       east of column C to 80% at synthesis and about 94% after repair, while channel A
+       is 8% full.
+     - Serious
+     - The view buffer moves into a narrow channel A (about 180 um), the solver takes
+       channel B (about 560 um), and the Newton step spans columns C and E. Region
+       densities are checked before the outline is frozen.
+     - First placement run (not yet run), with the density of each region and the worst
+       paths through the gaps.
+   * - DR-7
+     - A placed WNS of -0.30 ns passes the 5% placement gate, yet every checkpoint must
+       carry a margin no smaller than its slack loss to sign-off.
+     - Serious
+     - The 5% gate applies to the trial netlist only. Each checkpoint then carries a
+       margin of at least zero and at least its loss, met in the sign-off run.
+     - Stage-margin script on the first full run and on the sign-off run (neither run
+       yet).
+   * - DR-8
+     - The latency table gave 35 cycles, leaving out phase spreading and the two product
+       stages.
+     - Minor
+     - Schedule written phase by phase, L = 44 at CPR = 3.
+     - All bench runs check L on each ray, and workload reports the latency figure.
+   * - DR-9
+     - SRAM input hold understated (A_ADDR up to 1.38 ns at slow), the clock advance
+       described backwards, and no hold cells budgeted.
+     - Minor
+     - Figures taken from the kit's Liberty, the advance eases input hold, and about 1,300
+       hold cells are budgeted.
+     - Hold at both corners after the first clock tree run (not yet run), with the hold
+       cell count.
+   * - DR-10
+     - An asynchronous clear of the registers that drive A_MEN and A_WEN can land in the
+       SRAM's setup and hold window and corrupt a word.
+     - Minor
+     - Those registers have no reset input and are cleared from the synchronized reset.
+     - Bench run core_reset, with a reset in mid-stream and during a coefficient load and
+       the SRAMs read back.
+   * - DR-11
+     - In ``shift`` the synchronizer bypass sends the raw resets to all registers, so the
+       reset crossing check cannot pass there.
+     - Minor
+     - The reset crossing entry applies in ``func``, and ``shift`` has a separate entry with
+       its reason.
+     - Sign-off crossing check in both modes (not yet run), and the scan shift simulation.
+   * - DR-12
+     - The determinant is negative for every ray with water and iodine ordered against
+       low and high kV.
+     - Minor
+     - The reciprocal and the ill test use the magnitude and keep the sign.
+     - Bench run conditioning, with realistic coefficients and near-zero determinants of
+       either sign.
+   * - DR-13
+     - The traffic between the channels left out high-kV writes, coefficient writes,
+       configuration values and status events.
+     - Minor
+     - Each crossing is listed with direction and width.
+     - First placement run (not yet run), with the wire lengths through the gaps.
+   * - DR-14
+     - The placed count is near 34,000 to 35,000 at CPR = 3 once multipliers, fanout
+       buffers and hold cells are counted.
+     - Minor
+     - CPR is chosen on placed counts.
+     - Cell counts at the first synthesis and placement in the run table (not yet run).
+
+
+2 Further cases
+===============
+
+A second reading of the plan found five further cases, which the design now handles. They
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-1
+     - A core reset during a calibration write can corrupt another column. The SRAM address
+       and WEN registers have no reset, but their sources do and clear at different times
+       across the reset tree.
+     - Serious
+     - The core reset is synchronized for assertion too. A_MEN is blocked first and the
+       domain is reset one cycle later.
+     - Bench run core_reset, with a reset during a coefficient load and all other columns
+       read back unchanged.
+   * - RC-2
+     - After a core reset in mid-view, the rest of that view can be paired as a valid view.
+     - Serious
+     - All samples are discarded until one with ``in_view_start`` arrives, and only a view
+       whose start was seen can be received.
+     - Bench run core_reset.
+   * - RC-3
+     - A view of 4,097 samples rewrites channel (7, 511) and sends a second ray, and a row
+       of 511 samples leaves a stale channel, both without a flag.
+     - Serious
+     - Samples beyond column 511 or row 7 are counted but neither stored nor sent. A row
+       or view of the wrong length makes the view faulty, which flags all rays that use
+       it.
+     - Bench run views.
+   * - RC-4
+     - Dropping the first sample of a view removes the view boundary from the east stream.
+     - Serious
+     - The markers of a dropped sample act on the position and view state and are carried
+       to the next accepted sample, whose ray shows them and is flagged stale.
+     - Bench runs spacing and views.
+   * - RC-5
+     - After a short core reset, a request answered as not accepted can still be carried
+       out.
+     - Serious
+     - The core shows its reset to the ring until the ring's request is low, and takes no
+       request before then. This also covers reset pulses shorter than a ring cycle.
+     - Bench runs core_reset and ring.

@@ -1,0 +1,783 @@
+.. ------------------------------------------------------------------------------
+.. spec.rst    Specification of the VPD block
+.. ------------------------------------------------------------------------------
+
+=======================
+VPD Block Specification
+=======================
+
+The VPD block is the view pairing and material decomposition unit of the gantry-side data
+processor of a 64-row fast-kVp-switching CT scanner. One block serves one sector of 4,096
+channels (8 rows by 512 columns). Each log-normalized sample that arrives on the west port
+reads its channel from the two stored views of the sector and overwrites the older one.
+The resampler interpolates the opposite-energy value on the same ray, a per-column quadratic
+gives seed values for water and iodine, and one Newton step on the per-column forward model
+refines them. The two line integrals leave on the east port with flags and tags. A ring
+node on a separate clock carries configuration, calibration writes and status counters.
+
+The block is one flat level, module ``vpd``, in IHP SG13G2 with nine
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs. Its ports, stream rules, ring commands and
+registers are given in the VPD Block Interface.
+
+
+1 Main figures
+==============
+
+The main figures of the block are given in the following table.
+
+==================  ==========================================================================
+Item                Value
+==================  ==========================================================================
+core_clk            120 MHz (8.333 ns), setup at slow_1p08V_125C, hold also at fast_1p32V_m40C
+ring_clk            25 MHz (40 ns), asynchronous to core_clk
+Ray slot            ``CYCLES_PER_RAY`` core cycles, 2 or 3, planned 3 (written CPR below)
+Throughput          one ray per slot, 40 M rays/s at CPR = 3 and 60 M rays/s at CPR = 2,
+                    against 33 M rays/s for a sector at 8,000 views/s
+Latency             L = 44 core cycles at CPR = 3, the same for all rays
+Memories            nine 512x64 single-port SRAMs, four for views and five for coefficients
+Size                about 32,000 placed cells planned, about 34,000 estimated at CPR = 3
+                    (section 9)
+Modes               ``func``, and ``shift`` (scan shift with both clocks at 25 MHz)
+==================  ==========================================================================
+
+
+2 Function
+==========
+
+2.1 Rays
+--------
+
+The sample of view n+1 at a channel produces the ray of view n at the same channel.
+The inputs of that ray are given in the following table.
+
+=====  ==================================================================  ================
+Name   Meaning                                                             Format
+=====  ==================================================================  ================
+a      sample of view n-1 at the channel, same kV as the arriving sample   unsigned Q4.12
+b      the arriving sample of view n+1                                      unsigned Q4.12
+c      sample of view n at the channel, opposite kV                        unsigned Q4.12
+kvn    kV of view n (0 low, 1 high), the inverse of the arriving view's    1 bit
+=====  ==================================================================  ================
+
+2.2 Notation and formats
+------------------------
+
+Qm.n is a two's complement number with m integer bits and n fraction bits, 1 + m + n bits
+in all. An unsigned Qm.n has no sign bit. Q.n denotes an exact sum of products with n
+fraction bits and as many integer bits as it needs. Each product is the exact product of
+two 16-bit signed operands. The arithmetic uses the following three functions, where s is
+at least 1.
+
+.. math::
+
+   \operatorname{rsh}(x, s) &= \left\lfloor \frac{x + 2^{s-1}}{2^{s}} \right\rfloor \\
+   \operatorname{sat16}(x) &= \min\bigl(\max(x, -32768),\ 32767\bigr) \\
+   \operatorname{clampu16}(x) &= \min\bigl(\max(x, 0),\ 65535\bigr)
+
+rsh rounds half up and is an arithmetic shift. A value is called saturated when sat16
+changes it. The formats of the intermediate values are given in the following table.
+
+=========================================  ==============  ==================================
+Values                                     Format          Note
+=========================================  ==============  ==================================
+a, b, c, interp, pL, pH                    unsigned Q4.12
+xL, xH                                     Q4.11           0 to 32767
+WEIGHT_LOW, WEIGHT_HIGH                    unsigned Q0.15  used as a non-negative operand
+sLL, sLH, sHH, sWW, sWI, sII               Q8.7
+linW, linI, linL, linH, eL, eH             Q.23            exact
+W0, I0, W1, I1, water, iodine              Q4.11           W1 and I1 exact before clamping
+clamp limits (WATER_MIN and so on)         Q4.11
+J00, J01, J10, J11                         Q3.12
+rL, rH, nW, nI                             Q2.13
+D                                          Q.24            exact, abs(D) < 2\ :sup:`31`
+m                                          unsigned Q1.14  16384 to 32767
+y0, y1                                     unsigned Q0.15
+t                                          Q1.14
+=========================================  ==============  ==================================
+
+2.3 Coefficients
+----------------
+
+Each column has 20 signed 16-bit coefficients. Index 0 and 1 of each group of five are
+Q3.12, and index 2 to 4 are Q0.15. The coefficients and the terms they weight are given in
+the following table.
+
+========  ==========  =====================================================
+Index     Names       Use
+========  ==========  =====================================================
+0 to 4    c0 to c4    seed water, terms pL, pH, pL\ :sup:`2`, pL pH, pH\ :sup:`2`
+5 to 9    d0 to d4    seed iodine, same terms
+10 to 14  a0 to a4    forward model at low kV, terms W, I, W\ :sup:`2`, W I, I\ :sup:`2`
+15 to 19  b0 to b4    forward model at high kV, same terms
+========  ==========  =====================================================
+
+2.4 Resampler
+-------------
+
+The resampler interpolates the value of the arriving kV at view n from views n-1 and n+1
+and pairs it with the measured value of view n.
+
+.. math::
+
+   w &= \text{WEIGHT\_LOW if } kvn = 0, \text{ else WEIGHT\_HIGH} \\
+   d &= \operatorname{sat16}(b - a) \\
+   \mathit{interp} &= \operatorname{clampu16}\bigl(a + \operatorname{rsh}(d\,w, 15)\bigr) \\
+   (p_L, p_H) &= (c, \mathit{interp}) \text{ if } kvn = 0, \text{ else } (\mathit{interp}, c) \\
+   x_L &= \lfloor p_L / 2 \rfloor, \qquad x_H = \lfloor p_H / 2 \rfloor
+
+2.5 Seed
+--------
+
+The seed evaluates the inverse polynomial in two steps, S1 and S2.
+
+.. math::
+
+   s_{LL} &= \operatorname{sat16}(\operatorname{rsh}(x_L x_L, 15)), \quad
+   s_{LH} = \operatorname{sat16}(\operatorname{rsh}(x_L x_H, 15)), \quad
+   s_{HH} = \operatorname{sat16}(\operatorname{rsh}(x_H x_H, 15)) \\
+   \mathit{lin}_W &= c_0 x_L + c_1 x_H, \qquad \mathit{lin}_I = d_0 x_L + d_1 x_H \\
+   W_0 &= \operatorname{sat16}\bigl(\operatorname{rsh}(\mathit{lin}_W
+          + 2 (c_2 s_{LL} + c_3 s_{LH} + c_4 s_{HH}), 12)\bigr) \\
+   I_0 &= \operatorname{sat16}\bigl(\operatorname{rsh}(\mathit{lin}_I
+          + 2 (d_2 s_{LL} + d_3 s_{LH} + d_4 s_{HH}), 12)\bigr)
+
+2.6 Newton step
+---------------
+
+Step N1 forms the squares, the linear terms and the Jacobian of the forward model at the
+seed. Step N2 forms the residuals and the determinant.
+
+.. math::
+
+   s_{WW} &= \operatorname{sat16}(\operatorname{rsh}(W_0 W_0, 15)), \quad
+   s_{WI} = \operatorname{sat16}(\operatorname{rsh}(W_0 I_0, 15)), \quad
+   s_{II} = \operatorname{sat16}(\operatorname{rsh}(I_0 I_0, 15)) \\
+   \mathit{lin}_L &= a_0 W_0 + a_1 I_0, \qquad \mathit{lin}_H = b_0 W_0 + b_1 I_0 \\
+   J_{00} &= \operatorname{sat16}(\operatorname{rsh}(2^{14} a_0 + 2 a_2 W_0 + a_3 I_0, 14)) \\
+   J_{01} &= \operatorname{sat16}(\operatorname{rsh}(2^{14} a_1 + a_3 W_0 + 2 a_4 I_0, 14)) \\
+   J_{10} &= \operatorname{sat16}(\operatorname{rsh}(2^{14} b_0 + 2 b_2 W_0 + b_3 I_0, 14)) \\
+   J_{11} &= \operatorname{sat16}(\operatorname{rsh}(2^{14} b_1 + b_3 W_0 + 2 b_4 I_0, 14)) \\
+   e_L &= 2^{12} x_L - \mathit{lin}_L - 2 (a_2 s_{WW} + a_3 s_{WI} + a_4 s_{II}) \\
+   e_H &= 2^{12} x_H - \mathit{lin}_H - 2 (b_2 s_{WW} + b_3 s_{WI} + b_4 s_{II}) \\
+   r_L &= \operatorname{sat16}(\operatorname{rsh}(e_L, 10)), \qquad
+   r_H = \operatorname{sat16}(\operatorname{rsh}(e_H, 10)) \\
+   D &= J_{00} J_{11} - J_{01} J_{10}
+
+With water and iodine ordered against low and high kV, D is negative for realistic
+coefficients, so the reciprocal works on its magnitude and keeps its sign.
+
+2.7 Reciprocal
+--------------
+
+The step is ill-conditioned when the magnitude of D is below the threshold.
+
+.. math::
+
+   \mathit{ill} = \bigl(\lfloor |D| / 2^{8} \rfloor < \max(\text{DET\_THRESHOLD}, 1)\bigr)
+
+When the step is not ill-conditioned, abs(D) is at least 256 and the reciprocal of its
+normalized value is found by a table and one refinement.
+
+.. math::
+
+   k &= \lfloor \log_2 |D| \rfloor, \qquad 8 \le k \le 30 \\
+   m &= \lfloor |D| \cdot 2^{14-k} \rfloor \\
+   y_0 &= T[\lfloor m / 2^{8} \rfloor - 64] \\
+   e &= m\,y_0 \\
+   t &= \operatorname{sat16}(\operatorname{rsh}(2^{30} - e, 15)) \\
+   y_1 &= \min(\operatorname{rsh}(y_0\,t, 14),\ 32767)
+
+The table holds T[i] = round(2\ :sup:`22` / (129 + 2i)) for i = 0 to 63, which is
+2\ :sup:`15` / (1 + (i + 0.5)/64). No entry is a tie. The entries are given in the following
+table, eight to a row.
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+i      +0     +1     +2     +3     +4     +5     +6     +7
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+0      32514  32018  31536  31069  30615  30175  29747  29331
+8      28926  28533  28150  27777  27414  27060  26715  26379
+16     26052  25732  25420  25116  24818  24528  24245  23967
+24     23697  23432  23173  22920  22672  22429  22192  21960
+32     21732  21509  21291  21077  20867  20662  20460  20262
+40     20068  19878  19692  19508  19329  19152  18979  18809
+48     18641  18477  18316  18157  18001  17848  17697  17549
+56     17404  17261  17120  16981  16845  16710  16578  16448
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+
+When the step is ill-conditioned, k, m, y0, e, t and y1 are not used.
+
+2.8 Update and clamp
+--------------------
+
+Step N3 forms the numerators of the solution of the 2x2 system, and step F scales them by
+the reciprocal.
+
+.. math::
+
+   n_W &= \operatorname{sat16}(\operatorname{rsh}(J_{11} r_L - J_{01} r_H, 12)), \qquad
+   n_I = \operatorname{sat16}(\operatorname{rsh}(J_{00} r_H - J_{10} r_L, 12)) \\
+   \Delta_W &= \pm \operatorname{rsh}(n_W\,y_1,\ k - 7), \qquad
+   \Delta_I = \pm \operatorname{rsh}(n_I\,y_1,\ k - 7)
+
+The sign is minus when D is negative, and it is applied after the rounding shift. The
+shift k - 7 follows from the formats, because a Q4.11 step is n\ :sub:`W` 2\ :sup:`22` / D
+and 1/abs(D) is y\ :sub:`1` 2\ :sup:`-(k+15)`. The results are clamped as follows.
+
+.. math::
+
+   (W_1, I_1) &= (W_0, I_0) \text{ if ill, else } (W_0 + \Delta_W,\ I_0 + \Delta_I) \\
+   \mathit{water} &= \min(\max(W_1, \text{WATER\_MIN}), \text{WATER\_MAX}) \\
+   \mathit{iodine} &= \min(\max(I_1, \text{IODINE\_MIN}), \text{IODINE\_MAX})
+
+W1 and I1 are exact integers of up to 31 bits. If a lower limit is above its upper limit,
+the result is the upper limit.
+
+2.9 Flags
+---------
+
+Three of the four flags come from the arithmetic, as given in the following table. The
+stale flag comes from the view state and is described in the VPD Block Interface.
+
+=====  ==================================================================================
+Flag   Set when
+=====  ==================================================================================
+ill    ill is true
+clamp  water differs from W1, or iodine differs from I1
+range  not ill, and any of rL, rH, nW, nI is saturated
+=====  ==================================================================================
+
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+The block contains the units in the following table, one module per file. SRAMs, clock
+gates and synchronizers sit behind the wrappers ``sram_512x64``, ``clock_gate``, ``sync2``
+and ``reset_sync``.
+
+===========  ========  =====  ==============================================================
+Unit         Stages    SRAMs  Function
+===========  ========  =====  ==============================================================
+stream_in    1 to 2           west port register, slot rule, position and view checks
+view_buffer  2 to 5    4      reads both stored views, writes the new sample, lane select
+resampler    5 to 9           interpolation and pairing
+calib_store  7 to 19   5      coefficient reads per ray, coefficient writes from the ring
+seed         9 to 19          quadratic inverse polynomial, steps S1 and S2
+newton       19 to 43         steps N1, N2, reciprocal, N3, F, update and clamp
+stream_out   5 to 44          tag delay line, east port register, ray counting, in-flight
+ring_node                     ring register stage, frames, crossings, configuration, counters
+===========  ========  =====  ==============================================================
+
+3.2 Stages
+----------
+
+Stage i is the register bank visible in cycle i, where the sample is on the west pins in
+cycle 0 and is captured at the edge that ends it. Each bank is loaded once per ray, with
+the ray valid delayed to its stage as the enable of its clock gate, so it holds its value
+for at least CPR cycles. The stages at CPR = 3 are given in the following table.
+
+=====  ======================================================================================
+Stage  Contents
+=====  ======================================================================================
+1      west port register (no logic before it)
+2      slot rule, position and view checks done, view SRAM address, MEN and REN for both pairs
+3      view SRAM read, and the write registers of the sample's pair (MEN, WEN, bit mask)
+4      256 DOUT bits captured at the SRAM pins
+5      lane select gives a, b, c and kvn, ray valid, tags enter the delay line
+6      d
+8      product d w
+9      xL, xH, and the calib0 word
+14     S1 sums, and the calib1 and calib2 words
+19     W0, I0, and the calib3 and calib4 words
+24     N1 sums
+29     rL, rH, D and the residual saturation, N3 input bank
+30     abs(D), sign of D, ill
+31     k and m
+32     y0
+34     e, nW and nI
+35     t
+38     y1, F input bank
+42     step values, shifted and signed
+43     W1, I1, clamp and flags
+44     east port register
+=====  ======================================================================================
+
+Each coefficient word is visible for only CPR cycles, because the next ray reloads the
+capture register. The solver therefore carries a0 and a1 from stage 14 to stage 19 through
+a delay line, and keeps copies of the calib3 and calib4 coefficients that N2 needs.
+
+3.3 Product steps
+-----------------
+
+Each multiplier is a 16 x 16 signed multiplier with two register stages. Operand select,
+Booth selection and carry-save reduction take the first cycle, and the carry-propagate add
+takes the second, since one product takes about 6.8 ns at the slow corner. A step with K
+independent products has its input bank at stage s and uses NM = ceil(K / CPR) dedicated
+multipliers. Product j of the step, in the order of section 3.4, runs on multiplier
+j mod NM in phase j div NM. The products of phase p are issued in cycle s + p, are ready at
+s + p + 2, and are kept until the step's sums are registered at s + CPR + 2.
+
+All products of one ray on one multiplier are issued within CPR cycles from the loading of
+the input bank. The next ray loads that bank CPR or more cycles later, so products of two
+rays cannot meet on a multiplier, whatever the spacing of the samples. Dependent products
+lie in different steps and so do not share a multiplier. The steps and their multiplier
+counts are given in the following table.
+
+=====  ======  ========  ===========  ===========  ======
+Step   Input   Products  Multipliers  Multipliers  Result
+               K         at CPR 3     at CPR 2     at CPR 3
+=====  ======  ========  ===========  ===========  ======
+R      6       1         1            1            9
+S1     9       7         3            4            14
+S2     14      6         2            3            19
+N1     19      15        5            8            24
+N2     24      8         3            4            29
+N3     29      4         2            2            34
+E      32      1         1            1            35
+Y      35      1         1            1            38
+F      38      2         1            1            42
+Total          45        19           25
+=====  ======  ========  ===========  ===========  ======
+
+Steps E (e = m y0) and Y (y1 from y0 t) are the two dependent products of the reciprocal,
+each on a separate multiplier. The single-product steps R, E and Y do not wait for further
+phases and register their results one cycle after the product is ready (xL and xH at 9, t
+at 35, y1 at 38). F registers its shifted and signed results one cycle after its last
+product.
+
+3.4 Schedule at CPR = 3
+-----------------------
+
+The products of each step, phase by phase, are given in the following table. The issue
+column gives the cycle in which the operands enter the multiplier, and the ready column the
+stage at which the products are registered.
+
+=====  =====  =====  ========  ========  ========  =======  =======  =====
+Step   Phase  Issue  M0        M1        M2        M3       M4       Ready
+=====  =====  =====  ========  ========  ========  =======  =======  =====
+R      0      6      d·w                                             8
+S1     0      9      xL·xL     xL·xH     xH·xH                       11
+S1     1      10     c0·xL     c1·xH     d0·xL                       12
+S1     2      11     d1·xH                                           13
+S2     0      14     c2·sLL    c3·sLH                                16
+S2     1      15     c4·sHH    d2·sLL                                17
+S2     2      16     d3·sLH    d4·sHH                                18
+N1     0      19     W0·W0     W0·I0     I0·I0     a0·W0    a1·I0    21
+N1     1      20     b0·W0     b1·I0     a2·W0     a3·I0    a3·W0    22
+N1     2      21     a4·I0     b2·W0     b3·I0     b3·W0    b4·I0    23
+N2     0      24     a2·sWW    a3·sWI    a4·sII                      26
+N2     1      25     b2·sWW    b3·sWI    b4·sII                      27
+N2     2      26     J00·J11   J01·J10                               28
+N3     0      29     J11·rL    J01·rH                                31
+N3     1      30     J00·rH    J10·rL                                32
+E      0      32     m·y0                                            34
+Y      0      35     y0·t                                            37
+F      0      38     nW·y1                                           40
+F      1      39     nI·y1                                           41
+=====  =====  =====  ========  ========  ========  =======  =======  =====
+
+3.5 Latency
+-----------
+
+A sample on the west pins in cycle 0 gives its ray in the east port register in cycle L.
+At CPR = 3, L is 44 core cycles, which is 8 below the specification's bound of 52. The
+latency is the same for all rays, and the testbench checks it on each one.
+
+
+4 Memories
+==========
+
+4.1 SRAM macro
+--------------
+
+All nine SRAMs are the kit's 512x64 single-port macro, 784.48 um by 191.34 um, with all
+signal pins on Metal2 along one long edge and the supply pins on Metal4 across the macro.
+The arcs that bind, from the kit's Liberty, are given in the following table. The kit's
+fast view is characterized at -55 C.
+
+=========================  =====================  =====================
+Arc                        Slow (1.08 V, 125 C)   Fast (1.32 V, -55 C)
+=========================  =====================  =====================
+A_CLK to A_DOUT            6.42 to 6.56 ns        2.35 to 2.41 ns
+A_ADDR hold                up to 1.38 ns          up to 0.64 ns
+A_DIN, A_BM hold           up to 1.22 ns          up to 0.48 ns
+A_MEN, A_WEN, A_REN setup  up to 0.97 ns          up to 0.51 ns
+=========================  =====================  =====================
+
+The clock-to-output range covers loads up to 64 fF at a sharp clock. It rises to 6.73 ns
+at the slowest clock slew in the table, so the clock slew at the SRAM clock pins is kept
+small. The wrapper ``sram_512x64`` ties the BIST inputs to 0 and A_DLY to 1.
+
+4.2 View buffer
+---------------
+
+The latest low-kV view is kept in pair L (``view_l0`` and ``view_l1``) and the latest
+high-kV view in pair H (``view_h0`` and ``view_h1``). The address is the column, and each
+word holds four rows as 16-bit lanes, as given in the following table.
+
+=========  ============  ======================================
+SRAM       Rows          Lane of row r
+=========  ============  ======================================
+view_l0    0 to 3        bits 16(r mod 4) + 15 to 16(r mod 4)
+view_l1    4 to 7        same
+view_h0    0 to 3        same
+view_h1    4 to 7        same
+=========  ============  ======================================
+
+Each sample reads both pairs at its column from the stage 2 registers, which gives the
+two 128-bit words of views n-1 and n at once. It then writes its lane of its pair
+from the stage 3 registers, with the bit mask, at the same address. Accepted samples are
+at least CPR cycles apart and CPR is at least 2, so the next sample's read always follows
+this write.
+
+4.3 Calibration store
+---------------------
+
+The coefficients are held in ``calib0`` to ``calib4``, at the column address. Each SRAM is
+read once per ray, so that its word is visible at the stage where it is first used. The
+map is given in the following table. The lanes are listed from bits 15:0 up to bits 63:48.
+
+======  ==================  =================  ======================  ====================
+SRAM    Lanes               Index              Visible at stage        Used by
+======  ==================  =================  ======================  ====================
+calib0  c0, c1, d0, d1      0, 1, 5, 6         9                       S1
+calib1  c2, c3, c4, d2      2, 3, 4, 7         9 + (CPR + 2) = 14      S2
+calib2  d3, d4, a0, a1      8, 9, 10, 11       14                      S2, and N1 by copy
+calib3  a2, a3, a4, b0      12, 13, 14, 15     9 + 2(CPR + 2) = 19     N1, N2
+calib4  b1, b2, b3, b4      16, 17, 18, 19     19                      N1, N2
+======  ==================  =================  ======================  ====================
+
+A coefficient write from the ring is carried out only while no ray is in flight, so no ray
+mixes old and new coefficients and the write does not meet a read. A broadcast writes one
+index into all 512 columns, one column per core cycle.
+
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+The two clock domains are given in the following table.
+
+=========  =======  =======  =====================================================================
+Clock      func     shift    Contents
+=========  =======  =======  =====================================================================
+core_clk   120 MHz  25 MHz   stream, SRAMs, solver, configuration registers, counters
+ring_clk   25 MHz   25 MHz   frame registers of the ring node, one pending request, read-back data
+=========  =======  =======  =====================================================================
+
+The SRAM clock pins are clocked about 0.4 ns ahead of the registers around them
+(section 8.2).
+
+5.2 Core reset
+--------------
+
+``core_rst_n`` is synchronized for both assertion and release. It passes two synchronizer
+stages and then one more register, which drives the reset of the core domain. The output of
+the second stage also blocks the inputs of the registers that drive A_MEN, so the SRAMs are
+disabled one cycle before the domain enters reset. The edges, counted from the first
+core_clk rising edge after ``core_rst_n`` changes, are given in the following table.
+
+=====  ====================================================  ==================================
+Edge   Assertion                                             Release
+=====  ====================================================  ==================================
+E1     first stage takes the new level                       first stage takes the new level
+E2     second stage, SRAM enables blocked at their inputs    second stage, enables free
+E3     SRAM enable registers load 0, last SRAM access,       domain reset released
+       domain reset asserted
+E4     no SRAM access                                        first sample taken
+=====  ====================================================  ==================================
+
+The SRAM clock edge of E3 comes about 0.4 ns early and still sees the enables loaded at
+E2, so the access at E3 is the last one.
+
+The registers that drive A_MEN, A_WEN, A_REN and A_ADDR have no reset input, so an
+asynchronous reset cannot land inside the SRAM's setup and hold window. Their sources
+do have a reset, which clears at slightly different times across the reset tree. If the
+reset were asserted asynchronously during a calibration write, those registers could take
+a mixture of old and cleared values and write another column's coefficients. Blocking
+A_MEN one cycle before the domain reset avoids this, at the cost that core_clk must run
+while ``core_rst_n`` is low. With ``test_mode`` = 1 the raw ``core_rst_n`` drives the domain
+reset directly.
+
+5.3 Ring reset
+--------------
+
+``ring_rst_n`` is asserted asynchronously and released through a two-stage synchronizer
+in the ring domain, so the first byte is taken at the third ring_clk edge after the rise.
+With ``test_mode`` = 1 the synchronizer is bypassed.
+
+5.4 Reset of one domain alone
+-----------------------------
+
+A core reset alone empties the pipeline, clears the view state, the counters and the
+snapshot, restores the configuration, and makes the block wait for a view start. The ring
+keeps forwarding frames and answers requests for the core as not accepted. A ring reset
+alone clears the ring node, its pending request and its read-back data, while the stream
+runs on with the configuration it holds. SRAM contents survive both. The outcomes at the
+ports are listed in the VPD Block Interface.
+
+5.5 Clock domain crossings
+--------------------------
+
+A request crosses from ring_clk to core_clk as a held payload with a four-phase level
+request and acknowledge, so both lines low is the idle state after either reset. The
+crossings are given in the following table. Each crossing path is bounded by a maximum
+delay of one core_clk period (8.333 ns).
+
+====================================  ==========  ==========  =====================================
+Signal                                From        To          Scheme
+====================================  ==========  ==========  =====================================
+request                               ring_clk    core_clk    level through ``sync2``
+acknowledge                           core_clk    ring_clk    level through ``sync2``
+command, address, write data          ring_clk    core_clk    held while the request is high,
+                                                              registers without reset
+accepted, read data                   core_clk    ring_clk    held while the acknowledge is high
+core in reset                         core_clk    ring_clk    level through ``sync2``
+ring in reset                         ring_clk    core_clk    level through ``sync2``
+====================================  ==========  ==========  =====================================
+
+The ring answers a request as not accepted while it sees the core in reset. The core keeps
+its in-reset indication raised until it has seen the ring's request low, and takes no
+request before then. Without this, a core reset shorter than the crossing could let the
+ring refuse a request that the core then carried out after its release. Each request
+completes its handshake within a few core cycles, except a broadcast, which is acknowledged
+after its 512 columns are written. If the ring is reset during a broadcast, the core
+finishes it without an acknowledge and takes the next request only after it.
+
+5.6 Modes
+---------
+
+The two modes are given in the following table.
+
+=====  =======  =========  ========  ========
+Mode   scan_en  test_mode  core_clk  ring_clk
+=====  =======  =========  ========  ========
+func   0        0          120 MHz   25 MHz
+shift  1        1          25 MHz    25 MHz
+=====  =======  =========  ========  ========
+
+Sign-off's reset crossing entry applies in ``func`` only. ``shift`` has a separate entry,
+because the synchronizer bypass sends the raw resets to the registers there.
+
+5.7 Scan and clock gating
+-------------------------
+
+The flow stitches eight scan chains. Chains 0 to 6 hold the core_clk registers and are
+balanced to within 5% of each other, and chain 7 holds the ring_clk registers, so no chain
+crosses a domain. No chain ends on the first stage of a synchronizer.
+
+Each register bank that loads once per ray is clocked through ``clock_gate``, which
+contains ``sg13g2_slgcp_1``. Its enable is the ray valid delayed to the bank's stage, and
+its test enable is ``scan_en``.
+
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The outline is a rectangle of about 2:1 with its long side west to east, and the starting
+utilization is 52% with the SRAMs counted as placed area. With A\ :sub:`cells` the
+synthesized cell area and 9 x 150,102 um\ :sup:`2` = 1,350,922 um\ :sup:`2` of SRAM, the core
+size follows as
+
+.. math::
+
+   A_\text{core} = \frac{A_\text{cells} + 1\,350\,922\ \mu\text{m}^2}{0.52}, \qquad
+   H = \sqrt{A_\text{core} / 2}, \qquad W = 2H.
+
+A cell area of 0.45 mm\ :sup:`2` gives A\ :sub:`core` = 3.463 mm\ :sup:`2`, so a core of
+about 2,632 um by 1,316 um. The outline is fixed at RTL freeze and will be stated here from
+the first synthesis.
+
+6.2 SRAM placement
+------------------
+
+The SRAMs stand unrotated in three rows of three, so that horizontal Metal5 straps cross
+their vertical Metal4 supply pins. Columns W and E are flush with the west and east edges
+of the core and column C is centred. In the example above the three columns take
+2,353 um of the 2,632 um width, which leaves two gaps of about 139 um, and the three rows
+take 574 um of the height, which leaves 742 um for the two channels. The placement is given
+in the following table.
+
+=====================  ===========  ==========  ==========  ==========
+Row                    Orientation  Column W    Column C    Column E
+=====================  ===========  ==========  ==========  ==========
+North (core edge)      R0           view_l0     view_h0     calib4
+Middle                 MX           view_l1     view_h1     calib3
+South (core edge)      MX           calib0      calib1      calib2
+=====================  ===========  ==========  ==========  ==========
+
+The north row faces south and the middle row faces north, both into channel A (about
+180 um). The south row faces north into channel B (about 560 um). Each SRAM has a placement
+halo of 40 um, and no signal is routed over an SRAM by plan.
+
+6.3 Channels
+------------
+
+Channel A holds the view buffer, whose lane select sits between the facing pin edges of
+each view pair, together with the west port, the capture of ``calib3`` and ``calib4``, and
+the ring node below the north pins. Channel B holds the resampler and the seed beside
+``calib0``, and the Newton step across columns C and E beside ``calib1`` and ``calib2``, with
+the east port at its end. The signals that pass between the channels, through the gaps of
+the middle row, are given in the following table.
+
+=======  =========  ================================================  ==========
+Gap      Direction  Signals                                           Bits
+=======  =========  ================================================  ==========
+W-C      A to B     two stored views, new sample, tags, channel       about 64
+C-E      A to B     ``calib3`` and ``calib4`` words                   128
+W-C      A to B     coefficient writes to ``calib0`` to ``calib2``    about 35
+both     A to B     configuration values                              about 100
+both     B to A     status events and in-flight state                 about 8
+=======  =========  ================================================  ==========
+
+The density of each region is checked against the first synthesis before the outline is
+frozen.
+
+6.4 Pins
+--------
+
+The pin placement is given in the following table.
+
+================================  =====  ================  ==============================================
+Group                             Edge   Layer             Position
+================================  =====  ================  ==============================================
+west stream                       west   Metal3            within the height of channel A
+east stream                       east   Metal3            within the height of channel B
+ring, clocks and resets           north  Metal2 or Metal4  in the gap between ``view_l0`` and ``view_h0``
+scan, ``scan_en``, ``test_mode``  south  Metal2 or Metal4  in the gap between ``calib0`` and ``calib1``
+================================  =====  ================  ==============================================
+
+Signals are routed on Metal1 to Metal5.
+
+
+7 Power grid
+============
+
+The layers of the grid are given in the following table.
+
+=========  ==========  ==========================================================
+Layer      Direction   Use
+=========  ==========  ==========================================================
+Metal1     horizontal  standard cell rails
+Metal4     vertical    SRAM supply pins, inside the macros
+Metal5     horizontal  straps over each SRAM, crossing its Metal4 pins, joined to
+                       TopMetal1
+TopMetal1  vertical    straps over the whole core
+TopMetal2  horizontal  straps over the whole core, which are the VDD and VSS pins
+=========  ==========  ==========================================================
+
+The static IR drop is at most 3% of the supply on each rail, measured from the TopMetal2
+pins with the activity of the sustained workload.
+
+
+8 Timing budgets
+================
+
+8.1 Constraints
+---------------
+
+The clock constraints are given in the following table. Setup is checked at the slow
+corner and hold at both corners, with 5% on-chip variation in both modes.
+
+=========  =====  =========  ==================  =================
+Clock      Mode   Period     Setup uncertainty   Hold uncertainty
+=========  =====  =========  ==================  =================
+core_clk   func   8.333 ns   0.25 ns             0.05 ns
+core_clk   shift  40 ns      0.25 ns             0.05 ns
+ring_clk   func   40 ns      1.0 ns              0.05 ns
+ring_clk   shift  40 ns      1.0 ns              0.05 ns
+=========  =====  =========  ==================  =================
+
+8.2 SRAM paths
+--------------
+
+The SRAM read path binds. With 5% derate, A_CLK to A_DOUT at the slow corner is
+1.05 x 6.56 = 6.89 ns. After 0.25 ns of uncertainty, 8.333 - 6.89 - 0.25 = 1.19 ns remains,
+and after the setup of the capture register (about 0.35 ns at the DOUT slew) about 0.8 ns is
+left for clock skew and the wire from the pin. Each DOUT bit is therefore captured by a
+register at the macro's pin edge with no logic in between, and the SRAM clock pins are
+clocked about 0.4 ns ahead of the capture registers, which raises the margin to about
+1.2 ns.
+
+The advance costs the input paths of the SRAM 0.4 ns of setup. A_MEN, A_WEN and A_REN need at
+most 0.97 ns, so these paths keep more than 5 ns of slack. The advance eases the input hold
+by the same 0.4 ns. The remaining hold (A_ADDR up to 1.38 ns at slow and 0.64 ns at fast,
+A_DIN and A_BM up to 1.22 ns and 0.48 ns) is met with one or two delay cells per SRAM input,
+placed just outside the halo. Each SRAM has 140 inputs in use (9 address, 64 data, 64 mask
+and 3 enables), so about 1,300 hold cells are budgeted.
+
+Each multiplier has two register stages, because a 16 x 16 product takes about 6.8 ns.
+
+8.3 Port budgets
+----------------
+
+The port budgets are given in the following table. West inputs go straight into registers
+beside the west pins, and east outputs leave straight from registers beside the east pins.
+
+====================  ==========================  ==============================================
+Ports                 External budget             Left inside the block, after uncertainty
+====================  ==========================  ==============================================
+in_*                  input delay 3.3 ns,         4.78 ns from the pin to the port register,
+                      driven by sg13g2_buf_4      including its setup
+out_*                 output delay 4.2 ns, 50 fF  3.88 ns for clock insertion, clock to output
+                                                  and the wire to the pin
+ring_in_*             input delay 16 ns           23 ns
+ring_out_*            output delay 16 ns, 20 fF   23 ns
+scan_in*, scan_out*   25% of the period           the rest of the period
+other outputs         20 fF load
+====================  ==========================  ==============================================
+
+Clock ports are driven by ``sg13g2_buf_8`` and all other inputs by ``sg13g2_buf_4``. The
+reset ports are asynchronous, and the paths from the synchronizers are timed as usual.
+
+8.4 Stage margins and correlation
+---------------------------------
+
+The trial netlist goes on to routing when its placed setup WNS at the slow corner, with
+scan flops, clock gates, 5% derate and uncertainty, is within 5% of the period (-0.417 ns).
+This gate applies to the trial netlist only. From the first full run on, each checkpoint
+(synthesis, placement, clock tree, global route) carries a setup margin of at least zero
+and at least the slack lost from that checkpoint to extracted sign-off. The margins are
+seeded from the first full run, and in the sign-off run the WNS of each checkpoint must
+meet its margin.
+
+The per-layer R and C used before extraction are fitted to OpenRCX on this block's routed
+nets. On the final database, 95% of nets longer than 100 um must have an estimated delay
+within 5% of the extracted one, and the worst 1,000 setup endpoints must agree with the
+extracted slack within 150 ps.
+
+
+9 Size
+======
+
+The size is estimated from the units and then counted at the first synthesis with
+CPR = 3. The estimate is given in the following table.
+
+===========================================================  ===============
+Item                                                         Cells
+===========================================================  ===============
+stream_in                                                    400
+view_buffer                                                  1,500
+resampler                                                    1,300
+calib_store                                                  1,800
+seed                                                         7,000
+newton                                                       17,000
+stream_out                                                   700
+ring_node                                                    1,800
+buffers on clock, reset and scan-enable nets (fanout of 8)   about 1,300
+hold cells at the SRAM inputs                                about 1,300
+Placed estimate                                              about 34,000
+===========================================================  ===============
+
+The placed count is estimated from the synthesized count by adding the buffers that the
+kit's fanout limit of 8 needs on the clock, reset and scan-enable nets, and the hold cells
+of section 8.2. CPR = 2 needs six more multipliers (25 against 19). The value of CPR whose
+placed count is nearer 32,000 is kept, and the counts at synthesis and placement are
+recorded in the run table. The specification's limit on placed cells is 64,000.
