@@ -1,0 +1,92 @@
+# ==============================================================================
+#  vpd.toml    sign-off configuration of vpd
+# ==============================================================================
+
+include = "signoff/vpd.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/8_final.odb"
+gds   = "build/flow/8_final.gds"
+
+# ------------------------------------------------------------------------------
+#  Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+#  Crossings
+# ------------------------------------------------------------------------------
+
+# Registers take the names of the nets that they drive, so the ring payload
+# appears under the calibration store's and the ring node's request names.
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring_node.request", "ring_node.ring_up"]
+to     = ["ring_node.core_synchronizer.meta*"]
+reason = "four-phase request level and ring reset state into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring_node.acknowledge", "ring_node.core_ready"]
+to     = ["ring_node.ring_synchronizer.meta*"]
+reason = "four-phase acknowledge level and core reset state into ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring_node.command", "calib_store.request_broadcast", "calib_store.request_column",
+          "calib_store.request_data", "calib_store.request_index", "calib_store.target", "calib_store.lane"]
+reason = "request payload, held from before the request rises until the acknowledge falls, read by core_clk only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring_node.response_data", "ring_node.response_accepted"]
+reason = "response, held from before the acknowledge rises until the next request, read by ring_clk only while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset pin reaches only its own two-stage synchronizer"
+
+# Shift holds test_mode at 1, which bypasses both reset synchronizers. The
+# request words that reach clock gate enables are overridden there by scan_en.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n", "ring_node.command", "calib_store.request_broadcast", "calib_store.request_column",
+          "calib_store.request_index", "calib_store.target"]
+modes  = ["shift"]
+reason = "in shift the raw resets reach every register and the clock gates are held open, and data moves only along chains that stay within one clock"
+
+# ------------------------------------------------------------------------------
+#  Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flops and stitches the eight chains after synthesis, so the scan ports are unread or tied in the RTL"
+
+# ------------------------------------------------------------------------------
+#  Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload,case=workload"
