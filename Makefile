@@ -1,0 +1,114 @@
+# ==============================================================================
+#  Makefile    build targets of the vpd block
+# ==============================================================================
+
+SHELL          := /bin/bash
+.SHELLFLAGS    := -o pipefail -c
+
+TOP            ?= vpd
+CYCLES_PER_RAY ?= 3
+NUM_CORES      ?= 8
+CORE_PERIOD    ?= 8.333
+
+RTL_DIR        ?= rtl
+FLOW_DIR       := flow
+FLOW_BUILD     ?= build/flow
+SDC_FILE       ?= constraints/vpd.sdc
+PYTHON         ?= python3
+OPENROAD       ?= openroad
+YOSYS          ?= yosys
+KLAYOUT        ?= klayout
+
+export TOP CYCLES_PER_RAY NUM_CORES CORE_PERIOD RTL_DIR FLOW_DIR FLOW_BUILD SDC_FILE
+
+# Abc hangs with a long TMPDIR.
+export TMPDIR  := /tmp
+
+.PHONY: all
+all: route
+
+# ==============================================================================
+#  Flow
+# ==============================================================================
+
+STAMPS         := $(FLOW_BUILD)/stamps
+LOGS           := $(FLOW_BUILD)/logs
+STAMP          := $(PYTHON) $(FLOW_DIR)/stamp.py
+RTL            := $(sort $(wildcard $(RTL_DIR)/*.sv))
+COMMON         := $(FLOW_DIR)/common.tcl $(FLOW_BUILD)/tech/tech.tcl $(FLOW_BUILD)/tech/layer_rc.tcl
+SDC_INPUTS     := $(sort $(wildcard $(dir $(SDC_FILE))*.sdc)) SDC_FILE=$(SDC_FILE)
+RUN_ROAD        = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: tech synth floorplan pdn place cts grt route final gds flow-clean FORCE
+FORCE:
+
+tech:      $(FLOW_BUILD)/tech/tech.tcl
+synth:     $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pdn:       $(FLOW_BUILD)/3_pdn.odb
+place:     $(FLOW_BUILD)/4_place.odb
+cts:       $(FLOW_BUILD)/5_cts.odb
+grt:       $(FLOW_BUILD)/6_grt.odb
+route:     $(FLOW_BUILD)/7_route.odb
+final:     $(FLOW_BUILD)/8_final.odb
+gds:       $(FLOW_BUILD)/8_final.gds
+
+# Each stage depends on a stamp that is rewritten only when the content of its
+# inputs or settings changes, so a touched file alone never reruns a stage.
+$(STAMPS)/%: FORCE
+	@mkdir -p $(STAMPS) $(LOGS)
+	@$(STAMP) $@ $(STAMP_INPUTS)
+
+# ------------------------------------------------------------------------------
+#  Technology set-up
+# ------------------------------------------------------------------------------
+
+$(STAMPS)/tech: STAMP_INPUTS = $(FLOW_DIR)/tech.py PDK_ROOT=$(PDK_ROOT)
+$(FLOW_BUILD)/tech/tech.tcl $(FLOW_BUILD)/tech/layer_rc.tcl &: $(STAMPS)/tech
+	$(PYTHON) $(FLOW_DIR)/tech.py $(FLOW_BUILD)/tech 2>&1 | tee $(LOGS)/0_tech.log
+
+# ------------------------------------------------------------------------------
+#  Synthesis
+# ------------------------------------------------------------------------------
+
+$(STAMPS)/synth: $(FLOW_BUILD)/tech/tech.tcl
+$(STAMPS)/synth: STAMP_INPUTS = $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc.script $(FLOW_BUILD)/tech/tech.tcl $(RTL) \
+                 TOP=$(TOP) CYCLES_PER_RAY=$(CYCLES_PER_RAY) CORE_PERIOD=$(CORE_PERIOD)
+$(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth
+	$(YOSYS) -q -l $(LOGS)/1_synth.log -c $(FLOW_DIR)/synth.tcl
+
+# ------------------------------------------------------------------------------
+#  Physical stages
+# ------------------------------------------------------------------------------
+
+# stage_rule NAME, SCRIPT, CHECKPOINT, PREVIOUS, EXTRA INPUTS
+define stage_rule
+$(STAMPS)/$(1): $(4)
+$(STAMPS)/$(1): STAMP_INPUTS = $(FLOW_DIR)/$(2).tcl $(COMMON) $(SDC_INPUTS) $(4) $(5) NUM_CORES=$(NUM_CORES)
+$(FLOW_BUILD)/$(3): $(STAMPS)/$(1)
+	$(RUN_ROAD) -log $(LOGS)/$(basename $(3)).log $(FLOW_DIR)/$(2).tcl
+endef
+
+$(eval $(call stage_rule,floorplan,floorplan,2_floorplan.odb,$(FLOW_BUILD)/1_synth.v,))
+$(eval $(call stage_rule,pdn,pdn,3_pdn.odb,$(FLOW_BUILD)/2_floorplan.odb,$(FLOW_DIR)/scan.tcl))
+$(eval $(call stage_rule,place,place,4_place.odb,$(FLOW_BUILD)/3_pdn.odb,$(FLOW_DIR)/scan.tcl))
+$(eval $(call stage_rule,cts,cts,5_cts.odb,$(FLOW_BUILD)/4_place.odb,))
+$(eval $(call stage_rule,grt,grt,6_grt.odb,$(FLOW_BUILD)/5_cts.odb,))
+$(eval $(call stage_rule,route,route,7_route.odb,$(FLOW_BUILD)/6_grt.odb,))
+$(eval $(call stage_rule,final,final,8_final.odb,$(FLOW_BUILD)/7_route.odb,))
+
+$(STAMPS)/gds: $(FLOW_BUILD)/8_final.odb
+$(STAMPS)/gds: STAMP_INPUTS = $(FLOW_DIR)/gds.py $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.def
+$(FLOW_BUILD)/8_final.gds: $(STAMPS)/gds
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd build=$(FLOW_BUILD) 2>&1 | tee $(LOGS)/8_gds.log
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
+
+# ==============================================================================
+#  Hand-off views
+# ==============================================================================
+
+# ==============================================================================
+#  Verification and sign-off
+# ==============================================================================
