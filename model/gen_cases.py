@@ -549,6 +549,9 @@ def case_ring_reset():
     return case
 
 
+COUNTER_BURST = 65600
+
+
 def case_views():
     scene = Scene(16)
     case = Case("views", 16)
@@ -600,6 +603,19 @@ def case_views():
     for counter in range(9):
         case.counter_read(counter)
     case.cfg_read(0x07)
+
+    # view 11 runs on for two rows past the last one
+    case.quiet()
+    eleventh = next_view(KV_HIGH)
+    extra_rows = [[eleventh[0][0], 0, 1, KV_HIGH], [eleventh[1][0], 0, 0, KV_HIGH]] * 2
+    case.stream(eleventh + extra_rows)
+
+    # one-sample views in every cycle saturate the length and kV repeat counters
+    case.stream([[0x1000, 1, 1, KV_HIGH]] * COUNTER_BURST, gaps=1)
+    case.quiet()
+    case.snapshot()
+    for counter in range(9):
+        case.counter_read(counter)
     case.end(200)
     return case
 
@@ -731,6 +747,21 @@ def case_conditioning():
     case.snapshot()
     for counter in (0, 5, 6, 7, 8):
         case.counter_read(counter)
+
+    # crossed bounds for the rays of the fourth view
+    # Each lower bound is set one LSB above its upper bound, so every ray
+    # must come out at the upper bound and a ray exactly there is not flagged.
+    case.quiet()
+    case.cfg_write(0x03, 0x2001)
+    case.cfg_write(0x04, 0x2000)
+    case.cfg_write(0x05, 0x0001)
+    case.cfg_write(0x06, 0x0000)
+    case.quiet()
+
+    # full-scale rise in column 61
+    fifth = later.copy()
+    fifth[:, 61] = 65535
+    case.stream(full_view(fifth, KV_LOW)[:2 * COLUMNS])
     case.end(200)
     return case
 

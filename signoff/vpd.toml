@@ -90,3 +90,22 @@ reason = "the flow swaps in scan flops and stitches the eight chains after synth
 
 [power]
 workload = "test=workload,case=workload"
+
+# ------------------------------------------------------------------------------
+#  Coverage
+# ------------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "calib_store"
+text   = ["default: begin"]
+reason = "the access state only ever takes its seven named codes, so no input leads to the eighth"
+
+[[coverage.exclude]]
+module = "resampler"
+text   = ["interpolated < 18'sd0", "interpolated > 18'sd65535"]
+reason = "with a weight below one the interpolation lies between the two unsigned samples, so it never leaves 0 to 65535"
+
+[[coverage.exclude]]
+module = "reciprocal"
+text   = ["correction_rounded < -33'sd32768"]
+reason = "the mantissa and the table guess are both below 2**15, so their product stays under 2**30 and the correction never falls below -32768"
