@@ -29,18 +29,19 @@ module newton #(
   output logic        out_range
 );
 
-  // Schedule, in cycles after in_valid
-  localparam int STEP       = CYCLES_PER_RAY + 2;
-  localparam int N2_START   = STEP;
-  localparam int N3_START   = 2 * STEP;
-  localparam int SUM_READY  = 3 * STEP;
-  localparam int F_START    = 2 * STEP + 9;
-  localparam int LATENCY    = 2 * STEP + 14;
+  // Schedule, in cycles after in_valid. The reciprocal shows 9 cycles after
+  // the determinant, and F then takes two phases, the shift and the update.
+  localparam int STEP     = CYCLES_PER_RAY + 2;
+  localparam int N2_START = STEP;
+  localparam int N3_START = 2 * STEP;
+  localparam int N3_DONE  = 3 * STEP;
+  localparam int F_START  = N3_START + 9;
+  localparam int LATENCY  = F_START + 5;
 
   // The numerators must hold in cycles F_START and F_START + 1, the tail in
   // cycles LATENCY - 2 and LATENCY - 1.
-  localparam int NUMERATOR_DELAY = F_START + 2 - CYCLES_PER_RAY - SUM_READY;
-  localparam int TAIL_DELAY      = LATENCY - CYCLES_PER_RAY - SUM_READY;
+  localparam int NUMERATOR_DELAY = F_START + 2 - CYCLES_PER_RAY - N3_DONE;
+  localparam int TAIL_DELAY      = LATENCY - CYCLES_PER_RAY - N3_DONE;
 
   function automatic logic [15:0] saturate(input logic signed [39:0] value);
     if (value[39:15] == '0 || value[39:15] == '1) begin
@@ -411,7 +412,7 @@ module newton #(
   ) n3_sum_bank (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (ray_valid[SUM_READY-1]),
+    .load    (ray_valid[N3_DONE-1]),
     .d       ({saturate(water_numerator), saturate(iodine_numerator),
                n3_late_water, n3_late_iodine, negative, ill, step_shift,
                n3_late_range || saturates(water_numerator) || saturates(iodine_numerator)}),
@@ -428,7 +429,7 @@ module newton #(
   ) numerator_delay (
     .clk     (clk),
     .scan_en (scan_en),
-    .valid   (ray_valid[SUM_READY+NUMERATOR_DELAY-1:SUM_READY]),
+    .valid   (ray_valid[N3_DONE+NUMERATOR_DELAY-1:N3_DONE]),
     .d       (numerators),
     .q       ({step_water_numerator, step_iodine_numerator})
   );
@@ -447,7 +448,7 @@ module newton #(
   ) tail_delay (
     .clk     (clk),
     .scan_en (scan_en),
-    .valid   (ray_valid[SUM_READY+TAIL_DELAY-1:SUM_READY]),
+    .valid   (ray_valid[N3_DONE+TAIL_DELAY-1:N3_DONE]),
     .d       (tail),
     .q       ({tail_water, tail_iodine, tail_negative, tail_ill, tail_shift, tail_range})
   );

@@ -31,6 +31,8 @@ module reciprocal #(
   assign limit = $signed({10'd0, threshold_min, 8'd0});
   assign magnitude = signed_determinant[33] ? 34'(-signed_determinant) : signed_determinant;
 
+  // The ill test, magnitude below max(threshold, 1) * 256, is made on the
+  // signed value so that it runs beside the negation.
   logic        r1_negative;
   logic        r1_ill;
   logic [33:0] r1_magnitude;
@@ -134,6 +136,8 @@ module reciprocal #(
     end
   end
 
+  // The guess is copied forward for the second product, because the table
+  // bank can hold the next ray by then.
   logic [15:0] late_guess;
   logic [15:0] late_correction;
 

@@ -74,6 +74,8 @@ module ring_node (
   logic core_ready_seen;
   logic acknowledge_seen;
 
+  // The synchronizers from the other domain carry no reset, so after a reset
+  // of this domain alone they show the other side's state from the start.
   sync2 #(.WIDTH(2)) ring_synchronizer (
     .clk   (ring_clk),
     .rst_n (1'b1),
@@ -81,6 +83,7 @@ module ring_node (
     .q     ({core_ready_seen, acknowledge_seen})
   );
 
+  // Reset state towards the core
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_up <= 1'b0;
@@ -288,7 +291,7 @@ module ring_node (
   // Request decode
   // --------------------------------------------------------------------------
 
-  // The payload is stable whenever request_seen is high
+  // Payload fields, stable whenever request_seen is high
   logic [3:0]  command;
   logic [7:0]  register_index;
   logic [15:0] write_value;

@@ -134,12 +134,15 @@ module stream_in #(
   // Length checks and view in progress
   // --------------------------------------------------------------------------
 
-  logic current_kv;
-  logic current_bad;
-  logic current_length;
+  logic view_kv;
+  logic view_faulty;
+  logic length_counted;
   logic short_row;
   logic short_view;
   logic length_fault;
+
+  // A view start also ends the view in progress, which is faulty unless it
+  // reached row 7, column 511
 
   assign short_row    = port_row_start && !port_view_start && (position_column != 10'd511);
   assign short_view   = port_view_start && !waiting && !((position_row == 4'd7) && (position_column == 10'd511));
@@ -148,23 +151,25 @@ module stream_in #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting        <= 1'b1;
-      current_kv     <= 1'b0;
-      current_bad    <= 1'b0;
-      current_length <= 1'b0;
+      view_kv        <= 1'b0;
+      view_faulty    <= 1'b0;
+      length_counted <= 1'b0;
     end else if (active && port_view_start) begin
       waiting        <= 1'b0;
-      current_kv     <= port_kv;
-      current_bad    <= drop;
-      current_length <= 1'b0;
+      view_kv        <= port_kv;
+      view_faulty    <= drop;
+      length_counted <= 1'b0;
     end else if (active) begin
-      current_bad    <= current_bad || drop || length_fault;
-      current_length <= current_length || length_fault;
+      view_faulty    <= view_faulty || drop || length_fault;
+      length_counted <= length_counted || length_fault;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Markers of dropped samples
+  // Carried markers
   // --------------------------------------------------------------------------
+
+  // Markers of dropped samples pass to the next accepted sample
 
   logic carry_view_start;
   logic carry_row_start;
@@ -190,6 +195,7 @@ module stream_in #(
   assign column_next = next_column[8:0];
   assign half_next   = next_row[2];
 
+  // View events and counter events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       store         <= 1'b0;
@@ -205,13 +211,14 @@ module stream_in #(
       view_begin    <= active && port_view_start;
       begin_kv      <= port_kv;
       view_end      <= active && port_view_start && !waiting;
-      end_kv        <= current_kv;
-      end_bad       <= current_bad || short_view;
+      end_kv        <= view_kv;
+      end_bad       <= view_faulty || short_view;
       dropped_event <= drop;
-      length_event  <= active && !current_length && (short_view || length_fault);
+      length_event  <= active && !length_counted && (short_view || length_fault);
     end
   end
 
+  // Sample bank
   logic sample_clk;
 
   clock_gate sample_gate (
@@ -225,12 +232,12 @@ module stream_in #(
     sample     <= port_sample;
     row        <= next_row[2:0];
     column     <= next_column[8:0];
-    kv         <= port_view_start ? port_kv : current_kv;
+    kv         <= port_view_start ? port_kv : view_kv;
     view_start <= port_view_start || carry_view_start;
     row_start  <= port_row_start || carry_row_start;
     carried    <= carry_view_start || carry_row_start;
   end
 
-  assign busy = port_valid || store;
+  assign busy = accept || store;
 
 endmodule
