@@ -81,26 +81,31 @@ $(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth
 #  Physical stages
 # ------------------------------------------------------------------------------
 
+# OpenROAD reads its script as it runs, so an edit to a flow script during a
+# stage stops that stage. Each stage runs its own copy of the scripts.
 # stage_rule NAME, SCRIPT, CHECKPOINT, PREVIOUS, EXTRA INPUTS
 define stage_rule
 $(STAMPS)/$(1): $(4)
 $(STAMPS)/$(1): STAMP_INPUTS = $(FLOW_DIR)/$(2).tcl $(COMMON) $(SDC_INPUTS) $(4) $(5) NUM_CORES=$(NUM_CORES)
 $(FLOW_BUILD)/$(3): $(STAMPS)/$(1)
-	$(RUN_ROAD) -log $(LOGS)/$(basename $(3)).log $(FLOW_DIR)/$(2).tcl
+	@rm -rf $(FLOW_BUILD)/scripts/$(1) && mkdir -p $(FLOW_BUILD)/scripts/$(1)
+	@cp $(FLOW_DIR)/*.tcl $(FLOW_BUILD)/scripts/$(1)/
+	FLOW_DIR=$(FLOW_BUILD)/scripts/$(1) \
+	    $(RUN_ROAD) -log $(LOGS)/$(basename $(3)).log $(FLOW_BUILD)/scripts/$(1)/$(2).tcl
 endef
 
 $(eval $(call stage_rule,floorplan,floorplan,2_floorplan.odb,$(FLOW_BUILD)/1_synth.v,))
 $(eval $(call stage_rule,pdn,pdn,3_pdn.odb,$(FLOW_BUILD)/2_floorplan.odb,$(FLOW_DIR)/scan.tcl))
 $(eval $(call stage_rule,place,place,4_place.odb,$(FLOW_BUILD)/3_pdn.odb,$(FLOW_DIR)/scan.tcl))
-$(eval $(call stage_rule,cts,cts,5_cts.odb,$(FLOW_BUILD)/4_place.odb,))
-$(eval $(call stage_rule,grt,grt,6_grt.odb,$(FLOW_BUILD)/5_cts.odb,))
-$(eval $(call stage_rule,route,route,7_route.odb,$(FLOW_BUILD)/6_grt.odb,))
-$(eval $(call stage_rule,final,final,8_final.odb,$(FLOW_BUILD)/7_route.odb,))
+$(eval $(call stage_rule,cts,cts,5_cts.odb,$(FLOW_BUILD)/4_place.odb,$(FLOW_DIR)/corners.tcl))
+$(eval $(call stage_rule,grt,grt,6_grt.odb,$(FLOW_BUILD)/5_cts.odb,$(FLOW_DIR)/corners.tcl))
+$(eval $(call stage_rule,route,route,7_route.odb,$(FLOW_BUILD)/6_grt.odb,$(FLOW_DIR)/corners.tcl))
+$(eval $(call stage_rule,final,final,8_final.odb,$(FLOW_BUILD)/7_route.odb,$(FLOW_DIR)/corners.tcl))
 
 $(STAMPS)/gds: $(FLOW_BUILD)/8_final.odb
-$(STAMPS)/gds: STAMP_INPUTS = $(FLOW_DIR)/gds.py $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.def
+$(STAMPS)/gds: STAMP_INPUTS = $(FLOW_DIR)/gds.py $(FLOW_BUILD)/tech/tech.tcl $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.def TOP=$(TOP)
 $(FLOW_BUILD)/8_final.gds: $(STAMPS)/gds
-	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd build=$(FLOW_BUILD) 2>&1 | tee $(LOGS)/8_gds.log
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py -rd build=$(FLOW_BUILD) -rd top=$(TOP) 2>&1 | tee $(LOGS)/8_gds.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
@@ -109,6 +114,59 @@ flow-clean:
 #  Hand-off views
 # ==============================================================================
 
+VIEWS          := $(FLOW_BUILD)/views
+VIEW_CORNERS   := slow typ fast
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+
+# The slow session also writes the abstract, netlist, SDC and pin order.
+define view_rule
+$(STAMPS)/views_$(1): $(FLOW_BUILD)/8_final.odb
+$(STAMPS)/views_$(1): STAMP_INPUTS = $(FLOW_DIR)/views.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_BUILD)/8_final.odb VIEW_CORNER=$(1)
+$(VIEWS)/$(TOP)_$(1).lib: $(STAMPS)/views_$(1)
+	@rm -rf $(FLOW_BUILD)/scripts/views_$(1) && mkdir -p $(FLOW_BUILD)/scripts/views_$(1)
+	@cp $(FLOW_DIR)/*.tcl $(FLOW_BUILD)/scripts/views_$(1)/
+	FLOW_DIR=$(FLOW_BUILD)/scripts/views_$(1) VIEW_CORNER=$(1) \
+	    $(RUN_ROAD) -log $(LOGS)/9_views_$(1).log $(FLOW_BUILD)/scripts/views_$(1)/views.tcl
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
+
 # ==============================================================================
 #  Verification and sign-off
 # ==============================================================================
+
+# ==============================================================================
+#  Continuous integration
+# ==============================================================================
+
+CI_BUILD       ?= build/ci
+SIGNOFF        ?= signoff
+PLACED_DB      := $(FLOW_BUILD)/4_place.odb
+FLOORPLAN_DB   := $(FLOW_BUILD)/2_floorplan.odb
+
+.PHONY: ci ci-sources ci-early check-floorplan check-floorplan-case
+
+ci: ci-sources place ci-early check-floorplan-case check-floorplan
+
+ci-sources:
+	$(SIGNOFF) run signoff/vpd.toml --only lock,design,bench,mutants --out $(CI_BUILD)/sources
+
+ci-early: place
+	$(SIGNOFF) run signoff/vpd.toml --early $(PLACED_DB) --out $(CI_BUILD)/early
+
+check-floorplan: place
+	PLACED=$(PLACED_DB) FLOORPLAN=$(FLOORPLAN_DB) FLOW_DIR=$(FLOW_DIR) \
+	    $(RUN_ROAD) scripts/check_floorplan.tcl
+
+# The checker must reject a pin on the wrong edge.
+check-floorplan-case:
+	@mkdir -p $(CI_BUILD)
+	@if PLACED=tests/cases/floorplan_pin_edge.def PENDING= FLOW_DIR=$(FLOW_DIR) \
+	    $(RUN_ROAD) scripts/check_floorplan.tcl > $(CI_BUILD)/floorplan_pin_edge.log 2>&1; then \
+	    echo "check_floorplan passed tests/cases/floorplan_pin_edge.def"; exit 1; fi
+	@grep -q '^FAIL  pins .*in_valid on east, wanted west' $(CI_BUILD)/floorplan_pin_edge.log || \
+	    { echo "check_floorplan failed tests/cases/floorplan_pin_edge.def for another reason"; \
+	      cat $(CI_BUILD)/floorplan_pin_edge.log; exit 1; }
+	@echo "check_floorplan rejects tests/cases/floorplan_pin_edge.def (in_valid on the east edge)"

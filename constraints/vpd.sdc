@@ -102,12 +102,12 @@ set_input_delay  {*}$ring_reference -min 0.0               [get_ports {scan_in[7
 set_output_delay {*}$ring_reference -max $ring_scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_reference -min 0.0               [get_ports {scan_out[7]}]
 
-# scan enable and reset bypass, which reach both domains
+# The scan enable and the reset bypass are static in each mode. They are timed
+# against core_clk alone, and their paths into the ring domain fall under the
+# core_clk to ring_clk bound below.
 set test_controls [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core_reference -max $core_scan_budget $test_controls
 set_input_delay  {*}$core_reference -min 0.0               $test_controls
-set_input_delay  {*}$ring_reference -max $ring_scan_budget $test_controls -add_delay
-set_input_delay  {*}$ring_reference -min 0.0               $test_controls -add_delay
 
 # ------------------------------------------------------------------------------
 #  Resets
@@ -126,7 +126,14 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # The clocks are asynchronous. Every crossing ends on a two-stage synchronizer
 # or on a payload held stable under a four-phase handshake, so each path is
 # bounded to one core period and its hold check is cut.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# ring_clk to core_clk, from the ring registers only, so that no port delay
+# referenced to ring_clk falls under the bound
+set ring_registers [all_registers -clock ring_clk]
+set_max_delay -ignore_clock_latency $core_period -from $ring_registers -to [get_clocks core_clk]
+set_false_path -hold -from $ring_registers -to [get_clocks core_clk]
+
+# core_clk to ring_clk, from the core registers and from the mode ports above,
+# whose input delay counts towards the bound
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

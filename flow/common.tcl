@@ -36,6 +36,35 @@ proc read_constraints {} {
     set_dont_use [get_lib_cells -quiet $::dont_use]
 }
 
+# Instances and nets share one namespace in a Verilog netlist, so a net that
+# bears an instance's name makes the written netlist unreadable.
+proc check_name_clashes {} {
+    set block [ord::get_db_block]
+    set clashes {}
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            lappend clashes [$net getName]
+        }
+    }
+    if {$clashes ne {}} {
+        error "[llength $clashes] nets share an instance's name, such as [lrange $clashes 0 4]"
+    }
+}
+
+proc check_supply_pins {} {
+    set loose {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {$loose ne {}} {
+        error "[llength $loose] supply pins are not connected, such as [lrange $loose 0 4]"
+    }
+}
+
 proc write_checkpoint {name} {
     write_db $::build/$name.odb
     write_verilog $::build/$name.v
@@ -47,6 +76,56 @@ proc write_checkpoint {name} {
 
 proc report_file {name} {
     return $::reports/$name
+}
+
+# Runs a report into its file. A failed report leaves its error in the file
+# and the log, and always closes the redirection, which would otherwise swallow
+# the rest of the stage's output.
+proc write_report {name script} {
+    set path [report_file $name]
+    sta::redirect_file_begin $path
+    set failed [catch {uplevel 1 $script} message]
+    sta::redirect_file_end
+    if {$failed} {
+        set handle [open $path a]
+        puts $handle "report failed: $message"
+        close $handle
+        puts "WARNING: report $name failed: $message"
+    }
+    return [expr {!$failed}]
+}
+
+# Worst slack, total negative slack and violating endpoints of each path group.
+proc report_groups {stage} {
+    set path [report_file $stage.groups.txt]
+    set handle [open $path w]
+    puts $handle [format "%-14s %10s %12s %10s %10s" group "wns ns" "tns ns" violators endpoints]
+    foreach group [lsort [sta::path_group_names]] {
+        set worst ""
+        set total 0.0
+        set violators 0
+        set ends [find_timing_paths -path_delay max -path_group [list $group] \
+            -group_path_count 1000000 -endpoint_path_count 1]
+        foreach end $ends {
+            set slack [get_property $end slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr violators
+            }
+        }
+        if {$worst eq ""} {
+            set worst "-"
+        } else {
+            set worst [format %.3f $worst]
+        }
+        puts $handle [format "%-14s %10s %12.3f %10d %10d" [string map {" " _} $group] $worst $total \
+            $violators [llength $ends]]
+    }
+    close $handle
+    puts [exec cat $path]
 }
 
 proc report_summary {stage} {
@@ -124,4 +203,173 @@ proc floorplan_regions {} {
         dict set regions ${row}_gap_ce [list [expr {$centre + $width}] $y $east [expr {$y + $height}]]
     }
     return $regions
+}
+
+# ------------------------------------------------------------------------------
+#  Region reports
+# ------------------------------------------------------------------------------
+
+proc box_overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    set width  [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+    set height [expr {min($ay2, $by2) - max($ay1, $by1)}]
+    return [expr {($width > 0 && $height > 0) ? $width * $height : 0.0}]
+}
+
+proc point_region {regions x y} {
+    dict for {name region} $regions {
+        if {$name eq "core"} {
+            continue
+        }
+        lassign $region x1 y1 x2 y2
+        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+            return $name
+        }
+    }
+    return ""
+}
+
+# Density of each region (cell area over the row area inside it), the worst
+# paths through the cells in the middle row's gaps, and the nets that join
+# channel A to channel B.
+proc report_regions {stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set regions [floorplan_regions]
+
+    set row_boxes {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend row_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    }
+
+    set cell_area [dict create]
+    set members [dict create]
+    dict for {name box} $regions {
+        dict set cell_area $name 0.0
+        dict set members $name {}
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        foreach name [list core [point_region $regions $x $y]] {
+            if {$name ne ""} {
+                dict set cell_area $name [expr {[dict get $cell_area $name] + $area}]
+                dict lappend members $name $inst
+            }
+        }
+    }
+
+    set path [report_file $stage.regions.txt]
+    set handle [open $path w]
+    puts $handle [format "%-16s %12s %12s %8s %7s" region "cells um2" "rows um2" density cells]
+    dict for {name region} $regions {
+        set rows 0.0
+        foreach row $row_boxes {
+            set rows [expr {$rows + [box_overlap $region $row]}]
+        }
+        set used [dict get $cell_area $name]
+        set density [expr {$rows > 0 ? 100.0 * $used / $rows : 0.0}]
+        puts $handle [format "%-16s %12.0f %12.0f %7.1f%% %7d" $name $used $rows $density \
+            [llength [dict get $members $name]]]
+    }
+    close $handle
+    puts [exec cat $path]
+
+    # gap paths
+    foreach gap {middle_gap_wc middle_gap_ce} {
+        set pins {}
+        foreach inst [dict get $members $gap] {
+            foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+                lappend pins $pin
+            }
+        }
+        if {$pins eq {}} {
+            set handle [open [report_file $stage.$gap.txt] w]
+            puts $handle "no cells in $gap"
+            close $handle
+            continue
+        }
+        write_report $stage.$gap.txt {
+            report_checks -path_delay max -through $pins -group_path_count 5 -sort_by_slack \
+                -fields {fanout capacitance} -digits 3
+        }
+    }
+
+    # Data nets between the channels, by the gap that their box spans. A net
+    # whose box spans no gap passes over an SRAM.
+    set path [report_file $stage.channel_nets.txt]
+    set handle [open $path w]
+    puts $handle [format "%-40s %-16s %10s %10s" net gap "hpwl um" "worst ns"]
+    set counts [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set sides {}
+        set xs {}
+        set ys {}
+        set clock 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            lappend xs [expr {$x / double($dbu)}]
+            lappend ys [expr {$y / double($dbu)}]
+            set region [point_region $regions [lindex $xs end] [lindex $ys end]]
+            if {$region in {channel_a channel_b}} {
+                dict set sides $region 1
+            }
+        }
+        if {$clock || [dict size $sides] < 2} {
+            continue
+        }
+        set x1 [tcl::mathfunc::min {*}$xs]
+        set x2 [tcl::mathfunc::max {*}$xs]
+        set y1 [tcl::mathfunc::min {*}$ys]
+        set y2 [tcl::mathfunc::max {*}$ys]
+        set gap over_sram
+        foreach name {middle_gap_wc middle_gap_ce} {
+            lassign [dict get $regions $name] gx1 gy1 gx2 gy2
+            if {$x1 < $gx2 && $x2 > $gx1} {
+                set gap $name
+            }
+        }
+        dict incr counts $gap
+        set sta_net [get_nets -quiet [$net getName]]
+        set worst "-"
+        if {$sta_net ne ""} {
+            set slacks {}
+            foreach pin [get_pins -quiet -of_objects $sta_net] {
+                set slack [get_property $pin slack_max]
+                if {[string is double -strict $slack] && abs($slack) < 1e20} {
+                    lappend slacks $slack
+                }
+            }
+            if {$slacks ne {}} {
+                set worst [format %.3f [tcl::mathfunc::min {*}$slacks]]
+            }
+        }
+        puts $handle [format "%-40s %-16s %10.1f %10s" [$net getName] $gap [expr {$x2 - $x1 + $y2 - $y1}] $worst]
+    }
+    close $handle
+    set handle [open $path a]
+    puts $handle ""
+    dict for {gap count} $counts {
+        puts $handle [format "%-16s %6d nets" $gap $count]
+    }
+    close $handle
 }

@@ -75,6 +75,14 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # ------------------------------------------------------------------------------
+#  Routing layers
+# ------------------------------------------------------------------------------
+
+# TopMetal1 and TopMetal2 carry only the grid. Clock nets keep off Metal1,
+# whose pin access the cells need.
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+
+# ------------------------------------------------------------------------------
 #  SRAM rows
 # ------------------------------------------------------------------------------
 
@@ -139,6 +147,28 @@ foreach {name column row orientation} $placement {
     set sram($name) $inst
 }
 
+# Every SRAM must lie inside the core, on the manufacturing grid, and clear of
+# the others.
+set grid [expr {round(0.005 * $dbu)}]
+set names [array names sram]
+foreach name $names {
+    set box [$sram($name) getBBox]
+    if {[$box xMin] < round($core_left * $dbu) || [$box yMin] < round($core_bottom * $dbu) ||
+        [$box xMax] > round($core_right * $dbu) || [$box yMax] > round($core_top * $dbu)} {
+        error "SRAM $name leaves the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        error "SRAM $name is off the manufacturing grid"
+    }
+    foreach other $names {
+        set second [$sram($other) getBBox]
+        if {$other ne $name && [$box xMin] < [$second xMax] && [$second xMin] < [$box xMax] &&
+            [$box yMin] < [$second yMax] && [$second yMin] < [$box yMax]} {
+            error "SRAMs $name and $other overlap"
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 #  Halos
 # ------------------------------------------------------------------------------
@@ -151,7 +181,7 @@ foreach name [array names sram] {
     set y1 [expr {max([$box yMin] - $halo * $dbu, $core_bottom * $dbu)}]
     set x2 [expr {min([$box xMax] + $halo * $dbu, $core_right * $dbu)}]
     set y2 [expr {min([$box yMax] + $halo * $dbu, $core_top * $dbu)}]
-    odb::dbBlockage_create $block [expr {int($x1)}] [expr {int($y1)}] [expr {int($x2)}] [expr {int($y2)}]
+    odb::dbBlockage_create $block [expr {round($x1)}] [expr {round($y1)}] [expr {round($x2)}] [expr {round($y2)}]
 }
 
 # ------------------------------------------------------------------------------

@@ -61,6 +61,8 @@ pdngen
 #  Checks and checkpoint
 # ------------------------------------------------------------------------------
 
+check_supply_pins
+
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }

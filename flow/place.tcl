@@ -13,9 +13,10 @@ set dbu   [$block getDbUnitsPerMicron]
 #  Global placement
 # ------------------------------------------------------------------------------
 
-# Timing-driven placement stays off because it fails on this kit once scan
-# flops are in the netlist.
-global_placement -density 0.55 -pad_left 1 -pad_right 1
+# Timing-driven, at a density above the core's own utilization, so that each
+# pipeline step packs around its registers. At 0.55 without timing the worst
+# core_clk slack before repair was -2.44 ns, at 0.65 with timing -0.43 ns.
+global_placement -density 0.65 -pad_left 1 -pad_right 1 -timing_driven
 
 # ------------------------------------------------------------------------------
 #  Scan chains
@@ -26,6 +27,17 @@ scan_stitch [report_file 4_place.scan.txt]
 # ------------------------------------------------------------------------------
 #  Tie cells
 # ------------------------------------------------------------------------------
+
+# Instances and nets share one namespace in the netlist that is written out,
+# so a new name must be free among both.
+proc free_name {block base} {
+    set name $base
+    set suffix 0
+    while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL"} {
+        set name ${base}_[incr suffix]
+    }
+    return $name
+}
 
 # Synthesis gives every constant pin its own tie cell, which is one for each
 # flop without a reset. Neighbouring pins now share a tie cell, up to the
@@ -63,9 +75,8 @@ proc share_ties {master port limit} {
     set count 0
     for {set first 0} {$first < [llength $ordered]} {incr first $limit} {
         set group [lrange $ordered $first [expr {$first + $limit - 1}]]
-        set name "tie_${master}_$count"
-        set tie [odb::dbInst_create $block $library $name]
-        set net [odb::dbNet_create $block $name]
+        set tie [odb::dbInst_create $block $library [free_name $block tie_${master}_$count]]
+        set net [odb::dbNet_create $block [free_name $block [$tie getName]_net]]
         [$tie findITerm $port] connect $net
         set x 0.0
         set y 0.0
@@ -113,116 +124,21 @@ check_placement -verbose
 
 estimate_parasitics -placement
 
-report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 3 \
-    > [report_file 4_place.paths.txt]
-report_checks -path_delay max -path_group core_clk -group_path_count 10 -digits 3 \
-    > [report_file 4_place.core_clk.txt]
-# Worst slack and violating endpoints of each path group.
-set handle [open [report_file 4_place.groups.txt] w]
-puts $handle [format "%-14s %10s %10s %10s" group "wns ns" "tns ns" violators]
-foreach group {core_clk ring_clk {path delay} asynchronous} {
-    set scratch [report_file 4_place.group.tmp]
-    report_checks -path_delay max -path_group $group -group_path_count 100000 -endpoint_path_count 1 \
-        -format end -digits 3 > $scratch
-    set worst ""
-    set total 0.0
-    set violators 0
-    foreach line [split [exec cat $scratch] "\n"] {
-        if {[regexp {(-?[0-9.]+) \((VIOLATED|MET)\)$} $line -> slack]} {
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-            }
-            if {$slack < 0} {
-                set total [expr {$total + $slack}]
-                incr violators
-            }
-        }
-    }
-    file delete $scratch
-    puts $handle [format "%-14s %10s %10.1f %10d" [string map {" " _} $group] $worst $total $violators]
+write_report 4_place.paths.txt {
+    report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 3
 }
-close $handle
-puts [exec cat [report_file 4_place.groups.txt]]
+write_report 4_place.core_clk.txt {
+    report_checks -path_delay max -path_group core_clk -group_path_count 20 -endpoint_path_count 1 \
+        -fields {fanout} -digits 3
+}
+write_report 4_place.drv.txt {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_groups 4_place
+report_regions 4_place
 
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 4_place.drv.txt]
-
-# Density of each region: cell area over the row area inside it.
-proc overlap {a b} {
-    lassign $a ax1 ay1 ax2 ay2
-    lassign $b bx1 by1 bx2 by2
-    set width  [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
-    set height [expr {min($ay2, $by2) - max($ay1, $by1)}]
-    return [expr {($width > 0 && $height > 0) ? $width * $height : 0.0}]
-}
-
-set regions [floorplan_regions]
-set row_boxes {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend row_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
-}
-set members [dict create]
-dict for {name box} $regions {
-    dict set cell_area $name 0.0
-    dict set members $name {}
-}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isFiller]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    dict for {name region} $regions {
-        lassign $region x1 y1 x2 y2
-        if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-            dict set cell_area $name [expr {[dict get $cell_area $name] + $area}]
-            dict lappend members $name $inst
-        }
-    }
-}
-
-set handle [open [report_file 4_place.regions.txt] w]
-puts $handle [format "%-16s %12s %12s %8s %7s" region "cells um2" "rows um2" density cells]
-dict for {name region} $regions {
-    set rows 0.0
-    foreach row $row_boxes {
-        set rows [expr {$rows + [overlap $region $row]}]
-    }
-    set used [dict get $cell_area $name]
-    set density [expr {$rows > 0 ? 100.0 * $used / $rows : 0.0}]
-    puts $handle [format "%-16s %12.0f %12.0f %7.1f%% %7d" $name $used $rows $density \
-        [llength [dict get $members $name]]]
-}
-close $handle
-puts [exec cat [report_file 4_place.regions.txt]]
-
-# Worst paths through the cells in the gaps of the middle row.
-foreach gap {middle_gap_wc middle_gap_ce} {
-    set pins {}
-    foreach inst [dict get $members $gap] {
-        set cell [sta::find_instance [$inst getName]]
-        set iterator [$cell pin_iterator]
-        while {[$iterator has_next]} {
-            lappend pins [$iterator next]
-        }
-        $iterator finish
-    }
-    set path [report_file 4_place.$gap.txt]
-    if {$pins eq {}} {
-        set handle [open $path w]
-        puts $handle "no cells in $gap"
-        close $handle
-        continue
-    }
-    report_checks -path_delay max -path_group core_clk -through $pins -group_path_count 5 -sort_by_slack \
-        -fields {fanout} -digits 3 > $path
-}
-
-set core_area  [expr {[[$block getCoreArea] dx] * double([[$block getCoreArea] dy]) / ($dbu * $dbu)}]
-set used_area  0.0
+set core_area [expr {[[$block getCoreArea] dx] * double([[$block getCoreArea] dy]) / ($dbu * $dbu)}]
+set used_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isFiller]} {
@@ -237,4 +153,12 @@ close $handle
 puts [exec cat [report_file 4_place.utilization.txt]]
 
 report_summary 4_place
+
+# ------------------------------------------------------------------------------
+#  Checkpoint
+# ------------------------------------------------------------------------------
+
+global_connect
+check_supply_pins
+check_name_clashes
 write_db $::build/4_place.odb
