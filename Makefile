@@ -137,6 +137,71 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
 #  Verification and sign-off
 # ==============================================================================
 
+SIGNOFF_BUILD  ?= build/signoff
+
+.PHONY: model test signoff
+
+# Regenerate the bench cases from the reference model
+model:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# The README's test command
+test: ci
+
+# ------------------------------------------------------------------------------
+#  Scan shift and four-state checks
+# ------------------------------------------------------------------------------
+
+DFT_BUILD      ?= build/dft
+SCAN_DB        ?= $(FLOW_BUILD)/4_place.odb
+SCAN_RUN       := scripts/scan_shift/run.sh
+FOUR_STATE_RUN := scripts/four_state/run.sh
+FAULTY_RTL     := $(DFT_BUILD)/four_state/out_flags_rtl
+
+.PHONY: check-scan check-scan-cases check-scan-open-chain check-scan-hold-gate
+.PHONY: check-four-state check-four-state-case
+
+check-scan: $(SCAN_DB)
+	$(SCAN_RUN) $(SCAN_DB) $(DFT_BUILD)/scan/$(basename $(notdir $(SCAN_DB)))
+
+check-scan-cases: check-scan-open-chain check-scan-hold-gate
+
+# The check must reject chain 3 opened at its middle flop.
+check-scan-open-chain: $(SCAN_DB)
+	@mkdir -p $(DFT_BUILD)
+	@if $(SCAN_RUN) $(SCAN_DB) $(DFT_BUILD)/scan/open_chain open-chain=3 > $(DFT_BUILD)/scan_open_chain.log 2>&1; then \
+	    echo "scan check passed a netlist with chain 3 open"; exit 1; fi
+	@grep -q '^FAIL  trace  chain 3 is tied to a constant' $(DFT_BUILD)/scan_open_chain.log || \
+	    { echo "scan check failed the open chain for another reason"; cat $(DFT_BUILD)/scan_open_chain.log; exit 1; }
+	@echo "scan check rejects chain 3 opened at its middle flop"
+
+# The check must reject a clock gate whose test enable is tied low.
+check-scan-hold-gate: $(SCAN_DB)
+	@mkdir -p $(DFT_BUILD)
+	@if $(SCAN_RUN) $(SCAN_DB) $(DFT_BUILD)/scan/hold_gate hold-gate > $(DFT_BUILD)/scan_hold_gate.log 2>&1; then \
+	    echo "scan check passed a netlist with a clock gate closed in shift"; exit 1; fi
+	@grep -q '^FAIL  shift  chain [0-7] cycle' $(DFT_BUILD)/scan_hold_gate.log || \
+	    { echo "scan check failed the closed clock gate for another reason"; cat $(DFT_BUILD)/scan_hold_gate.log; exit 1; }
+	@echo "scan check rejects a clock gate closed in shift"
+
+check-four-state: $(RTL)
+	$(FOUR_STATE_RUN) $(RTL_DIR) $(DFT_BUILD)/four_state/rtl
+
+# The check must reject stream_out without the reset of out_flags.
+check-four-state-case: $(RTL) tests/cases/four_state_out_flags.sed
+	@rm -rf $(FAULTY_RTL)
+	@mkdir -p $(FAULTY_RTL)
+	@cp $(RTL) $(FAULTY_RTL)/
+	@sed -i -f tests/cases/four_state_out_flags.sed $(FAULTY_RTL)/stream_out.sv
+	@if cmp -s $(RTL_DIR)/stream_out.sv $(FAULTY_RTL)/stream_out.sv; then \
+	    echo "tests/cases/four_state_out_flags.sed no longer matches $(RTL_DIR)/stream_out.sv"; exit 1; fi
+	@if $(FOUR_STATE_RUN) $(FAULTY_RTL) $(DFT_BUILD)/four_state/out_flags > $(DFT_BUILD)/four_state_out_flags.log 2>&1; then \
+	    echo "four-state check passed stream_out without the reset of out_flags"; exit 1; fi
+	@grep -q '^FAIL  four_state  out_flags is x' $(DFT_BUILD)/four_state_out_flags.log || \
+	    { echo "four-state check failed for another reason"; cat $(DFT_BUILD)/four_state_out_flags.log; exit 1; }
+	@echo "four-state check rejects stream_out without the reset of out_flags"
+
+
 # ==============================================================================
 #  Continuous integration
 # ==============================================================================
@@ -148,7 +213,7 @@ FLOORPLAN_DB   := $(FLOW_BUILD)/2_floorplan.odb
 
 .PHONY: ci ci-sources ci-early check-floorplan check-floorplan-case
 
-ci: ci-sources place ci-early check-floorplan-case check-floorplan
+ci: ci-sources check-four-state check-four-state-case place ci-early check-floorplan-case check-floorplan check-scan check-scan-cases
 
 ci-sources:
 	$(SIGNOFF) run signoff/vpd.toml --only lock,design,bench,mutants --out $(CI_BUILD)/sources
