@@ -91,7 +91,7 @@ table.
      - The latency table gave 35 cycles, leaving out phase spreading and the two product
        stages.
      - Minor
-     - Schedule written phase by phase, L = 44 at CPR = 3.
+     - Schedule written phase by phase, L = 45 at CPR = 3.
      - All bench runs check L on each ray, and workload reports the latency figure.
    * - DR-9
      - SRAM input hold understated (A_ADDR up to 1.38 ns at slow), the clock advance

@@ -13,7 +13,7 @@ all that can be seen at the ports and registers. Function, formats and timing ar
 given in the VPD Block Specification.
 
 ``CYCLES_PER_RAY`` (written CPR) is the parameter of module ``vpd``, 2 or 3, with 3 as the
-default. L is the fixed latency, 44 core cycles at CPR = 3.
+default. L is the fixed latency, 45 core cycles at CPR = 3 and 41 at CPR = 2.
 
 
 1 Ports

@@ -33,7 +33,7 @@ ring_clk            25 MHz (40 ns), asynchronous to core_clk
 Ray slot            ``CYCLES_PER_RAY`` core cycles, 2 or 3, planned 3 (written CPR below)
 Throughput          one ray per slot, 40 M rays/s at CPR = 3 and 60 M rays/s at CPR = 2,
                     against 33 M rays/s for a sector at 8,000 views/s
-Latency             L = 44 core cycles at CPR = 3, the same for all rays
+Latency             L = 45 core cycles at CPR = 3 and 41 at CPR = 2, the same for all rays
 Memories            nine 512x64 single-port SRAMs, four for views and five for coefficients
 Size                about 32,000 placed cells planned, about 34,000 estimated at CPR = 3
                     (section 9)
@@ -265,8 +265,8 @@ view_buffer  2 to 5    4      reads both stored views, writes the new sample, la
 resampler    5 to 9           interpolation and pairing
 calib_store  7 to 19   5      coefficient reads per ray, coefficient writes from the ring
 seed         9 to 19          quadratic inverse polynomial, steps S1 and S2
-newton       19 to 43         steps N1, N2, reciprocal, N3, F, update and clamp
-stream_out   5 to 44          tag delay line, east port register, ray counting, in-flight
+newton       19 to 44         steps N1, N2, reciprocal, N3, F, update and clamp
+stream_out   5 to 45          tag delay line, east port register, ray counting, in-flight
 ring_node                     ring register stage, frames, crossings, configuration, counters
 ===========  ========  =====  ==============================================================
 
@@ -292,17 +292,22 @@ Stage  Contents
 14     S1 sums, and the calib1 and calib2 words
 19     W0, I0, and the calib3 and calib4 words
 24     N1 sums
-29     rL, rH, D and the residual saturation, N3 input bank
-30     abs(D), sign of D, ill
+29     residual sums eL and eH with their rounding constant, and D
+30     abs(D), sign of D, ill, and rL, rH and the residual saturation as the N3 input bank
 31     k and m
 32     y0
-34     e, nW and nI
-35     t
+34     e
+35     t, nW and nI
 38     y1, F input bank
 42     step values, shifted and signed
-43     W1, I1, clamp and flags
-44     east port register
+43     W1 and I1, ill and range flags
+44     water, iodine, clamp flag
+45     east port register
 =====  ======================================================================================
+
+A configuration register is read in the cycle before the stage that it feeds. WEIGHT_LOW
+and WEIGHT_HIGH are read in cycle 5 for stage 6, DET_THRESHOLD in cycle 29 for stage 30, and
+the four clamp limits in cycle 43 for stage 44.
 
 Each coefficient word is visible for only CPR cycles, because the next ray reloads the
 capture register. The solver therefore carries a0 and a1 from stage 14 to stage 19 through
@@ -334,7 +339,7 @@ S1     9       7         3            4            14
 S2     14      6         2            3            19
 N1     19      15        5            8            24
 N2     24      8         3            4            29
-N3     29      4         2            2            34
+N3     30      4         2            2            35
 E      32      1         1            1            35
 Y      35      1         1            1            38
 F      38      2         1            1            42
@@ -344,8 +349,11 @@ Total          45        19           25
 Steps E (e = m y0) and Y (y1 from y0 t) are the two dependent products of the reciprocal,
 each on a separate multiplier. The single-product steps R, E and Y do not wait for further
 phases and register their results one cycle after the product is ready (xL and xH at 9, t
-at 35, y1 at 38). F registers its shifted and signed results one cycle after its last
-product.
+at 35, y1 at 38). N2 registers the residual sums and D at 29, and rL and rH are shifted
+and saturated one cycle later, so N3 starts at 30. This costs no latency, because N3 still
+finishes well ahead of the reciprocal. F registers its shifted and signed results one cycle
+after its last product. The update registers W1 and I1 one cycle later, and the clamp
+compare and select register the results one cycle after that.
 
 3.4 Schedule at CPR = 3
 -----------------------
@@ -370,8 +378,8 @@ N1     2      21     a4·I0     b2·W0     b3·I0     b3·W0    b4·I0    23
 N2     0      24     a2·sWW    a3·sWI    a4·sII                      26
 N2     1      25     b2·sWW    b3·sWI    b4·sII                      27
 N2     2      26     J00·J11   J01·J10                               28
-N3     0      29     J11·rL    J01·rH                                31
-N3     1      30     J00·rH    J10·rL                                32
+N3     0      30     J11·rL    J01·rH                                32
+N3     1      31     J00·rH    J10·rL                                33
 E      0      32     m·y0                                            34
 Y      0      35     y0·t                                            37
 F      0      38     nW·y1                                           40
@@ -382,8 +390,9 @@ F      1      39     nI·y1                                           41
 -----------
 
 A sample on the west pins in cycle 0 gives its ray in the east port register in cycle L.
-At CPR = 3, L is 44 core cycles, which is 8 below the specification's bound of 52. The
-latency is the same for all rays, and the testbench checks it on each one.
+L is 4 CPR + 33 core cycles, 45 at CPR = 3 and 41 at CPR = 2. At CPR = 3 it is 7 below the
+specification's bound of 52. The latency is the same for all rays, and the testbench checks
+it on each one.
 
 
 4 Memories

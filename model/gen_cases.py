@@ -104,7 +104,7 @@ cycle in which a core reset ends may find the ring still seeing the core in
 reset, so its accepted bit is free ([20]). A coefficient read after a core
 reset cut a broadcast may return the old or the new value of every column
 ([21]), while the other coefficients of the same SRAM word must be unchanged. A configuration write sent in the middle of a view gives
-ALT words for the rays that may see either value, from 46 cycles before its
+ALT words for the rays that may see either value, from 47 cycles before its
 earliest execution to its latest.
 """
 

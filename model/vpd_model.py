@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 from arith import CONFIG_DEFAULTS, FLAG_CLAMP, FLAG_ILL, FLAG_RANGE, FLAG_STALE, solve_ray
 
 CYCLES_PER_RAY = 3
-LATENCY = 44
+LATENCY = 45
 ROWS = 8
 COLUMNS = 512
 COEFFICIENTS = 20

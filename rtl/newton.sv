@@ -30,18 +30,21 @@ module newton #(
 );
 
   // Schedule, in cycles after in_valid. The reciprocal shows 9 cycles after
-  // the determinant, and F then takes two phases, the shift and the update.
+  // the determinant. N3 waits one cycle for the residual saturation, which
+  // costs nothing because it finishes well ahead of the reciprocal. F takes
+  // two phases and then the shift, the update and the clamp, one cycle each.
   localparam int STEP     = CYCLES_PER_RAY + 2;
   localparam int N2_START = STEP;
-  localparam int N3_START = 2 * STEP;
-  localparam int N3_DONE  = 3 * STEP;
-  localparam int F_START  = N3_START + 9;
-  localparam int LATENCY  = F_START + 5;
+  localparam int N2_DONE  = 2 * STEP;
+  localparam int N3_START = N2_DONE + 1;
+  localparam int N3_DONE  = N3_START + STEP;
+  localparam int F_START  = N2_DONE + 9;
+  localparam int LATENCY  = F_START + 6;
 
   // The numerators must hold in cycles F_START and F_START + 1, the tail in
-  // cycles LATENCY - 2 and LATENCY - 1.
+  // cycles LATENCY - 3 and LATENCY - 2.
   localparam int NUMERATOR_DELAY = F_START + 2 - CYCLES_PER_RAY - N3_DONE;
-  localparam int TAIL_DELAY      = LATENCY - CYCLES_PER_RAY - N3_DONE;
+  localparam int TAIL_DELAY      = LATENCY - 1 - CYCLES_PER_RAY - N3_DONE;
 
   function automatic logic [15:0] saturate(input logic signed [39:0] value);
     if (value[39:15] == '0 || value[39:15] == '1) begin
@@ -299,18 +302,45 @@ module newton #(
     assign p2[j] = 40'($signed(n2_product[j]));
   end
 
-  logic signed [39:0] low_residual;
-  logic signed [39:0] high_residual;
+  // The residual sums are registered with their rounding constant, and the
+  // shift and saturation follow in the next cycle. They stay below 2**34 in
+  // magnitude, so 36 bits hold them.
+  logic signed [35:0] low_residual;
+  logic signed [35:0] high_residual;
   logic signed [32:0] determinant;
 
-  assign low_residual  = (40'(late_low_partial) - ((p2[0] + p2[1] + p2[2]) <<< 1) + 40'sd512) >>> 10;
-  assign high_residual = (40'(late_high_partial) - ((p2[3] + p2[4] + p2[5]) <<< 1) + 40'sd512) >>> 10;
+  assign low_residual  = 36'(late_low_partial) - (36'(p2[0] + p2[1] + p2[2]) <<< 1) + 36'sd512;
+  assign high_residual = 36'(late_high_partial) - (36'(p2[3] + p2[4] + p2[5]) <<< 1) + 36'sd512;
   assign determinant   = 33'(p2[6]) - 33'(p2[7]);
+
+  logic signed [35:0] summed_low;
+  logic signed [35:0] summed_high;
+  logic        [32:0] summed_determinant;
+  logic        [63:0] summed_jacobian;
+  logic        [15:0] summed_water;
+  logic        [15:0] summed_iodine;
+
+  ray_register #(
+    .WIDTH (201)
+  ) n2_sum_bank (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (ray_valid[N2_DONE-1]),
+    .d       ({low_residual, high_residual,
+               determinant, late_jacobian, late_water, late_iodine}),
+    .q       ({summed_low, summed_high, summed_determinant, summed_jacobian,
+               summed_water, summed_iodine})
+  );
+
+  logic signed [39:0] low_shifted;
+  logic signed [39:0] high_shifted;
+
+  assign low_shifted  = 40'(summed_low) >>> 10;
+  assign high_shifted = 40'(summed_high) >>> 10;
 
   logic        [15:0] residual_low;
   logic        [15:0] residual_high;
   logic               residual_range;
-  logic        [32:0] n3_determinant;
   logic        [15:0] n3_jacobian_00;
   logic        [15:0] n3_jacobian_01;
   logic        [15:0] n3_jacobian_10;
@@ -319,15 +349,15 @@ module newton #(
   logic        [15:0] n3_iodine;
 
   ray_register #(
-    .WIDTH (162)
-  ) n2_sum_bank (
+    .WIDTH (129)
+  ) residual_bank (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (ray_valid[N3_START-1]),
-    .d       ({saturate(low_residual), saturate(high_residual),
-               saturates(low_residual) || saturates(high_residual),
-               determinant, late_jacobian, late_water, late_iodine}),
-    .q       ({residual_low, residual_high, residual_range, n3_determinant,
+    .d       ({saturate(low_shifted), saturate(high_shifted),
+               saturates(low_shifted) || saturates(high_shifted),
+               summed_jacobian, summed_water, summed_iodine}),
+    .q       ({residual_low, residual_high, residual_range,
                n3_jacobian_00, n3_jacobian_01, n3_jacobian_10, n3_jacobian_11,
                n3_water, n3_iodine})
   );
@@ -373,8 +403,8 @@ module newton #(
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .valid       (ray_valid[N3_START+8:N3_START]),
-    .determinant (n3_determinant),
+    .valid       (ray_valid[N2_DONE+8:N2_DONE]),
+    .determinant (summed_determinant),
     .threshold   (det_threshold),
     .negative    (negative),
     .ill         (ill),
@@ -384,18 +414,23 @@ module newton #(
 
   // ---- Numerator sums and ray tail -----------------------------------------
 
+  // The sign, ill flag and shift of the reciprocal are gone one cycle
+  // before the numerator sums, so they are copied here as well.
   logic [15:0] n3_late_water;
   logic [15:0] n3_late_iodine;
   logic        n3_late_range;
+  logic        late_negative;
+  logic        late_ill;
+  logic [4:0]  late_shift;
 
   ray_register #(
-    .WIDTH (33)
+    .WIDTH (40)
   ) n3_late_bank (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (ray_valid[N3_START+CYCLES_PER_RAY-1]),
-    .d       ({n3_water, n3_iodine, residual_range}),
-    .q       ({n3_late_water, n3_late_iodine, n3_late_range})
+    .d       ({n3_water, n3_iodine, residual_range, negative, ill, step_shift}),
+    .q       ({n3_late_water, n3_late_iodine, n3_late_range, late_negative, late_ill, late_shift})
   );
 
   logic signed [39:0] water_numerator;
@@ -414,7 +449,7 @@ module newton #(
     .scan_en (scan_en),
     .load    (ray_valid[N3_DONE-1]),
     .d       ({saturate(water_numerator), saturate(iodine_numerator),
-               n3_late_water, n3_late_iodine, negative, ill, step_shift,
+               n3_late_water, n3_late_iodine, late_negative, late_ill, late_shift,
                n3_late_range || saturates(water_numerator) || saturates(iodine_numerator)}),
     .q       ({numerators, tail})
   );
@@ -500,32 +535,36 @@ module newton #(
   ) step_bank (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (ray_valid[LATENCY-2]),
+    .load    (ray_valid[LATENCY-3]),
     .d       ({water_shifted, iodine_shifted}),
     .q       ({water_step, iodine_step})
   );
 
-  // ---- Update and clamp ----------------------------------------------------
+  // ---- Update --------------------------------------------------------------
 
-  // The bounds are tested on their own sums, in parallel with the update.
-  logic signed [33:0] water_step_rounded;
-  logic signed [33:0] iodine_step_rounded;
-  logic signed [33:0] water_updated;
-  logic signed [33:0] iodine_updated;
-  logic signed [33:0] water_over_min;
-  logic signed [33:0] iodine_over_min;
-  logic signed [33:0] water_under_max;
-  logic signed [33:0] iodine_under_max;
+  // W1 and I1 stay within 31 bits and a sign, so 32 bits are kept.
+  logic signed [31:0] water_updated;
+  logic signed [31:0] iodine_updated;
 
-  assign water_step_rounded  = 34'(water_step >>> 1) + 34'($signed({1'b0, water_step[0]}));
-  assign iodine_step_rounded = 34'(iodine_step >>> 1) + 34'($signed({1'b0, iodine_step[0]}));
+  assign water_updated  = 32'(tail_water) + (water_step >>> 1) + 32'($signed({1'b0, water_step[0]}));
+  assign iodine_updated = 32'(tail_iodine) + (iodine_step >>> 1) + 32'($signed({1'b0, iodine_step[0]}));
 
-  assign water_updated    = 34'(tail_water) + water_step_rounded;
-  assign iodine_updated   = 34'(tail_iodine) + iodine_step_rounded;
-  assign water_over_min   = 34'(tail_water) + water_step_rounded - 34'($signed(water_min));
-  assign iodine_over_min  = 34'(tail_iodine) + iodine_step_rounded - 34'($signed(iodine_min));
-  assign water_under_max  = 34'($signed(water_max)) - 34'(tail_water) - water_step_rounded;
-  assign iodine_under_max = 34'($signed(iodine_max)) - 34'(tail_iodine) - iodine_step_rounded;
+  logic signed [31:0] water_sum;
+  logic signed [31:0] iodine_sum;
+  logic               sum_ill;
+  logic               sum_range;
+
+  ray_register #(
+    .WIDTH (66)
+  ) sum_bank (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (ray_valid[LATENCY-2]),
+    .d       ({water_updated, iodine_updated, tail_ill, tail_range && !tail_ill}),
+    .q       ({water_sum, iodine_sum, sum_ill, sum_range})
+  );
+
+  // ---- Clamp ---------------------------------------------------------------
 
   // A lower bound above the upper one still gives min(max(x, lower), upper).
   logic        water_below;
@@ -539,15 +578,15 @@ module newton #(
   logic        water_changed;
   logic        iodine_changed;
 
-  assign water_below    = water_over_min[33];
-  assign water_above    = water_under_max[33];
+  assign water_below    = water_sum < 32'($signed(water_min));
+  assign water_above    = water_sum > 32'($signed(water_max));
   assign water_crossed  = $signed(water_min) > $signed(water_max);
-  assign iodine_below   = iodine_over_min[33];
-  assign iodine_above   = iodine_under_max[33];
+  assign iodine_below   = iodine_sum < 32'($signed(iodine_min));
+  assign iodine_above   = iodine_sum > 32'($signed(iodine_max));
   assign iodine_crossed = $signed(iodine_min) > $signed(iodine_max);
 
   always_comb begin
-    water_clamped = water_updated[15:0];
+    water_clamped = water_sum[15:0];
     if (water_below) begin
       water_clamped = water_crossed ? water_max : water_min;
     end else if (water_above) begin
@@ -556,7 +595,7 @@ module newton #(
   end
 
   always_comb begin
-    iodine_clamped = iodine_updated[15:0];
+    iodine_clamped = iodine_sum[15:0];
     if (iodine_below) begin
       iodine_clamped = iodine_crossed ? iodine_max : iodine_min;
     end else if (iodine_above) begin
@@ -564,8 +603,8 @@ module newton #(
     end
   end
 
-  assign water_changed  = water_above || (water_below && !(water_crossed && water_under_max == '0));
-  assign iodine_changed = iodine_above || (iodine_below && !(iodine_crossed && iodine_under_max == '0));
+  assign water_changed  = water_above || (water_below && !(water_crossed && water_sum == 32'($signed(water_max))));
+  assign iodine_changed = iodine_above || (iodine_below && !(iodine_crossed && iodine_sum == 32'($signed(iodine_max))));
 
   ray_register #(
     .WIDTH (35)
@@ -573,8 +612,8 @@ module newton #(
     .clk     (clk),
     .scan_en (scan_en),
     .load    (ray_valid[LATENCY-1]),
-    .d       ({water_clamped, iodine_clamped, tail_ill,
-               water_changed || iodine_changed, tail_range && !tail_ill}),
+    .d       ({water_clamped, iodine_clamped, sum_ill,
+               water_changed || iodine_changed, sum_range}),
     .q       ({out_water, out_iodine, out_ill, out_clamp, out_range})
   );
 

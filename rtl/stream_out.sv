@@ -42,7 +42,7 @@ module stream_out #(
   localparam int STEP              = CYCLES_PER_RAY + 2;
   localparam int RESAMPLER_LATENCY = 4;
   localparam int SEED_LATENCY      = 2 * STEP;
-  localparam int NEWTON_LATENCY    = 2 * STEP + 14;
+  localparam int NEWTON_LATENCY    = 2 * STEP + 15;
   localparam int RESULT_STAGE      = 5 + RESAMPLER_LATENCY + SEED_LATENCY + NEWTON_LATENCY;
   localparam int BANKS             = (RESULT_STAGE - 5) / CYCLES_PER_RAY;
 
