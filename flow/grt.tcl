@@ -1,0 +1,87 @@
+# ==============================================================================
+#  grt.tcl    global route, antenna repair and routed estimates
+# ==============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/corners.tcl
+set ::clock_tree_built 1
+load_checkpoint $::build/5_cts.odb {slow fast}
+
+# ------------------------------------------------------------------------------
+#  Layers
+# ------------------------------------------------------------------------------
+
+set_routing_layers -signal Metal1-Metal5
+
+# Metal1 holds the rails and most cell pins, and a crowded Metal2 slows
+# detailed routing most, so the lower layers keep the larger reserves.
+set_global_routing_layer_adjustment Metal1 0.80
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ------------------------------------------------------------------------------
+#  Global route
+# ------------------------------------------------------------------------------
+
+pin_access
+
+# Overflow stops the stage. The congested database is kept for the viewer.
+if {[catch {
+    global_route \
+        -congestion_iterations 100 \
+        -congestion_report_file [report_file 6_grt.congestion.rpt] \
+        -verbose
+} message]} {
+    write_db $::build/6_grt.failed.odb
+    error "global route left overflow: $message"
+}
+
+# ------------------------------------------------------------------------------
+#  Repair on routed estimates
+# ------------------------------------------------------------------------------
+
+# Setup reads about 0.6 ns worse on routed estimates than on placement ones,
+# and hold can miss by tens of picoseconds at the fast corner. The changed
+# cells are placed and routed incrementally.
+estimate_parasitics -global_routing
+set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
+set hold_before [count_masters $::hold_cells]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.0 -max_utilization 70
+unset_dont_use [get_lib_cells $::hold_cells]
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+set_dont_use [get_lib_cells $::hold_cells]
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file 6_grt.congestion_repair.rpt]
+set hold_added [expr {[count_masters $::hold_cells] - $hold_before}]
+
+# ------------------------------------------------------------------------------
+#  Antennas
+# ------------------------------------------------------------------------------
+
+set diodes_before [count_masters $::antenna_cell]
+repair_antennas $::antenna_cell -iterations 5 -ratio_margin 20
+set diodes [expr {[count_masters $::antenna_cell] - $diodes_before}]
+check_placement -verbose
+check_antennas -report_file [report_file 6_grt.antenna.txt]
+set antenna_nets [ant::antenna_violation_count]
+
+# ------------------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+report_paths 6_grt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file 6_grt.drv.txt]
+report_stage 6_grt [list \
+    "setup wns before repair ns" [format %.3f [expr {$setup_before * 1e9}]] \
+    "hold cells added"           $hold_added \
+    "hold cells total"           [count_masters $::hold_cells] \
+    "antenna diodes"             $diodes \
+    "antenna violations"         $antenna_nets]
+
+write_db $::build/6_grt.odb
