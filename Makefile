@@ -35,7 +35,8 @@ STAMPS         := $(FLOW_BUILD)/stamps
 LOGS           := $(FLOW_BUILD)/logs
 STAMP          := $(PYTHON) $(FLOW_DIR)/stamp.py
 RTL            := $(sort $(wildcard $(RTL_DIR)/*.sv))
-COMMON         := $(FLOW_DIR)/common.tcl $(FLOW_BUILD)/tech/tech.tcl $(FLOW_BUILD)/tech/layer_rc.tcl
+COMMON         := $(FLOW_DIR)/common.tcl $(FLOW_BUILD)/tech/tech.tcl $(FLOW_BUILD)/tech/layer_rc.tcl \
+                  $(wildcard $(FLOW_DIR)/layer_rc_fitted.tcl)
 SDC_INPUTS     := $(sort $(wildcard $(dir $(SDC_FILE))*.sdc)) SDC_FILE=$(SDC_FILE)
 RUN_ROAD        = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
 
@@ -201,6 +202,83 @@ check-four-state-case: $(RTL) tests/cases/four_state_out_flags.sed
 	    { echo "four-state check failed for another reason"; cat $(DFT_BUILD)/four_state_out_flags.log; exit 1; }
 	@echo "four-state check rejects stream_out without the reset of out_flags"
 
+
+# ------------------------------------------------------------------------------
+#  RC fit, correlation and stage margins
+# ------------------------------------------------------------------------------
+
+RC_BUILD       ?= build/rc
+RC_ROAD         = $(OPENROAD) -no_init -no_splash -exit -threads 4
+FINAL_DB       := $(FLOW_BUILD)/8_final.odb
+FINAL_SPEF     := $(RC_BUILD)/8_final.nom.spef $(RC_BUILD)/8_final.slow.spef $(RC_BUILD)/8_final.fast.spef
+RC_TABLE       ?= $(RC_BUILD)/layer_rc_fitted.tcl
+STAGE_TABLES   ?= $(FLOW_BUILD)/tech/layer_rc.tcl $(wildcard $(FLOW_DIR)/layer_rc_fitted.tcl)
+CHECKPOINTS    := 1_synth 4_place 5_cts 6_grt signoff
+RC_SCRIPTS     := scripts/rc/common.tcl
+
+export RC_BUILD
+
+.PHONY: rc-extract rc-fit rc-correlation stage-margins implementation-report rc-cases \
+        $(foreach stage,$(CHECKPOINTS),stage-margin-$(stage))
+
+$(FINAL_SPEF) &: $(FINAL_DB) scripts/rc/extract.tcl $(RC_SCRIPTS)
+	DATABASE=$(FINAL_DB) $(RC_ROAD) scripts/rc/extract.tcl
+
+$(RC_BUILD)/layer_rc_fitted.tcl: $(FINAL_SPEF) scripts/rc/fit.tcl $(RC_SCRIPTS)
+	DATABASE=$(FINAL_DB) $(RC_ROAD) scripts/rc/fit.tcl
+
+rc-extract: $(FINAL_SPEF)
+rc-fit: $(RC_BUILD)/layer_rc_fitted.tcl
+
+rc-correlation: $(RC_TABLE) $(FINAL_SPEF)
+	DATABASE=$(FINAL_DB) RC_TABLE=$(RC_TABLE) $(RC_ROAD) scripts/rc/correlation.tcl
+
+# Each checkpoint is timed in a session of its own.
+stage-margin-1_synth: $(FLOW_BUILD)/1_synth.v
+stage-margin-4_place: $(FLOW_BUILD)/4_place.odb
+stage-margin-5_cts:   $(FLOW_BUILD)/5_cts.odb
+stage-margin-6_grt:   $(FLOW_BUILD)/6_grt.odb
+stage-margin-signoff: $(FINAL_SPEF)
+$(foreach stage,$(CHECKPOINTS),stage-margin-$(stage)):
+	STAGE=$(@:stage-margin-%=%) RC_TABLES="$(STAGE_TABLES)" $(RC_ROAD) scripts/stage_margins.tcl
+
+stage-margins: $(foreach stage,$(CHECKPOINTS),stage-margin-$(stage))
+	$(RC_ROAD) scripts/stage_margins_table.tcl
+
+implementation-report: $(FINAL_SPEF)
+	DATABASE=$(FINAL_DB) $(RC_ROAD) scripts/implementation_report.tcl
+
+# Each script must reject its bad input, and for the stated reason.
+RC_CASES       := $(RC_BUILD)/cases
+
+define rc_case
+	@mkdir -p $(RC_CASES)
+	@if $(2) > $(RC_CASES)/$(1).log 2>&1; then echo "$(1): the script passed its bad input"; exit 1; fi
+	@grep -q '$(3)' $(RC_CASES)/$(1).log || { echo "$(1): the script failed for another reason"; cat $(RC_CASES)/$(1).log; exit 1; }
+	@echo "$(1): rejected as expected"
+endef
+
+rc-cases: $(FLOW_BUILD)/4_place.odb
+	$(call rc_case,extract_unrouted,DATABASE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/rc/extract.tcl,^FAIL  routing .*holds no detailed routing)
+	$(call rc_case,fit_unrouted,DATABASE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/rc/fit.tcl,^FAIL  routing .*holds no detailed routing)
+	$(call rc_case,correlation_units,RC_TABLE=tests/cases/layer_rc_ohm_ff.tcl $(RC_ROAD) scripts/rc/correlation.tcl,^FAIL  table .*Metal1 resistance 0.84375 is outside)
+	$(call rc_case,margins_no_cts,STAGE_RESULTS=tests/cases/stage_margins_no_cts $(RC_ROAD) scripts/stage_margins_table.tcl,^FAIL  5_cts .*no result at)
+	$(call rc_case,implementation_no_tree,DATABASE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/implementation_report.tcl,^FAIL  tree .*holds no clock tree)
+
+# ------------------------------------------------------------------------------
+#  Full sign-off
+# ------------------------------------------------------------------------------
+
+# Rebuilds every stage to GDS and the hand-off views, then runs the sign-off
+# command and the own scripts on the final database. Each step runs even when
+# an earlier one fails, so that one pass gives every figure.
+signoff: gds views
+	-$(SIGNOFF) run signoff/vpd.toml --out $(SIGNOFF_BUILD)/vpd
+	-$(MAKE) check-scan SCAN_DB=$(FLOW_BUILD)/8_final.odb
+	-$(MAKE) check-four-state
+	-$(MAKE) rc-correlation
+	-$(MAKE) stage-margins
+	-$(MAKE) implementation-report
 
 # ==============================================================================
 #  Continuous integration

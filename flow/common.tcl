@@ -33,6 +33,12 @@ proc read_constraints {} {
     }
     read_sdc $::env(SDC_FILE)
     source $::build/tech/layer_rc.tcl
+
+    # Unit RC fitted to extraction on this block replaces the first table
+    set fitted [file join $::env(FLOW_DIR) layer_rc_fitted.tcl]
+    if {[file exists $fitted]} {
+        source $fitted
+    }
     set_dont_use [get_lib_cells -quiet $::dont_use]
 }
 

@@ -189,7 +189,7 @@ repair_timing -setup -setup_margin 0.0 -max_utilization 70
 # here.
 set hold_before [count_masters $::hold_cells]
 unset_dont_use [get_lib_cells $::hold_cells]
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+repair_timing -hold -hold_margin 0.1 -max_utilization 70
 set_dont_use [get_lib_cells $::hold_cells]
 set hold_added [expr {[count_masters $::hold_cells] - $hold_before}]
 

@@ -52,7 +52,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -max_utilization 70
 unset_dont_use [get_lib_cells $::hold_cells]
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
+repair_timing -hold -hold_margin 0.1 -max_utilization 70
 set_dont_use [get_lib_cells $::hold_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 6_grt.congestion_repair.rpt]
