@@ -294,7 +294,7 @@ FLOORPLAN_DB   := $(FLOW_BUILD)/2_floorplan.odb
 ci: ci-sources check-four-state check-four-state-case place ci-early check-floorplan-case check-floorplan check-scan check-scan-cases
 
 ci-sources:
-	$(SIGNOFF) run signoff/vpd.toml --only lock,design,bench,mutants --out $(CI_BUILD)/sources
+	$(SIGNOFF) run signoff/vpd.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/sources
 
 ci-early: place
 	$(SIGNOFF) run signoff/vpd.toml --early $(PLACED_DB) --out $(CI_BUILD)/early

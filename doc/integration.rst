@@ -8,8 +8,9 @@ VPD Integration Notes
 
 The VPD block is a hard macro, module ``vpd``, with nine SRAMs inside. The chip places one
 block per sector, four per chip, and joins them on its configuration ring. The outline is a
-rectangle of about 2:1 with its long side west to east. It is fixed at RTL freeze and will
-be stated here, with the pin positions, from the first synthesis. The function, ports and
+rectangle of 2,824.80 um by 1,425.06 um (die, 4.026 mm2) with its long side west to east,
+fixed at RTL freeze. The core is 2,804.64 um by 1,402.38 um. Pin positions are given by the
+pin order file among the hand-off views. The function, ports and
 registers are given in the VPD Block Specification and the VPD Block Interface.
 
 

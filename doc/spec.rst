@@ -35,7 +35,7 @@ Throughput          one ray per slot, 40 M rays/s at CPR = 3 and 60 M rays/s at 
                     against 33 M rays/s for a sector at 8,000 views/s
 Latency             L = 45 core cycles at CPR = 3 and 41 at CPR = 2, the same for all rays
 Memories            nine 512x64 single-port SRAMs, four for views and five for coefficients
-Size                about 32,000 placed cells planned, about 34,000 estimated at CPR = 3
+Size                about 32,000 placed cells planned, 47,057 placed at CPR = 3
                     (section 9)
 Modes               ``func``, and ``shift`` (scan shift with both clocks at 25 MHz)
 ==================  ==========================================================================
@@ -601,8 +601,15 @@ size follows as
    H = \sqrt{A_\text{core} / 2}, \qquad W = 2H.
 
 A cell area of 0.45 mm\ :sup:`2` gives A\ :sub:`core` = 3.463 mm\ :sup:`2`, so a core of
-about 2,632 um by 1,316 um. The outline is fixed at RTL freeze and will be stated here from
-the first synthesis.
+about 2,632 um by 1,316 um.
+
+The RTL is frozen at commit f7b37ca, and the outline with it. The first synthesis of the
+frozen RTL gives 697,796 um\ :sup:`2` of standard cells (about 47% more than planned, see
+section 9), so the core is 2,804.64 um by 1,402.38 um (3.933 mm\ :sup:`2`). With margins of
+10.08 um and 11.34 um for the rows and pins, the die is 2,824.80 um by 1,425.06 um
+(4.026 mm\ :sup:`2`). The floorplan script holds these figures and stops when a netlist fills
+the core by more than two points away from 52%. Later RTL changes need a reason from a
+report, a review finding or a failing test.
 
 6.2 SRAM placement
 ------------------
@@ -646,8 +653,9 @@ both     A to B     configuration values                              about 100
 both     B to A     status events and in-flight state                 about 8
 =======  =========  ================================================  ==========
 
-The density of each region is checked against the first synthesis before the outline is
-frozen.
+The density of each region was checked at the first placement before the outline was
+frozen (run 02 in ``runs/``). Channel A reached 33%, channel B 41% and the middle-row gaps 41%
+and 46%.
 
 6.4 Pins
 --------
@@ -790,3 +798,17 @@ kit's fanout limit of 8 needs on the clock, reset and scan-enable nets, and the 
 of section 8.2. CPR = 2 needs six more multipliers (25 against 19). The value of CPR whose
 placed count is nearer 32,000 is kept, and the counts at synthesis and placement are
 recorded in the run table. The specification's limit on placed cells is 64,000.
+
+The counts of the full-size RTL are given in the following table (runs 01 and 03 in
+``runs/``). Every multiplier needs 1,200 to 1,500 cells, because the kit has no full-adder
+cell, and the solver holds about 4,400 pipeline registers, so the block is about 47% larger
+than planned. CPR = 3 is kept, being the nearer to 32,000.
+
+===========================================================  ===============  ===============
+Count                                                        CPR = 3          CPR = 2
+===========================================================  ===============  ===============
+Cells at synthesis (commit 2b6ddee)                          47,053           53,598
+of which tie cells, shared in groups of 8 at placement       6,787            7,277
+Cells at placement (commit f7b37ca)                          47,057
+Cells after routing (commit f7b37ca)                         50,188
+===========================================================  ===============  ===============

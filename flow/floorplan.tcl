@@ -47,10 +47,16 @@ if {[llength $srams] != 9} {
     error "expected nine $::sram_master instances, found [llength $srams]"
 }
 set sram_area [expr {9 * $sram_width * $sram_height}]
-set core_area [expr {($cell_area + $sram_area) / $utilization}]
-
-set core_height [expr {$row_height * round(sqrt($core_area / 2.0) / $row_height)}]
-set core_width  [expr {$site_width * round(2.0 * $core_height / $site_width)}]
+# The outline was frozen with the RTL: the first synthesis of the frozen RTL
+# gave 697,796 um2 of cells, so 52% and 2:1 give this core. A later netlist
+# only reports its starting utilization against it.
+set core_height 1402.38
+set core_width  2804.64
+set starting [expr {($cell_area + $sram_area) / ($core_width * $core_height)}]
+puts [format "floorplan: starting utilization %.1f%% of the frozen core" [expr {100.0 * $starting}]]
+if {abs($starting - $utilization) > 0.02} {
+    error "the netlist fills [format %.1f [expr {100.0 * $starting}]]% of the frozen core, not [expr {100 * $utilization}]%"
+}
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
