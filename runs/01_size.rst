@@ -16,15 +16,15 @@ The synthesized counts are given in the following table.
 Figure                         CPR = 3          CPR = 2
 =============================  ===============  ===============
 Cells, all                     47,053           53,598
-Tie cells (one per register
-without reset, SRAM BIST pins)  6,787            7,277
+Tie cells                      6,787            7,277
 Flip-flops                     6,125            6,583
 Clock gates                    134              143
 Multipliers                    19               25
 Standard-cell area             0.679 mm2        0.761 mm2
 =============================  ===============  ===============
 
-The placed estimate follows the method of the review (DR-14). Ties are shared in groups
+The tie cells hold the reset pin of every register without a reset (the kit's flip-flops
+all have one) and the SRAMs' BIST inputs. The placed estimate follows the method of the review (DR-14). Ties are shared in groups
 of eight at placement (6,787 become about 850), the clock and reset trees for a fanout
 of 8 add about 800 buffers, and hold repair about 1,300 delay cells. This gives about
 43,000 placed cells at 3 and about 49,000 at 2. Both lie above the planned 32,000, so 3

@@ -1,0 +1,37 @@
+.. ------------------------------------------------------------------------------
+.. index.rst    Table of the implementation runs
+.. ------------------------------------------------------------------------------
+
+========
+VPD Runs
+========
+
+Every run of the full-size design that decided something is listed in the following
+table, failed ones too. Setup figures are at the slow corner with 5% derate and 250 ps of
+uncertainty, hold figures at the fast corner. Up to detailed route they rest on estimated
+parasitics, and the "final" rows on extraction. Area is the standard-cell area. The records
+give causes and fixes.
+
+=====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
+Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area (mm2)  Record
+=====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
+01     2b6ddee  build/flow       synthesis                                                      0.679       01
+01     2b6ddee  build/flow_cpr2  synthesis                                                      0.761       01
+02a    2b6ddee  build/flow       placement    -4.049     -234.7                                 0.779       02
+02b    d3372fa  build/flow_ks    placement    -2.259     -81.2                                  0.788       02
+02c    300a729  build/flow_p1    placement    -1.115     -31.2                                  0.783       02
+02d    300a729  build/flow       placement    -0.051     -0.19                                  0.783       02
+03a    300a729  build/flow_back  tree         -1.976     -98.5      +0.050                      0.915       03
+03a    300a729  build/flow_back  global       -2.573     -197.5     -0.070     0                0.916       03
+03a    300a729  build/flow_back  final        -4.015                -0.132     0         0      0.916       03
+03b    f7b37ca  build/flow       global       +0.195     0          +0.031     0                0.888       03
+04     f7b37ca  build/flow       final        -0.824     -9.07      +0.029       0         0      0.889       04
+05     1f57d37  build/flow_rc    tree         -0.455     -7.2       +0.099                      0.945       05
+05     1f57d37  build/flow_rc    global       -0.459     -4.8       +0.091     0                0.950       05
+=====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
+
+Run 04's sign-off figures come from ``signoff run signoff/vpd.toml`` on its final database;
+the DRC column there is the router's own count, and the kit's deck is reported in the
+record. Run 03a's final row is the flow's own extraction. Run 05 first stopped in global
+route with GRT-0229 (an edge usage of 65535 after buffer removal under incremental routing)
+and was rerun with buffer removal off in that repair; its rows are from the rerun.
