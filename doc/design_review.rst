@@ -77,16 +77,16 @@ table.
      - The view buffer moves into a narrow channel A (about 180 um), the solver takes
        channel B (about 560 um), and the Newton step spans columns C and E. Region
        densities are checked before the outline is frozen.
-     - First placement run (not yet run), with the density of each region and the worst
-       paths through the gaps.
+     - Run 02: channel A 33%, channel B 41%, middle-row gaps 41% and 46%, worst paths
+       through the gaps at +1.7 and +0.9 ns.
    * - DR-7
      - A placed WNS of -0.30 ns passes the 5% placement gate, yet every checkpoint must
        carry a margin no smaller than its slack loss to sign-off.
      - Serious
      - The 5% gate applies to the trial netlist only. Each checkpoint then carries a
        margin of at least zero and at least its loss, met in the sign-off run.
-     - Stage-margin script on the first full run and on the sign-off run (neither run
-       yet).
+     - Stage-margin script on run 04: all four checkpoints miss their margins (open in
+       ``signoff/pending``).
    * - DR-8
      - The latency table gave 35 cycles, leaving out phase spreading and the two product
        stages.
@@ -99,8 +99,8 @@ table.
      - Minor
      - Figures taken from the kit's Liberty, the advance eases input hold, and about 1,300
        hold cells are budgeted.
-     - Hold at both corners after the first clock tree run (not yet run), with the hold
-       cell count.
+     - Runs 03 and 04: hold met at both corners after the tree and at sign-off
+       (+0.029 ns), with 525 hold cells.
    * - DR-10
      - An asynchronous clear of the registers that drive A_MEN and A_WEN can land in the
        SRAM's setup and hold window and corrupt a word.
@@ -114,7 +114,8 @@ table.
      - Minor
      - The reset crossing entry applies in ``func``, and ``shift`` has a separate entry with
        its reason.
-     - Sign-off crossing check in both modes (not yet run), and the scan shift simulation.
+     - Run 04: sign-off crossing check passes in both modes; the scan shift simulation
+       passes through the bypass on the final database.
    * - DR-12
      - The determinant is negative for every ray with water and iodine ordered against
        low and high kV.
@@ -127,13 +128,15 @@ table.
        configuration values and status events.
      - Minor
      - Each crossing is listed with direction and width.
-     - First placement run (not yet run), with the wire lengths through the gaps.
+     - Run 02: 59 nets cross the C-E gap, 40 the W-C gap, and 60 span no gap and cross a
+       middle-row SRAM on Metal5.
    * - DR-14
      - The placed count is near 34,000 to 35,000 at CPR = 3 once multipliers, fanout
        buffers and hold cells are counted.
      - Minor
      - CPR is chosen on placed counts.
-     - Cell counts at the first synthesis and placement in the run table (not yet run).
+     - Runs 01 and 04: 47,053 cells at synthesis, 47,057 placed at CPR = 3 (the nearer
+       to 32,000; CPR = 2 gives 53,598 at synthesis).
 
 
 2 Further cases

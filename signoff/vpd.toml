@@ -5,10 +5,14 @@
 include = "signoff/vpd.limits.toml"
 design  = "design.json"
 
+# The flow's build folder; another run is judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "build/flow/8_final.odb"
-gds   = "build/flow/8_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/8_final.odb"
+gds   = "$build/8_final.gds"
 
 # ------------------------------------------------------------------------------
 #  Modes
