@@ -28,9 +28,11 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 04     f7b37ca  build/flow       final        -0.824     -9.07      +0.029       0         0      0.889       04
 05     1f57d37  build/flow_rc    tree         -0.455     -7.2       +0.099                      0.945       05
 05     1f57d37  build/flow_rc    global       -0.459     -4.8       +0.091     0                0.950       05
+05     1f57d37  build/flow_rc    final        +0.012     0          +0.064     0         0      0.950       05
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
 
-Run 04's sign-off figures come from ``signoff run signoff/vpd.toml`` on its final database;
+The "final" rows of runs 04 and 05 are sign-off's figures (``signoff run signoff/vpd.toml``
+on the final database, run 05 with the timing and layout groups only);
 the DRC column there is the router's own count, and the kit's deck is reported in the
 record. Run 03a's final row is the flow's own extraction. Run 05 first stopped in global
 route with GRT-0229 (an edge usage of 65535 after buffer removal under incremental routing)

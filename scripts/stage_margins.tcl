@@ -3,7 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] rc common.tcl]
-start stage_margins
+start stage_timing
 
 set stage     [setting STAGE ""]
 set rc_tables [setting RC_TABLES $::flow_build/tech/layer_rc.tcl]
