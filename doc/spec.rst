@@ -611,6 +611,15 @@ section 9), so the core is 2,804.64 um by 1,402.38 um (3.933 mm\ :sup:`2`). With
 the core by more than two points away from 52%. Later RTL changes need a reason from a
 report, a review finding or a failing test.
 
+One such change followed the RTL-against-netlist comparison of sign-off, which found
+register bits that synthesis removed because they can never reach a port. The reciprocal's
+table and guess banks hold 14 bits, since every table entry lies between 16,448 and 32,514
+and so starts with the bits 01, and configuration registers 0 and 1 hold 15 bits, since
+the weights read only bits 14:0. The bench, coverage and mutants were run again on the
+changed RTL and pass. The same comparison showed that synthesis folded the ring payload
+register into the read port of the coefficient table in ``calib_store``, leaving registers
+with no counterpart in the RTL, so synthesis now runs without that fold (``-nordff``).
+
 6.2 SRAM placement
 ------------------
 

@@ -33,7 +33,10 @@ hierarchy -check -top $::env(TOP)
 
 # Kogge-Stone carry trees in place of the default Brent-Kung. On the first full
 # placement they took the worst core_clk slack from -4.05 to -2.26 ns for 4% more cells.
-synth -top $::env(TOP) -flatten -booth -extra-map +/choices/kogge-stone.v
+# No flip-flop is folded into a ROM read port. The fold moved the ring payload
+# register behind the coefficient decode of calib_store, which left registers
+# that the RTL comparison cannot pair.
+synth -top $::env(TOP) -flatten -booth -nordff -extra-map +/choices/kogge-stone.v
 opt -purge
 
 # Registers take the names of the bits they drive, so that equivalence and

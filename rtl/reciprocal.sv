@@ -92,17 +92,22 @@ module reciprocal #(
     assign table_value[i] = 16'((2 ** 23 + 129 + 2 * i) / (258 + 4 * i));
   end
 
+  // Every entry lies between 16448 and 32514, so its top two bits are always
+  // 01 and only the low fourteen are held in the banks.
   logic [15:0] first_guess;
+  logic [13:0] first_fraction;
 
   ray_register #(
-    .WIDTH (16)
+    .WIDTH (14)
   ) table_bank (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (valid[2]),
-    .d       (table_value[mantissa[13:8]]),
-    .q       (first_guess)
+    .d       (table_value[mantissa[13:8]][13:0]),
+    .q       (first_fraction)
   );
+
+  assign first_guess = {2'b01, first_fraction};
 
   // ---- Refinement ----------------------------------------------------------
 
@@ -139,17 +144,20 @@ module reciprocal #(
   // The guess is copied forward for the second product, because the table
   // bank can hold the next ray by then.
   logic [15:0] late_guess;
+  logic [13:0] late_fraction;
   logic [15:0] late_correction;
 
   ray_register #(
-    .WIDTH (16)
+    .WIDTH (14)
   ) guess_bank (
     .clk     (clk),
     .scan_en (scan_en),
     .load    (valid[4]),
-    .d       (first_guess),
-    .q       (late_guess)
+    .d       (first_fraction),
+    .q       (late_fraction)
   );
+
+  assign late_guess = {2'b01, late_fraction};
 
   ray_register #(
     .WIDTH (16)

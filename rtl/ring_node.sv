@@ -343,10 +343,13 @@ module ring_node (
   assign config_reset[5] = 16'hC000;
   assign config_reset[6] = 16'h3FFF;
 
+  // The two weights are fifteen bits wide, so their banks leave out bit 15
   for (genvar index = 0; index < 7; index++) begin : config_register
 
-    logic        config_clk;
-    logic [15:0] config_bank;
+    localparam int WIDTH = (index < 2) ? 15 : 16;
+
+    logic             config_clk;
+    logic [WIDTH-1:0] config_bank;
 
     clock_gate gate (
       .clk         (core_clk),
@@ -357,13 +360,13 @@ module ring_node (
 
     always_ff @(posedge config_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        config_bank <= config_reset[index];
+        config_bank <= config_reset[index][WIDTH-1:0];
       end else begin
-        config_bank <= write_value;
+        config_bank <= write_value[WIDTH-1:0];
       end
     end
 
-    assign config_value[index] = config_bank;
+    assign config_value[index] = 16'(config_bank);
 
   end
 

@@ -48,7 +48,7 @@ reason = "four-phase acknowledge level and core reset state into ring_clk"
 [[crossing]]
 scheme = "qualified"
 from   = ["ring_node.command", "calib_store.request_broadcast", "calib_store.request_column",
-          "calib_store.request_data", "calib_store.request_index", "calib_store.target", "calib_store.lane"]
+          "calib_store.request_data", "calib_store.request_index"]
 reason = "request payload, held from before the request rises until the acknowledge falls, read by core_clk only while the synchronized request is high"
 
 [[crossing]]
@@ -67,7 +67,7 @@ reason = "each reset pin reaches only its own two-stage synchronizer"
 [[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "ring_rst_n", "ring_node.command", "calib_store.request_broadcast", "calib_store.request_column",
-          "calib_store.request_index", "calib_store.target"]
+          "calib_store.request_index"]
 modes  = ["shift"]
 reason = "in shift the raw resets reach every register and the clock gates are held open, and data moves only along chains that stay within one clock"
 
