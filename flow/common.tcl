@@ -379,3 +379,63 @@ proc report_regions {stage} {
     }
     close $handle
 }
+
+# ------------------------------------------------------------------------------
+#  Buffer chains
+# ------------------------------------------------------------------------------
+
+# repair_timing can string dozens of single-fanout buffers along one path
+# within a few microns and then fail on it (27 in a row, 3 ns of delay, on the
+# worst placement path of run 05's flow). Chains of three or more are removed
+# after each setup repair, and the next repair may size or buffer the net afresh.
+proc chain_link {inst direction} {
+    if {$direction eq "back"} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+            return ""
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set next [$driver getInst]
+    } else {
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+            return ""
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set next [$iterm getInst]
+            }
+        }
+    }
+    if {$next ne "" && [string match rebuffer* [$next getName]]} {
+        return $next
+    }
+    return ""
+}
+
+proc remove_buffer_chains {{shortest 3}} {
+    set chains 0
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match rebuffer* [$inst getName]] || [chain_link $inst back] ne ""} {
+            continue
+        }
+        set chain [list $inst]
+        while {[set next [chain_link [lindex $chain end] forward]] ne ""} {
+            lappend chain $next
+        }
+        if {[llength $chain] >= $shortest} {
+            incr chains
+            lappend names {*}[lmap member $chain {$member getName}]
+        }
+    }
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    puts "buffer chains: $chains chains of $shortest or more, [llength $names] buffers removed"
+    return [llength $names]
+}

@@ -8,6 +8,17 @@ load_checkpoint $::build/4_place.odb {slow fast}
 
 set block [ord::get_db_block]
 
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc sta_pin {inst pin} {
+    return [sta::find_pin [$inst getName]/$pin]
+}
+
+
 # ------------------------------------------------------------------------------
 #  SRAM clock pins
 # ------------------------------------------------------------------------------
@@ -42,25 +53,65 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 60 \
     -distance_between_buffers 200
 
+# ------------------------------------------------------------------------------
+#  Short trees
+# ------------------------------------------------------------------------------
+
+# Where a gated net's sinks lie closer together than the buffer distance, the
+# tree builder drops the inner levels of its H-tree and one root buffer drives
+# every leaf buffer (32 on ring_node.snapshot_clk). Such loads are split by
+# place into groups of eight, each behind a new buffer at its centre.
+proc split_by_place {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+    set groups [expr {int(ceil([llength $items] / double($limit)))}]
+    set half [expr {int(ceil($groups / 2.0)) * [llength $items] / $groups}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_by_place [lrange $sorted $half end] $limit]]
+}
+
+proc split_clock_fanout {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [concat [list $iterm] [pin_center $iterm]]
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        foreach group [split_by_place $loads $limit] {
+            set pins [lmap item $group {sta_pin [[lindex $item 0] getInst] [[[lindex $item 0] getMTerm] getName]}]
+            set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+            insert_buffer -net [$net getName] -load_pins $pins -buffer_cell sg13g2_buf_16 -location [list $x $y] \
+                -buffer_name clkfan -net_name clkfan_net
+            incr added
+        }
+        incr split
+    }
+    puts "short trees: $split clock nets over a fanout of $limit split behind $added buffers"
+}
+
+split_clock_fanout 8
 repair_clock_nets
 detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
-#  SRAM taps
-# ------------------------------------------------------------------------------
-
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-proc sta_pin {inst pin} {
-    return [sta::find_pin [$inst getName]/$pin]
-}
 
 proc load_count {net} {
     set count [llength [$net getBTerms]]
@@ -74,76 +125,45 @@ proc load_count {net} {
 
 # Nets of the ungated core_clk tree, found from the port through the tree's
 # buffers only, so that no SRAM lands behind a clock gate.
-set tree_nets {}
-set pending [list [$block findNet core_clk]]
-while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend tree_nets $net
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || [lsearch -exact $::clock_cells [[$inst getMaster] getName]] < 0} {
-            continue
-        }
-        set output [$inst findITerm X]
-        if {[$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
+proc tree_nets {} {
+    set nets {}
+    set pending [list [[ord::get_db_block] findNet core_clk]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [lsearch -exact $::clock_cells [[$inst getMaster] getName]] < 0} {
+                continue
+            }
+            set output [$inst findITerm X]
+            if {[$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
         }
     }
+    return $nets
 }
 
 # Each tap is the output of a tree buffer, with its slow-corner arrival, its
 # place and its spare fanout.
-set taps {}
-foreach net $tree_nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        continue
-    }
-    set pin [sta_pin [$driver getInst] X]
-    lappend taps [list $net [get_property $pin arrival_max_rise] [pin_center $driver] [expr {8 - [load_count $net]}]]
-}
-
-# Registers on the pins of an SRAM, found before hold repair puts delay cells
-# between them.
-proc sram_registers {inst} {
-    set registers {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "A_CLK"} {
+proc clock_taps {} {
+    set taps {}
+    foreach net [tree_nets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
             continue
         }
-        foreach other [$net getITerms] {
-            set master [[$other getInst] getMaster]
-            if {[$other getInst] ne $inst && [$master isSequential] && [$master findMTerm CLK] ne "NULL"} {
-                lappend registers [$other getInst]
-            }
-        }
+        set pin [sta_pin [$driver getInst] X]
+        lappend taps [list $net [get_property $pin arrival_max_rise] [pin_center $driver] [expr {8 - [load_count $net]}]]
     }
-    return [lsort -unique $registers]
+    return $taps
 }
 
-proc mean_arrival {pins property} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin $property]}]
-    }
-    return [expr {$total / max(1, [llength $pins])}]
-}
-
-# Each SRAM is clocked ahead of the mean of its own registers. The nearest tap
-# within the window wins, and failing that the tap nearest in arrival.
-set sram_advance 0.4
-set window       0.05
-foreach iterm $sram_pins {
-    set inst [$iterm getInst]
-    set register_pins [lmap register [sram_registers $inst] {sta_pin $register CLK}]
-    if {![llength $register_pins]} {
-        error "no register found on the pins of [$inst getName]"
-    }
-    set sram_neighbours($inst) $register_pins
-    set target [expr {[mean_arrival $register_pins arrival_max_rise] - $sram_advance}]
-    lassign [pin_center $iterm] x y
+# The tap nearest in place among those within the window of the target
+# arrival, and failing that the tap nearest in arrival.
+proc best_tap {taps target window x y} {
     set best ""
     set best_cost 1e30
     for {set index 0} {$index < [llength $taps]} {incr index} {
@@ -159,6 +179,159 @@ foreach iterm $sram_pins {
             set best $index
         }
     }
+    return $best
+}
+
+proc mean_arrival {pins property} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin $property]}]
+    }
+    return [expr {$total / max(1, [llength $pins])}]
+}
+
+# ------------------------------------------------------------------------------
+#  Gated branches
+# ------------------------------------------------------------------------------
+
+# The tree builder balances a clock gate as one sink and then builds its branch,
+# so a branch that spreads wide arrives late and a compact one early: run 05
+# read 0.74 ns of register skew at slow, set by a handful of gates. A gate
+# whose registers stand more than the window off the mean moves to a tap that
+# brings them back to it.
+proc gated_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[lsearch -exact $::clock_cells [[$inst getMaster] getName]] >= 0} {
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} {
+                lappend pins {*}[gated_registers $output]
+            }
+        } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins [sta_pin $inst CLK]
+        }
+    }
+    return $pins
+}
+
+set register_pins {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock"] {
+    if {![string match */A_CLK [get_full_name $pin]]} {
+        lappend register_pins $pin
+    }
+}
+set register_mean [mean_arrival $register_pins arrival_max_rise]
+set gate_window   0.1
+set gate_cell     sg13g2_slgcp_1
+set taps          [clock_taps]
+set tree          [tree_nets]
+set moved         {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_cell} {
+        continue
+    }
+    set clock_iterm [$inst findITerm CLK]
+    if {[lsearch -exact $tree [$clock_iterm getNet]] < 0} {
+        continue
+    }
+    set pins [gated_registers [[$inst findITerm GCLK] getNet]]
+    if {![llength $pins]} {
+        continue
+    }
+    set offset [expr {[mean_arrival $pins arrival_max_rise] - $register_mean}]
+    if {abs($offset) <= $gate_window} {
+        continue
+    }
+    set target [expr {[get_property [sta_pin $inst CLK] arrival_max_rise] - $offset}]
+    lassign [pin_center $clock_iterm] x y
+    set best [best_tap $taps $target [expr {$gate_window / 2}] $x $y]
+    if {$best eq ""} {
+        continue
+    }
+    lassign [lindex $taps $best] net arrival place spare
+    if {$net eq [$clock_iterm getNet]} {
+        continue
+    }
+    set old [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    lset taps $best 3 [expr {$spare - 1}]
+    set index [lsearch -exact -index 0 $taps $old]
+    if {$index >= 0} {
+        lset taps $index 3 [expr {[lindex $taps $index 3] + 1}]
+    }
+    lappend moved [format "%-60s %7.3f %7.3f" [$inst getName] $offset [expr {$arrival - $target}]]
+}
+puts "gated branches: [llength $moved] gates moved to another tap (gate, offset ns, tap error ns)"
+puts [join $moved \n]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+#  SRAM taps
+# ------------------------------------------------------------------------------
+
+set taps [clock_taps]
+
+# Registers on the pins of an SRAM, found before hold repair puts delay cells
+# between them.
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# Registers that launch into or capture from an SRAM, looked for through the
+# buffers on its nets, since each read-data pin has its own buffer.
+proc sram_registers {inst} {
+    set registers {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "A_CLK"} {
+            continue
+        }
+        set pending [list $net]
+        for {set depth 0} {$depth < 8 && [llength $pending]} {incr depth} {
+            set next {}
+            foreach net $pending {
+                foreach other [$net getITerms] {
+                    set other_inst [$other getInst]
+                    set master [$other_inst getMaster]
+                    if {$other_inst eq $inst} {
+                        continue
+                    }
+                    if {[$master isSequential] && [$master findMTerm CLK] ne "NULL"} {
+                        lappend registers $other_inst
+                    } elseif {[is_buffer $other_inst]} {
+                        set far [expr {[$other isOutputSignal] ? "A" : "X"}]
+                        set far_net [[$other_inst findITerm $far] getNet]
+                        if {$far_net ne "NULL"} {
+                            lappend next $far_net
+                        }
+                    }
+                }
+            }
+            set pending $next
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# Each SRAM is clocked ahead of the mean of its own registers. The nearest tap
+# within the window wins, and failing that the tap nearest in arrival.
+set sram_advance 0.4
+set window       0.05
+foreach iterm $sram_pins {
+    set inst [$iterm getInst]
+    set register_pins [lmap register [sram_registers $inst] {sta_pin $register CLK}]
+    if {![llength $register_pins]} {
+        error "no register found on the pins of [$inst getName]"
+    }
+    set sram_neighbours($inst) $register_pins
+    set target [expr {[mean_arrival $register_pins arrival_max_rise] - $sram_advance}]
+    lassign [pin_center $iterm] x y
+    set best [best_tap $taps $target $window $x $y]
     if {$best eq ""} {
         error "no clock tap left for [$inst getName]"
     }
@@ -184,6 +357,11 @@ set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
 
 repair_design
 repair_timing -setup -setup_margin 0.0 -max_utilization 70
+if {[remove_buffer_chains]} {
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup -setup_margin 0.0 -max_utilization 70 -skip_buffering
+}
 
 # The delay cells are kept from every other repair, so they are freed only
 # here.

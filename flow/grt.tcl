@@ -53,6 +53,10 @@ repair_design
 # Buffer removal under incremental routing drove an edge's usage below zero
 # (GRT-0229, usage 65535), so only sizing and new buffers are tried here.
 repair_timing -setup -setup_margin 0.0 -max_utilization 70 -skip_buffer_removal
+if {[remove_buffer_chains]} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 0.0 -max_utilization 70 -skip_buffer_removal -skip_buffering
+}
 unset_dont_use [get_lib_cells $::hold_cells]
 repair_timing -hold -hold_margin 0.1 -max_utilization 70
 set_dont_use [get_lib_cells $::hold_cells]

@@ -174,7 +174,13 @@ foreach clock {core_clk ring_clk} {
 #  SRAM clock advance
 # ------------------------------------------------------------------------------
 
-# Registers around an SRAM are those on the nets of its signal pins.
+# Registers around an SRAM are those on the nets of its signal pins, looked
+# for through buffers and delay cells, since each read-data pin has its own
+# buffer and hold repair adds delay cells.
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
 set sram_rows {}
 set late_srams {}
 foreach sram $srams {
@@ -184,11 +190,26 @@ foreach sram $srams {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$iterm isClocked]} {
             continue
         }
-        foreach other [$net getITerms] {
-            set inst [$other getInst]
-            if {$inst ne $sram && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-                lappend registers [$inst getName]
+        set pending [list $net]
+        for {set depth 0} {$depth < 12 && [llength $pending]} {incr depth} {
+            set next {}
+            foreach net $pending {
+                foreach other [$net getITerms] {
+                    set inst [$other getInst]
+                    if {$inst eq $sram} {
+                        continue
+                    }
+                    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                        lappend registers [$inst getName]
+                    } elseif {[is_buffer $inst]} {
+                        set far_net [[$inst findITerm [expr {[$other isOutputSignal] ? "A" : "X"}]] getNet]
+                        if {$far_net ne "NULL"} {
+                            lappend next $far_net
+                        }
+                    }
+                }
             }
+            set pending $next
         }
     }
     set registers [lsort -unique $registers]
