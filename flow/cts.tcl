@@ -340,6 +340,39 @@ foreach iterm $sram_pins {
     lset taps $best 3 [expr {$spare - 1}]
 }
 
+# The macro's clock pin and its wire slow the tap that takes it, so each
+# advance is measured again, and a tap that missed by more than the window is
+# exchanged for one that makes up the difference, for up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set taps [clock_taps]
+    set moved_srams 0
+    foreach iterm $sram_pins {
+        set inst [$iterm getInst]
+        set advance [expr {[mean_arrival $sram_neighbours($inst) arrival_max_rise] \
+            - [get_property [sta_pin $inst A_CLK] arrival_max_rise]}]
+        set miss [expr {$advance - $sram_advance}]
+        if {abs($miss) <= $window} {
+            continue
+        }
+        set current [lsearch -exact -index 0 $taps [$iterm getNet]]
+        lassign [pin_center $iterm] x y
+        set best [best_tap $taps [expr {[lindex $taps $current 1] + $miss}] $window $x $y]
+        if {$best eq "" || $best == $current} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [lindex $taps $best 0]
+        lset taps $best 3 [expr {[lindex $taps $best 3] - 1}]
+        lset taps $current 3 [expr {[lindex $taps $current 3] + 1}]
+        incr moved_srams
+    }
+    puts "SRAM taps, round $round: $moved_srams moved"
+    if {!$moved_srams} {
+        break
+    }
+}
+
 # ------------------------------------------------------------------------------
 #  Constraints after the tree
 # ------------------------------------------------------------------------------
@@ -355,7 +388,7 @@ set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
 #  Timing repair
 # ------------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -max_utilization 70
 if {[remove_buffer_chains]} {
     estimate_parasitics -placement

@@ -49,7 +49,10 @@ estimate_parasitics -global_routing
 set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold_before [count_masters $::hold_cells]
 global_route -start_incremental
-repair_design
+# Margins of 25% on slew and 15% on capacitance, because pins that these
+# estimates held under the SDC's 1.0 ns read up to 1.13 ns once extracted at
+# nominal RC (run 05's flow), and sign-off's slow corner takes the maximum RC.
+repair_design -slew_margin 25 -cap_margin 15
 # Buffer removal under incremental routing drove an edge's usage below zero
 # (GRT-0229, usage 65535), so only sizing and new buffers are tried here.
 repair_timing -setup -setup_margin 0.0 -max_utilization 70 -skip_buffer_removal
