@@ -439,3 +439,20 @@ proc remove_buffer_chains {{shortest 3}} {
     puts "buffer chains: $chains chains of $shortest or more, [llength $names] buffers removed"
     return [llength $names]
 }
+
+# ------------------------------------------------------------------------------
+#  Stage margins
+# ------------------------------------------------------------------------------
+
+# Setup margin that a checkpoint repairs to, from flow/stage_margins.txt
+proc stage_margin {stage} {
+    set handle [open flow/stage_margins.txt r]
+    set text [read $handle]
+    close $handle
+    foreach line [split $text \n] {
+        if {[lindex $line 0] eq $stage} {
+            return [lindex $line 1]
+        }
+    }
+    error "flow/stage_margins.txt has no margin for $stage"
+}

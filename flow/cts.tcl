@@ -107,6 +107,53 @@ proc split_clock_fanout {limit} {
 }
 
 split_clock_fanout 8
+
+# Leaf buffers stand where the H-tree's branch points fall, and legalization
+# near the SRAM halos moves some further still: on run 06, 209 of 1,095 leaf
+# buffers stood over 60 um from their registers and up to 500 um, which gave
+# 280 ps of clock slew at typical. Each leaf buffer moves to its registers'
+# centre, and the longer wire goes to the branch above, which drives few loads.
+proc pull_leaf_buffers {distance} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[lsearch -exact $::clock_cells [[$inst getMaster] getName]] < 0} {
+            continue
+        }
+        set places {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ![$master isSequential]} {
+                set places {}
+                break
+            }
+            lappend places [pin_center $iterm]
+        }
+        if {![llength $places]} {
+            continue
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+        lassign [pin_center $driver] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $distance} {
+            $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    puts "leaf buffers: $moved moved to their registers' centre"
+}
+
+pull_leaf_buffers 30
 repair_clock_nets
 detailed_placement
 
@@ -319,8 +366,11 @@ proc sram_registers {inst} {
 }
 
 # Each SRAM is clocked ahead of the mean of its own registers. The nearest tap
-# within the window wins, and failing that the tap nearest in arrival.
-set sram_advance 0.4
+# within the window wins, and failing that the tap nearest in arrival. The
+# target is the top of the specification's 0.4 +- 0.1 ns, because run 06 lost
+# 0.03 to 0.24 ns of advance from these placement estimates to sign-off's
+# extracted timing, the most on taps that also drive leaf buffers.
+set sram_advance 0.5
 set window       0.05
 foreach iterm $sram_pins {
     set inst [$iterm getInst]
@@ -389,11 +439,11 @@ set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
 # ------------------------------------------------------------------------------
 
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -max_utilization 70
+repair_timing -setup -setup_margin [stage_margin 5_cts] -max_utilization 70
 if {[remove_buffer_chains]} {
     estimate_parasitics -placement
     repair_design
-    repair_timing -setup -setup_margin 0.0 -max_utilization 70 -skip_buffering
+    repair_timing -setup -setup_margin [stage_margin 5_cts] -max_utilization 70 -skip_buffering
 }
 
 # The delay cells are kept from every other repair, so they are freed only
