@@ -35,7 +35,7 @@ STAMPS         := $(FLOW_BUILD)/stamps
 LOGS           := $(FLOW_BUILD)/logs
 STAMP          := $(PYTHON) $(FLOW_DIR)/stamp.py
 RTL            := $(sort $(wildcard $(RTL_DIR)/*.sv))
-COMMON         := $(FLOW_DIR)/common.tcl $(FLOW_BUILD)/tech/tech.tcl $(FLOW_BUILD)/tech/layer_rc.tcl \
+COMMON         := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/stage_margins.txt $(FLOW_BUILD)/tech/tech.tcl $(FLOW_BUILD)/tech/layer_rc.tcl \
                   $(wildcard $(FLOW_DIR)/layer_rc_fitted.tcl)
 SDC_INPUTS     := $(sort $(wildcard $(dir $(SDC_FILE))*.sdc)) SDC_FILE=$(SDC_FILE)
 RUN_ROAD        = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
@@ -117,22 +117,44 @@ flow-clean:
 
 VIEWS          := $(FLOW_BUILD)/views
 VIEW_CORNERS   := slow typ fast
+VIEW_MODES     := func shift
+VIEW_SPEF      := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).spef)
+VIEW_FILES     := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).physical.v $(TOP).pins $(TOP).port_timing.txt \
+                  $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+                  $(foreach mode,$(VIEW_MODES),$(TOP)_$(mode).sdc)
 
 .PHONY: views
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+views: $(VIEWS)/$(TOP).sha256
 
-# The slow session also writes the abstract, netlist, SDC and pin order.
+# Each session runs views.tcl on the final database for one corner (model,
+# SPEF and port timing), one mode (SDC) or the abstract (LEF, netlists, pins).
+# view_rule SESSION, OUTPUTS, EXTRA INPUTS
 define view_rule
-$(STAMPS)/views_$(1): $(FLOW_BUILD)/8_final.odb
-$(STAMPS)/views_$(1): STAMP_INPUTS = $(FLOW_DIR)/views.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_BUILD)/8_final.odb VIEW_CORNER=$(1)
-$(VIEWS)/$(TOP)_$(1).lib: $(STAMPS)/views_$(1)
+$(STAMPS)/views_$(1): $(FLOW_BUILD)/8_final.odb $(3)
+$(STAMPS)/views_$(1): STAMP_INPUTS = $(FLOW_DIR)/views.tcl $(COMMON) $(SDC_INPUTS) $(FLOW_BUILD)/8_final.odb $(3) VIEW=$(1)
+$(2) &: $(STAMPS)/views_$(1)
 	@rm -rf $(FLOW_BUILD)/scripts/views_$(1) && mkdir -p $(FLOW_BUILD)/scripts/views_$(1)
 	@cp $(FLOW_DIR)/*.tcl $(FLOW_BUILD)/scripts/views_$(1)/
-	FLOW_DIR=$(FLOW_BUILD)/scripts/views_$(1) VIEW_CORNER=$(1) \
+	FLOW_DIR=$(FLOW_BUILD)/scripts/views_$(1) VIEW=$(1) \
 	    $(RUN_ROAD) -log $(LOGS)/9_views_$(1).log $(FLOW_BUILD)/scripts/views_$(1)/views.tcl
 endef
 
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner),\
+    $(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_$(corner).port_timing.txt,)))
+$(foreach mode,$(VIEW_MODES),$(eval $(call view_rule,$(mode),$(VIEWS)/$(TOP)_$(mode).sdc,$(VIEW_SPEF))))
+$(eval $(call view_rule,abstract,$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).physical.v $(VIEWS)/$(TOP).pins,))
+
+$(VIEWS)/$(TOP).gds: $(FLOW_BUILD)/8_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# One table of all corners, under the first corner's header
+$(VIEWS)/$(TOP).port_timing.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).port_timing.txt)
+	{ head -n 2 $<; for part in $^; do tail -n +3 $$part; done; } > $@
+
+$(VIEWS)/$(TOP).sha256: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	cd $(VIEWS) && sha256sum ../8_final.odb $(VIEW_FILES) > $(notdir $@)
+	@ls -l $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
 # ==============================================================================
 #  Verification and sign-off
@@ -213,8 +235,9 @@ FINAL_DB       := $(FLOW_BUILD)/8_final.odb
 FINAL_SPEF     := $(RC_BUILD)/8_final.nom.spef $(RC_BUILD)/8_final.slow.spef $(RC_BUILD)/8_final.fast.spef
 RC_TABLE       ?= $(RC_BUILD)/layer_rc_fitted.tcl
 STAGE_TABLES   ?= $(FLOW_BUILD)/tech/layer_rc.tcl $(wildcard $(FLOW_DIR)/layer_rc_fitted.tcl)
-CHECKPOINTS    := 1_synth 4_place 5_cts 6_grt signoff
+CHECKPOINTS    := 1_synth 4_place 5_cts 6_grt
 RC_SCRIPTS     := scripts/rc/common.tcl
+SIGNOFF_OUT    ?= $(SIGNOFF_BUILD)/vpd
 
 export RC_BUILD
 
@@ -233,20 +256,24 @@ rc-fit: $(RC_BUILD)/layer_rc_fitted.tcl
 rc-correlation: $(RC_TABLE) $(FINAL_SPEF)
 	DATABASE=$(FINAL_DB) RC_TABLE=$(RC_TABLE) $(RC_ROAD) scripts/rc/correlation.tcl
 
-# Each checkpoint is timed in a session of its own.
+# Each checkpoint is timed in a session of its own. The loss is counted to
+# the sign-off command's own setup WNS, read from SIGNOFF_OUT/report.json.
 stage-margin-1_synth: $(FLOW_BUILD)/1_synth.v
 stage-margin-4_place: $(FLOW_BUILD)/4_place.odb
 stage-margin-5_cts:   $(FLOW_BUILD)/5_cts.odb
 stage-margin-6_grt:   $(FLOW_BUILD)/6_grt.odb
-stage-margin-signoff: $(FINAL_SPEF)
 $(foreach stage,$(CHECKPOINTS),stage-margin-$(stage)):
 	STAGE=$(@:stage-margin-%=%) RC_TABLES="$(STAGE_TABLES)" $(RC_ROAD) scripts/stage_margins.tcl
 
-stage-margins: $(foreach stage,$(CHECKPOINTS),stage-margin-$(stage))
-	$(RC_ROAD) scripts/stage_margins_table.tcl
+$(SIGNOFF_OUT)/report.json:
+	@echo "stage-margins: no sign-off report at $@. Run sign-off with --out $(SIGNOFF_OUT), or set SIGNOFF_OUT to its out folder."
+	@exit 1
 
-implementation-report: $(FINAL_SPEF)
-	DATABASE=$(FINAL_DB) $(RC_ROAD) scripts/implementation_report.tcl
+stage-margins: $(SIGNOFF_OUT)/report.json $(foreach stage,$(CHECKPOINTS),stage-margin-$(stage))
+	SIGNOFF_OUT=$(SIGNOFF_OUT) $(RC_ROAD) scripts/stage_margins_table.tcl
+
+implementation-report: $(SIGNOFF_OUT)/report.json
+	DATABASE=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) $(RC_ROAD) scripts/implementation_report.tcl
 
 # Each script must reject its bad input, and for the stated reason.
 RC_CASES       := $(RC_BUILD)/cases
@@ -258,11 +285,12 @@ define rc_case
 	@echo "$(1): rejected as expected"
 endef
 
-rc-cases: $(FLOW_BUILD)/4_place.odb
+rc-cases: $(FLOW_BUILD)/4_place.odb $(FINAL_DB)
 	$(call rc_case,extract_unrouted,DATABASE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/rc/extract.tcl,^FAIL  routing .*holds no detailed routing)
 	$(call rc_case,fit_unrouted,DATABASE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/rc/fit.tcl,^FAIL  routing .*holds no detailed routing)
 	$(call rc_case,correlation_units,RC_TABLE=tests/cases/layer_rc_ohm_ff.tcl $(RC_ROAD) scripts/rc/correlation.tcl,^FAIL  table .*Metal1 resistance 0.84375 is outside)
 	$(call rc_case,margins_no_cts,STAGE_RESULTS=tests/cases/stage_margins_no_cts $(RC_ROAD) scripts/stage_margins_table.tcl,^FAIL  5_cts .*no result at)
+	$(call rc_case,margins_other_run,STAGE_RESULTS=tests/cases/stage_margins_other_run SIGNOFF_OUT=tests/cases/signoff_open $(RC_ROAD) scripts/stage_margins_table.tcl,^FAIL  signoff .*was not made from)
 	$(call rc_case,implementation_no_tree,DATABASE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/implementation_report.tcl,^FAIL  tree .*holds no clock tree)
 
 # ------------------------------------------------------------------------------
@@ -271,14 +299,42 @@ rc-cases: $(FLOW_BUILD)/4_place.odb
 
 # Rebuilds every stage to GDS and the hand-off views, then runs the sign-off
 # command and the own scripts on the final database. Each step runs even when
-# an earlier one fails, so that one pass gives every figure.
+# an earlier one fails, so that one pass gives every figure. The summary then
+# fails the target unless the verdict is SIGNOFF PASS and every own script
+# passes with nothing open.
+SIGNOFF_STEPS  := $(SIGNOFF_BUILD)/steps
+SIGNOFF_CASES  := $(SIGNOFF_BUILD)/cases
+OWN_CHECKS     := check-scan check-four-state rc-correlation stage-margins implementation-report
+TCLSH          ?= tclsh
+
+.PHONY: signoff-summary-case
+
+# signoff_step NAME, COMMAND
+define signoff_step
+	$(2) 2>&1 | tee $(SIGNOFF_STEPS)/$(1).log; echo "exit $$?" >> $(SIGNOFF_STEPS)/$(1).log
+endef
+
 signoff: gds views
-	-$(SIGNOFF) run signoff/vpd.toml --out $(SIGNOFF_BUILD)/vpd
-	-$(MAKE) check-scan SCAN_DB=$(FLOW_BUILD)/8_final.odb
-	-$(MAKE) check-four-state
-	-$(MAKE) rc-correlation
-	-$(MAKE) stage-margins
-	-$(MAKE) implementation-report
+	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
+	$(call signoff_step,signoff,$(SIGNOFF) run signoff/vpd.toml --out $(SIGNOFF_OUT))
+	$(call signoff_step,check-scan,$(MAKE) check-scan SCAN_DB=$(FLOW_BUILD)/8_final.odb)
+	$(call signoff_step,check-four-state,$(MAKE) check-four-state)
+	$(call signoff_step,rc-correlation,$(MAKE) rc-correlation)
+	$(call signoff_step,stage-margins,$(MAKE) stage-margins)
+	$(call signoff_step,implementation-report,$(MAKE) implementation-report)
+	@$(TCLSH) scripts/signoff_summary.tcl $(SIGNOFF_OUT) $(SIGNOFF_STEPS) $(OWN_CHECKS)
+
+# The summary must refuse a pass whose verdict is SIGNOFF OPEN, even with
+# every own script passing.
+signoff-summary-case:
+	@mkdir -p $(SIGNOFF_CASES)
+	@if $(TCLSH) scripts/signoff_summary.tcl tests/cases/signoff_open tests/cases/signoff_open $(OWN_CHECKS) \
+	    > $(SIGNOFF_CASES)/signoff_open.log 2>&1; then \
+	    echo "signoff_summary passed tests/cases/signoff_open (SIGNOFF OPEN)"; exit 1; fi
+	@grep -q '^signoff  .* OPEN  *SIGNOFF OPEN in tests/cases/signoff_open/report.json' $(SIGNOFF_CASES)/signoff_open.log && \
+	 grep -q 'not signed off, 1 of 6 steps short of PASS' $(SIGNOFF_CASES)/signoff_open.log || \
+	    { echo "signoff_summary failed tests/cases/signoff_open for another reason"; cat $(SIGNOFF_CASES)/signoff_open.log; exit 1; }
+	@echo "signoff_summary rejects tests/cases/signoff_open (SIGNOFF OPEN)"
 
 # ==============================================================================
 #  Continuous integration
@@ -291,7 +347,7 @@ FLOORPLAN_DB   := $(FLOW_BUILD)/2_floorplan.odb
 
 .PHONY: ci ci-sources ci-early check-floorplan check-floorplan-case
 
-ci: ci-sources check-four-state check-four-state-case place ci-early check-floorplan-case check-floorplan check-scan check-scan-cases
+ci: ci-sources signoff-summary-case check-four-state check-four-state-case place ci-early check-floorplan-case check-floorplan check-scan check-scan-cases
 
 ci-sources:
 	$(SIGNOFF) run signoff/vpd.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/sources

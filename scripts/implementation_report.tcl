@@ -50,12 +50,19 @@ switch $parasitics {
         if {[routed_nets] eq {}} {
             stop routing "$database holds no detailed routing to take extracted parasitics"
         }
+        # Sign-off's own parasitics, so that the figures are those of the
+        # run that judged the database
+        set signoff_out [setting SIGNOFF_OUT build/signoff/vpd]
         foreach corner {slow fast} {
-            set spef $::rc_build/$name.$corner.spef
-            if {![file exists $spef]} {
-                stop parasitics "no extracted parasitics at $spef"
+            set spef [lindex [glob -nocomplain $signoff_out/parasitics/${corner}_*.spef] 0]
+            if {$spef eq ""} {
+                stop parasitics "no $corner parasitics in $signoff_out/parasitics"
             }
+            set divider /
+            catch {set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]}
+            sta::set_path_divider $divider
             read_spef -corner $corner $spef
+            sta::set_path_divider /
         }
         set gaps [parasitic_gaps]
         result parasitics [expr {$gaps == 0}] "$gaps loaded nets have no parasitics"

@@ -16,7 +16,6 @@ set stages {
     {4_place  4_place.odb  0  placement}
     {5_cts    5_cts.odb    1  placement}
     {6_grt    6_grt.odb    1  global_routing}
-    {signoff  8_final.odb  1  extracted}
 }
 set entry [lsearch -inline -exact -index 0 $stages $stage]
 if {$stage eq "" || $entry eq ""} {
@@ -62,12 +61,6 @@ switch $parasitics {
             stop routing "$path holds no global routes"
         }
         estimate_parasitics -global_routing
-    }
-    extracted {
-        if {[routed_nets] eq {}} {
-            stop routing "$path holds no detailed routing"
-        }
-        read_extracted [setting SPEF $::rc_build/[file rootname $file].slow.spef]
     }
 }
 

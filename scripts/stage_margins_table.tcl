@@ -5,10 +5,11 @@
 source [file join [file dirname [info script]] rc common.tcl]
 start stage_margins
 
-set folder  [setting STAGE_RESULTS $::rc_build/stage_margins]
-set margins [setting MARGINS flow/stage_margins.txt]
-set report  $::rc_build/stage_margins.txt
-set seed    $::rc_build/stage_margins.seed.txt
+set folder      [setting STAGE_RESULTS $::rc_build/stage_margins]
+set signoff_out [setting SIGNOFF_OUT build/signoff/vpd]
+set margins     [setting MARGINS flow/stage_margins.txt]
+set report      $::rc_build/stage_margins.txt
+set seed        $::rc_build/stage_margins.seed.txt
 set checkpoints {1_synth 4_place 5_cts 6_grt}
 
 proc read_rows {path} {
@@ -25,11 +26,11 @@ proc read_rows {path} {
 }
 
 # ------------------------------------------------------------------------------
-#  Measured WNS
+#  Checkpoint WNS
 # ------------------------------------------------------------------------------
 
 set wns [dict create]
-foreach stage [concat $checkpoints signoff] {
+foreach stage $checkpoints {
     set path $folder/$stage.txt
     if {![file exists $path]} {
         stop $stage "no result at $path (make stage-margin-$stage)"
@@ -41,9 +42,53 @@ foreach stage [concat $checkpoints signoff] {
     if {[dict get $rows stage] ne $stage} {
         stop $stage "$path holds stage [dict get $rows stage]"
     }
+    set source [lindex [dict get $rows source] 0]
+    if {[file normalize [file dirname $source]] ne [file normalize $::flow_build]} {
+        stop $stage "$path was timed on $source, not on a checkpoint of $::flow_build"
+    }
     dict set wns $stage [dict get $rows wns_ns]
 }
-set signoff [dict get $wns signoff]
+
+# ------------------------------------------------------------------------------
+#  Sign-off WNS
+# ------------------------------------------------------------------------------
+
+# The reference is the sign-off command's own setup figure for func at the
+# slow corner (setup_slack_func_slow_1p08V_125C_ns), read from its report.
+# The report is written one key to a line, so the top-level keys are matched
+# by their single space of indent.
+#
+# Note that sign-off times with the ORFS platform's copy of the slow cell
+# Liberty (revision 0.1.3), while the flow and the checkpoint sessions read the
+# kit's (0.1.4). The loss therefore includes the difference between the two.
+set signoff_report $signoff_out/report.json
+if {![file exists $signoff_report]} {
+    stop signoff "no sign-off report at $signoff_report (run sign-off with --out $signoff_out, or set SIGNOFF_OUT)"
+}
+set handle [open $signoff_report]
+set text [read $handle]
+close $handle
+if {[regexp {\n "early": true} $text]} {
+    stop signoff "$signoff_report is from an early run, which times without extraction"
+}
+set figures ""
+regexp {\n "figures": \{([^\}]*)\}} $text -> figures
+set found [regexp -all -inline {"setup_slack_func_slow\w*_ns": (-?[0-9.eE+-]+)} $figures]
+if {[llength $found] != 2 || ![string is double -strict [lindex $found 1]]} {
+    stop signoff "$signoff_report gives [expr {[llength $found] / 2}] setup figures for func at a slow corner, not one"
+}
+lassign $found figure signoff
+regexp {setup_slack_func_\w+_ns} $figure figure
+
+# The report must judge the final database of the same flow run.
+set final_db $::flow_build/8_final.odb
+if {![file exists $final_db]} {
+    stop signoff "no final database at $final_db to match against $signoff_report"
+}
+set digest [lindex [exec sha256sum $final_db] 0]
+if {![regexp {\n "inputs": \{([^\}]*)\}} $text -> inputs] || [string first "\"$digest\"" $inputs] < 0} {
+    stop signoff "$signoff_report was not made from $final_db (sha256 $digest is none of its inputs)"
+}
 
 # ------------------------------------------------------------------------------
 #  Seeded margins
@@ -70,7 +115,8 @@ if {$seeded} {
 # ------------------------------------------------------------------------------
 
 set handle [open $report w]
-puts $handle "# Setup WNS at the slow corner in the functional mode, in ns. Sign-off is extracted."
+puts $handle "# Setup WNS at the slow corner in the functional mode, in ns. Sign-off is $figure"
+puts $handle "# of $signoff_report."
 puts $handle [format "%-10s %9s %9s %9s %9s  %s" checkpoint wns loss "new seed" margin verdict]
 set lines {}
 foreach stage $checkpoints {
@@ -80,12 +126,12 @@ foreach stage $checkpoints {
     set ok [expr {$stage_wns >= $margin}]
     puts $handle [format "%-10s %9.3f %9.3f %9.3f %9.3f  %s" $stage $stage_wns $loss [expr {max(0.0, $loss)}] $margin \
         [expr {$ok ? "met" : "missed"}]]
-    lappend lines [list $stage $ok [format "WNS %.3f ns against a margin of %.3f ns, loss to sign-off %.3f ns" \
-        $stage_wns $margin $loss]]
+    lappend lines [list $stage $ok [format "WNS %+.3f ns against a margin of %.3f ns, loss %.3f ns to sign-off %+.3f ns" \
+        $stage_wns $margin $loss $signoff]]
 }
 puts $handle [format "%-10s %9.3f" signoff $signoff]
 set seed_handle [open $seed w]
-puts $seed_handle "# Generated by scripts/stage_margins_table.tcl from $folder"
+puts $seed_handle "# Generated by scripts/stage_margins_table.tcl from $folder and $signoff_report"
 puts $seed_handle "# =============================================================================="
 puts $seed_handle "#  stage_margins.txt    setup margin of each checkpoint in ns"
 puts $seed_handle "# =============================================================================="
