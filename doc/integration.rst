@@ -7,61 +7,209 @@ VPD Integration Notes
 ========================
 
 The VPD block is a hard macro, module ``vpd``, with nine SRAMs inside. The chip places one
-block per sector, four per chip, and joins them on its configuration ring. The outline is a
-rectangle of 2,824.80 um by 1,425.06 um (die, 4.026 mm2) with its long side west to east,
-fixed at RTL freeze. The core is 2,804.64 um by 1,402.38 um. Pin positions are given by the
-pin order file among the hand-off views. The function, ports and
-registers are given in the VPD Block Specification and the VPD Block Interface.
+block per sector, four per chip, and joins them on its configuration ring. The die is
+2,824.80 um by 1,425.06 um (4.026 mm\ :sup:`2`) with its long side west to east, fixed at
+RTL freeze, and the core inside it is 2,804.64 um by 1,402.38 um. Samples enter on the
+west edge and rays leave on the east edge. The ring, clocks and resets are on the north
+edge and the scan pins on the south edge. The function, ports and registers are given in
+the VPD Block Specification and the VPD Block Interface.
+
+Figures that come from a run name that run. Rows marked (closing run) are filled from the
+run that closes the block. Rows marked 3a8e2f0 come from ``make views`` on the final
+database of the flow run of that commit (``build/flow``), except the scan chain lengths,
+which come from its placement report. That run had not been through sign-off when they
+were taken.
 
 
-1 Ports and budgets
-===================
+1 Pins
+======
 
-All outputs of the block are driven by registers, and all data inputs go straight into
-registers beside their pins. The budgets that the block is closed against, and that
-the chip must meet on its side, are given in the following table.
+All signal pins lie on the die edge, 0.72 um deep, in the gaps between the SRAM columns
+and within the height of the channels. Their groups are given in the following table. The
+order along each edge is not the order of the bus bits, so the chip takes every position
+from the pin order file among the hand-off views (section 8). Pin positions are set by the
+floorplan script and do not change between runs of the frozen floorplan.
 
-======================  =====  ========  ====================================================
-Ports                   Edge   Clock     Budget on the chip's side
-======================  =====  ========  ====================================================
-in_*                    west   core_clk  data at the pin by 3.3 ns after the clock edge,
-                                         driven like sg13g2_buf_4 (the link receiver abuts)
-out_*                   east   core_clk  4.2 ns before the clock edge for the wire and the
-                                         framer's setup, at most 50 fF on each pin
-ring_in_*               north  ring_clk  data at the pin by 16 ns after the clock edge
-ring_out_*              north  ring_clk  16 ns before the clock edge, at most 20 fF
-scan_in*, scan_out*     south  core_clk  25% of the period on each side, 20 fF on outputs
-                               ring_clk
-core_clk, ring_clk      north            driven like sg13g2_buf_8
-core_rst_n, ring_rst_n  north            driven like sg13g2_buf_4, asynchronous
-scan_en, test_mode      south            driven like sg13g2_buf_4, static in each mode
-======================  =====  ========  ====================================================
+=====  ============================================  ====  ======  ==========================
+Edge   Pins                                          Pins  Layer   Span along the edge (um)
+=====  ============================================  ====  ======  ==========================
+west   ``in_*``                                      20    Metal3  y 1,085.28 to 1,165.08
+east   ``out_*``                                     40    Metal3  y 631.68 to 795.48
+north  ``core_clk``, ``ring_clk``, ``core_rst_n``,   22    Metal4  x 917.76 to 1,008.48
+       ``ring_rst_n``, ``ring_*``
+south  ``scan_*``, ``test_mode``                     18    Metal4  x 805.44 to 1,008.48
+=====  ============================================  ====  ======  ==========================
 
-The Liberty model gives the block's clock insertion delay. The chip's clock tree must
-balance it against the link receiver, the output framer and the neighbouring ring nodes.
+West and east pins stand 4.2 um apart, and north pins 4.32 um. The supply pins are the
+TopMetal2 straps of the block's grid (section 5).
 
 
 2 Clocks
 ========
 
 The chip must supply the clocks given in the following table. The uncertainties are those
-the block is closed with, so the chip's jitter and skew at the block pins must fit within
-them.
+the block is closed with, so the chip's jitter and skew at the block's clock pins must fit
+within them. Each clock pin must be driven at least as strongly as ``sg13g2_buf_8``.
 
-=========  ==========  ==========  ==================  ===============================
-Clock      ``func``    ``shift``   Setup uncertainty   Notes
-=========  ==========  ==========  ==================  ===============================
-core_clk   120 MHz     25 MHz      0.25 ns             must run during a core reset
-ring_clk   25 MHz      25 MHz      1.0 ns              shared with the other units,
-                                                       asynchronous to core_clk
-=========  ==========  ==========  ==================  ===============================
+=========  ==========  ==========  ==================  ================  ===============================
+Clock      ``func``    ``shift``   Setup uncertainty   Hold uncertainty  Notes
+=========  ==========  ==========  ==================  ================  ===============================
+core_clk   120 MHz     25 MHz      0.25 ns             0.05 ns           must run during a core reset
+ring_clk   25 MHz      25 MHz      1.0 ns              0.05 ns           shared with the other units,
+                                                                         asynchronous to core_clk
+=========  ==========  ==========  ==================  ================  ===============================
 
-The block clocks its SRAMs about 0.4 ns ahead of the surrounding registers inside its clock
+The port budgets of section 3 count from the mean arrival of each clock at the block's
+registers. The chip's tree must therefore deliver the clock to the block's clock pin
+earlier than to the link receiver, the output framer and the neighbouring ring nodes, by
+the block's insertion delay, so that their registers and the block's see the same edge.
+The insertion delays at each corner are given in the following table. The model's figures
+are the earliest and latest clock tree paths of the Liberty model, which include the clock
+gates and the SRAM clock pins. The mean register arrival is the reference of the port
+budgets, once from the clock pin as the model counts it ("pin", no driver and no derate),
+and once as the block is closed ("block", with ``sg13g2_buf_8`` at the pin and 5% derate).
+The chip's tree balances against the "pin" row, to which the chip adds its own driver and
+derate.
+
+==============================  =============  ======  ======  ======
+Figure (ns)                     Run            slow    typ     fast
+==============================  =============  ======  ======  ======
+core_clk, model, earliest pin   (closing run)
+                                3a8e2f0        1.317   0.866   0.614
+core_clk, model, latest pin     (closing run)
+                                3a8e2f0        2.318   1.499   1.067
+core_clk, mean register, pin    (closing run)
+                                3a8e2f0        1.926   1.251   0.875
+core_clk, mean register, block  (closing run)
+                                3a8e2f0        2.059   1.321   0.912
+ring_clk, model, earliest pin   (closing run)
+                                3a8e2f0        0.866   0.577   0.406
+ring_clk, model, latest pin     (closing run)
+                                3a8e2f0        1.047   0.676   0.478
+ring_clk, mean register, pin    (closing run)
+                                3a8e2f0        0.956   0.625   0.441
+ring_clk, mean register, block  (closing run)
+                                3a8e2f0        1.099   0.698   0.477
+==============================  =============  ======  ======  ======
+
+The block clocks its SRAMs about 0.4 ns ahead of the surrounding registers inside its own
 tree. Nothing of this is seen at the pins.
 
 
-3 Resets and modes
-==================
+3 Port timing
+=============
+
+3.1 Budgets
+-----------
+
+All outputs of the block are driven by registers, and all data inputs go straight into
+registers beside their pins. The budgets that the block is closed against, and that the
+chip must meet on its side, are given in the following table.
+
+======================  =====  ========  ====================================================
+Ports                   Edge   Clock     Budget on the chip's side
+======================  =====  ========  ====================================================
+``in_*``                west   core_clk  data at the pin by 3.3 ns after the clock edge,
+                                         driven like ``sg13g2_buf_4`` (the link receiver
+                                         abuts)
+``out_*``               east   core_clk  4.2 ns before the clock edge for the wire and the
+                                         framer's setup, at most 50 fF on each pin
+``ring_in_*``           north  ring_clk  data at the pin by 16 ns after the clock edge
+``ring_out_*``          north  ring_clk  16 ns before the clock edge, at most 20 fF
+``scan_in*``,           south  core_clk  25% of the period on each side, 20 fF on outputs,
+``scan_out*``                  ring_clk  chain 7 on ring_clk and the others on core_clk
+``core_rst_n``,         north            driven like ``sg13g2_buf_4``, asynchronous
+``ring_rst_n``
+``scan_en``,            south            driven like ``sg13g2_buf_4``, static in each mode
+``test_mode``
+======================  =====  ========  ====================================================
+
+3.2 Liberty model against the block
+-----------------------------------
+
+The Liberty model of each corner is written in a session of its own with only that corner
+loaded, and from the block's SDC without its driving cells, because OpenSTA's model writer
+counts a clock pin's driver into every arc. The chip times its own drivers and applies its
+own derates. Setup and hold of an input count from the clock edge at the block's clock
+pin, and clock-to-output runs from that edge to the output pin at the budget's load.
+
+The worst figure of each interface is given in the following table, the Liberty model
+first and the block second. The block's figure is its own ``report_checks`` on the same
+database, in the same terms, with its drivers and 5% derate. The hand-off table
+``vpd.port_timing.txt`` also gives the block without drivers and derates, which equals the
+model within 1 ps for every setup and hold and every late clock-to-output.
+
+=====================================  =============  ===============  ===============  ===============
+Figure (ns), model / block             Run            slow             typ              fast
+=====================================  =============  ===============  ===============  ===============
+``in_*`` setup                         (closing run)
+                                       3a8e2f0        -0.591 / -0.550  -0.458 / -0.418  -0.372 / -0.331
+``in_*`` hold                          (closing run)
+                                       3a8e2f0        1.380 / 1.622    0.923 / 1.061    0.677 / 0.758
+``out_*`` clock-to-output, late        (closing run)
+                                       3a8e2f0        3.418 / 3.731    2.185 / 2.370    1.484 / 1.600
+``out_*`` clock-to-output, early       (closing run)
+                                       3a8e2f0        2.741 / 2.671    1.769 / 1.700    1.222 / 1.158
+``ring_in_*`` setup                    (closing run)
+                                       3a8e2f0        2.889 / 2.994    1.713 / 1.794    1.065 / 1.132
+``ring_in_*`` hold                     (closing run)
+                                       3a8e2f0        0.361 / 0.570    0.276 / 0.388    0.229 / 0.289
+``ring_out_*`` clock-to-output, late   (closing run)
+                                       3a8e2f0        2.001 / 2.274    1.251 / 1.403    0.842 / 0.925
+``ring_out_*`` clock-to-output, early  (closing run)
+                                       3a8e2f0        1.672 / 1.710    1.053 / 1.057    0.717 / 0.700
+``scan_in[6:0]`` setup                 (closing run)
+                                       3a8e2f0        -0.364 / -0.278  -0.288 / -0.221  -0.245 / -0.192
+``scan_in[6:0]`` hold                  (closing run)
+                                       3a8e2f0        1.105 / 1.326    0.780 / 0.908    0.586 / 0.666
+``scan_in[7]`` setup                   (closing run)
+                                       3a8e2f0        -0.056 / -0.079  -0.072 / -0.072  -0.065 / -0.057
+``scan_in[7]`` hold                    (closing run)
+                                       3a8e2f0        0.226 / 0.413    0.170 / 0.275    0.139 / 0.204
+``scan_out[6:0]`` late                 (closing run)
+                                       3a8e2f0        3.351 / 3.676    2.120 / 2.308    1.442 / 1.553
+``scan_out[6:0]`` early                (closing run)
+                                       3a8e2f0        2.694 / 2.641    1.705 / 1.650    1.160 / 1.107
+``scan_out[7]`` late                   (closing run)
+                                       3a8e2f0        2.391 / 2.658    1.515 / 1.668    1.012 / 1.105
+``scan_out[7]`` early                  (closing run)
+                                       3a8e2f0        2.330 / 2.300    1.474 / 1.434    0.994 / 0.953
+``scan_en``, ``test_mode`` setup       (closing run)
+                                       3a8e2f0        2.539 / 2.842    1.451 / 1.687    0.837 / 0.992
+``scan_en``, ``test_mode`` hold        (closing run)
+                                       3a8e2f0        1.211 / 1.225    0.796 / 0.831    0.578 / 0.611
+=====================================  =============  ===============  ===============  ===============
+
+The model holds one clock-to-output table for each output, taken from the late paths. Its
+early clock-to-output is 15 to 62 ps later than the block's own early paths at the same
+terms, and up to 70 ps later than the block as closed (``out_*`` at the slow corner). The
+chip's hold checks at the output framer, at the next ring node and at the scan receiver
+therefore take 0.07 ns off the model's clock-to-output.
+
+The model also carries arcs that the block's own timing does not check. Each reset port has
+a setup arc to its own clock (core_rst_n 2.048 ns and ring_rst_n 1.070 ns at the slow
+corner, run of commit 3a8e2f0), while the block bounds the resets with ``set_max_delay`` of
+one core period and treats them as asynchronous. ``scan_en`` and ``test_mode`` have arcs to
+ring_clk, which the block bounds in the same way because they are static in each mode. The
+chip bounds these ports as the block does and need not meet those arcs.
+
+
+4 Ring and resets
+=================
+
+4.1 Ring position
+-----------------
+
+The block is one node of the chip's ring and adds one ring_clk cycle of delay to each byte,
+from ``ring_in_*`` to ``ring_out_*``. It holds no address, so its position is set only by
+the order of the ring. With nodes numbered from 0 after the ring source, a frame for node i
+carries B0 = i. On a ring of N nodes it returns with B0 = 0xFF - (N - 1 - i), or with B0
+reduced by N if no node executed it. A frame passes the whole ring in N ring_clk cycles plus
+the wire delay. The north pins of neighbouring blocks must be joined within the ring's
+budget of 16 ns on each side.
+
+4.2 Reset requirements
+----------------------
 
 Both resets are active low and can be asserted alone, in any order and in the middle of
 traffic. Their requirements are given in the following table.
@@ -70,61 +218,179 @@ traffic. Their requirements are given in the following table.
 Reset         Requirement
 ============  ==================================================================================
 core_rst_n    synchronized for assertion and release inside the block, so core_clk must run
-              while it is low, for at least two core_clk cycles
-ring_rst_n    asserted at once, released through two ring_clk stages, so ring_clk must run for
-              the release
+              while it is low, and a low time of at least two core_clk cycles always resets
+              the core
+ring_rst_n    asserted at once and released through two ring_clk stages, so ring_clk must run
+              for the release
 ============  ==================================================================================
 
-At power-up both resets must be held low while both clocks run. The SRAM contents survive
-either reset, so the calibration must be loaded after power-up but not after a reset.
+A ring reset stops the node's forwarding, with ``ring_out_*`` at 0, so frames passing
+during it are lost for every node after it. The first byte that the node takes is the one
+in the ring cycle that ends at the third ring_clk edge after ``ring_rst_n`` rises, and a
+frame must not cross the end of a ring reset.
 
-The mode pins are static. ``scan_en`` and ``test_mode`` are tied to 0 for functional
-operation and set to 1 for scan shift, in which both clocks run at 25 MHz and the reset
-synchronizers are bypassed.
+4.3 Reset sequence
+------------------
 
+At power-up and after a chip reset, the chip brings up the ring and the blocks in the
+following order.
 
-4 Ring position
-===============
+1. Start both clocks, with ``core_rst_n`` and ``ring_rst_n`` of every node low,
+   ``scan_en`` and ``test_mode`` at 0 and ``in_valid`` at 0.
+2. Hold both resets low for at least two core_clk cycles.
+3. Release ``ring_rst_n`` of every node, and send no frame until three ring_clk cycles
+   later.
+4. Release ``core_rst_n``. The ring reports ``core reset`` in the status byte for a few ring
+   cycles after the release, and refuses requests meanwhile, so the host polls with ``NOP``
+   until the bit clears.
+5. Load the calibration with ``COEF_WRITE`` (a broadcast writes one index into all 512
+   columns) and the configuration with ``CFG_WRITE``, with no stream running.
+6. Start the stream. After a core reset the block takes samples only from the first
+   ``in_view_start`` on.
 
-The block is one node of the chip's ring and adds one ring_clk cycle of delay to each
-byte. It holds no address, so its position is set only by the order of the ring. With
-nodes numbered from 0 after the ring source, a frame for node i carries B0 = i.
-On a ring of N nodes it returns with B0 = 0xFF - (N - 1 - i), or with B0 reduced by N if no
-node executed it. A frame passes the whole ring in N ring_clk cycles plus the wire delay.
-
-
-5 Supplies
-==========
-
-The VDD and VSS pins are the horizontal TopMetal2 straps of the block's grid, and the chip
-connects its grid to them on TopMetal2. The block uses all layers up to TopMetal2, so no
-chip signal may be routed over it.
-
-The static IR drop limit of the block is 3% of the supply on each rail, measured from its
-TopMetal2 pins with the pins taken as ideal. In a hierarchy the IR-drop limit is shared
-between the levels, because their drops add. The chip's grid, from the pads to the block's
-pins, may therefore lose only the chip's limit less the block's 3%.
+The SRAM contents survive either reset, so the calibration must be loaded after power-up
+but not after a reset.
 
 
-6 Hand-off views
+5 Supplies and power
+====================
+
+The VDD and VSS pins are the horizontal TopMetal2 straps of the block's grid, 3 um wide,
+50 um apart for each net, across the core from x = 10.08 um to 2,814.72 um. Their
+positions are listed in the pin order file. The chip joins them on TopMetal2, with straps
+that lie on the block's own or continue them, and routes nothing else over the block.
+
+The chip's limit on static IR drop is 3% of the supply on each rail, from the pads to the
+cells. The levels add, so the chip's grid and package may lose only what the block's own
+drop leaves. The block's drop is measured from its TopMetal2 pins, with every strap taken
+as a feed, at the power of the sustained workload. The figures are given in the following
+table.
+
+===================================  ==============  ============================================
+Figure                               Run             Value
+===================================  ==============  ============================================
+Block drop, worst rail               (closing run)
+                                     run 04          0.05%
+Share of 3% left to the chip         (closing run)
+                                     run 04          2.95%
+Power of the sustained workload      (closing run)
+                                     run 04          39.0 mW
+===================================  ==============  ============================================
+
+The block's drop takes the chip's straps as ideal along the whole length of the block's
+pins. A chip whose straps reach only some of them must count the extra drop on its side.
+
+
+6 Test
+======
+
+6.1 Scan chains
+---------------
+
+The flow stitches eight chains by location. Chains 0 to 6 hold the core_clk registers and
+chain 7 the ring_clk registers, so no chain crosses between the clocks, and no chain ends
+on a synchronizer's first stage. ``scan_in[i]`` feeds chain i and ``scan_out[i]`` ends it.
+The chain lengths are given in the following table.
+
+=============  ====================================  ==============  ==============
+Run            Source                                Chains 0 to 6   Chain 7
+=============  ====================================  ==============  ==============
+(closing run)
+3a8e2f0        ``build/flow`` placement report       894 to 895      88
+run 04         run record                            862 to 895
+=============  ====================================  ==============  ==============
+
+6.2 Shift protocol
+------------------
+
+A test sets ``test_mode`` to 1, which bypasses both reset synchronizers, and holds it there
+for the whole test. Shifting sets ``scan_en`` to 1 and runs both clocks at 25 MHz. A full
+load or unload takes as many core_clk cycles as the longest core chain, and chain 7 as
+many ring_clk cycles as its own length. Since no chain crosses between the clocks, both may
+come from one tester clock. ``scan_in`` may change from a rising edge on and must be valid
+25% of the period after it. ``scan_out`` changes after a rising edge and is valid from 25%
+of the period before the next one. ``scan_en`` also opens every clock gate through its
+test enable, so every register shifts.
+
+The ``shift`` mode is signed off. Capture cycles (``scan_en`` at 0 with ``test_mode`` at 1)
+are not a mode of their own. The functional mode times the same register paths at 120 MHz,
+except the resets, which reach the registers directly while ``test_mode`` is 1.
+
+6.3 Tie-offs
+------------
+
+In functional operation the test pins are held as given in the following table.
+
+==================  ============================================================
+Pin                 Functional operation
+==================  ============================================================
+``scan_en``         0
+``test_mode``       0
+``scan_in[7:0]``    unread, tied to 0
+``scan_out[7:0]``   toggles with the chains' last registers, may be left open
+==================  ============================================================
+
+The SRAMs' BIST ports are tied inside the block: ``sram_512x64`` holds every A_BIST input
+at 0 and A_DLY at 1, and no BIST pin reaches the block's edge. The calibration SRAMs
+(``calib0`` to ``calib4``) can be written and read back over the ring with ``COEF_WRITE`` and
+``COEF_READ``. The view SRAMs are reached only through the stream.
+
+
+7 Placement and routing around the block
+========================================
+
+The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole block, and holds
+only the supply pins on TopMetal2. The chip must route no signal over the block, and
+routes its grid over it only on TopMetal2, on the block's straps. The chip keeps a
+placement halo of 10 um on the north, east and south edges, so that each pin can be
+reached straight from outside. On the west edge the link receiver abuts, as the input
+budget assumes.
+
+The abstract carries no antenna areas, so the chip's antenna check cannot see the gates
+and drivers behind the block's pins. Every input pin drives one buffer beside it and every
+output is driven by one, and the chip puts an ``sg13g2_antennanp`` beside each input of the
+block and beside each gate that the block drives.
+
+
+8 Hand-off views
 ================
 
-The Makefile builds the hand-off views from the routed database of the block. They are
-given in the following table.
+``make views`` builds the hand-off views from the final database into
+``build/flow/views``, one OpenROAD session for each corner, each mode and the abstract. They
+are given in the following table.
 
-================  ==============================================  =================================
-View              Content                                         Corners or modes
-================  ==============================================  =================================
-GDS               full layout, SRAMs included
-LEF               abstract with pins, supply straps and
-                  obstructions on all layers
-Liberty           timing model of the ports                       slow_1p08V_125C, fast_1p32V_m40C
-Netlist           gate-level Verilog with the scan chains
-SPEF              parasitics extracted by OpenRCX                 one per corner
-SDC               constraints of the block                        ``func`` and ``shift``
-Pin order         each pin with its edge, layer and position
-================  ==============================================  =================================
+=========================  =========================================================  ======================
+File                       Content                                                    Corner or mode
+=========================  =========================================================  ======================
+``vpd.gds``                full layout, SRAMs included, copied from the GDS stage
+``vpd.lef``                abstract: signal pins, supply pins on TopMetal2,
+                           obstructions on Metal1 to Metal5 and TopMetal1
+``vpd_slow.lib``           timing model of the ports, without port drivers            slow_1p08V_125C
+``vpd_typ.lib``            same                                                       typ_1p20V_25C
+``vpd_fast.lib``           same, with the kit's SRAM view at -55 C                    fast_1p32V_m40C
+``vpd.v``                  logical netlist with the scan chains, tie cells and
+                           antenna diodes, without filler
+``vpd.physical.v``         every instance, filler included, with supply pins
+``vpd_slow.spef``          parasitics extracted by OpenRCX, capacitance scaled        slow (1.12)
+``vpd_typ.spef``           same                                                       nominal
+``vpd_fast.spef``          same                                                       fast (0.88)
+``vpd_func.sdc``           the block's constraints as read, with the reference        ``func``
+                           registers of the port budgets resolved
+``vpd_shift.sdc``          same                                                       ``shift``
+``vpd.pins``               every pin with its edge, order, direction, layer and
+                           position, then the supply straps
+``vpd.port_timing.txt``    model against the block's own timing, every interface      slow, typ, fast
+``vpd.sha256``             checksums of the views and of the database they came from
+=========================  =========================================================  ======================
 
-The kit has no fast SRAM view at -40 C, so the fast Liberty of the block uses the kit's
-SRAM view at -55 C. The flow's technology set-up, cell lists, RC table and stage margins
-are handed over with the views, as the baseline for the chip's other SG13G2 blocks.
+The kit has no tap cell and the flow places no decap, so filler is the only cell left out of
+the logical netlist. The SPEF is the flow's own extraction with the kit's nominal rules,
+not sign-off's. Read together with ``vpd.v`` and ``vpd_func.sdc`` at the slow corner, it
+gives a setup WNS of -0.218 ns on the run of commit 3a8e2f0. That equals the own
+extraction of run 05, which sign-off read as +0.012 ns, so the views time about 0.23 ns
+more pessimistically than sign-off on that path. The SPEF's only
+unannotated drivers are the clock tree's dummy loads, which drive no net. The SDC files are
+resolved copies without comments. The commented sources, with the reason of every
+exception, are the mode files in ``constraints/``. The flow's technology set-up, cell lists, RC table and stage margins are
+handed over with the views, as the baseline for the chip's other SG13G2 blocks. They are
+described in the SG13G2 Flow Baseline.

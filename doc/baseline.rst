@@ -1,0 +1,387 @@
+.. ------------------------------------------------------------------------------
+.. baseline.rst    SG13G2 flow baseline for the chip's other blocks
+.. ------------------------------------------------------------------------------
+
+======================
+SG13G2 Flow Baseline
+======================
+
+The VPD block is the first block of the chip taken through the production flow on IHP
+SG13G2, and its flow set-up is the baseline for the chip's other SG13G2 blocks. The
+technology set-up and the four cell lists are generated from the installed kit at build
+time, the per-layer RC table is fitted to extraction on the block's routed nets, and the
+stage margins are measured from a full run against extracted sign-off. The set-up only
+restricts what the kit allows. It never adds a cell, a layer or a value that the kit does
+not hold.
+
+Figures that come from a run name that run. Rows marked (closing run) are filled from the
+run that closes the block.
+
+
+1 Technology set-up
+===================
+
+1.1 Kit files
+-------------
+
+``flow/tech.py`` reads the kit under ``$PDK_ROOT/ihp-sg13g2/libs.ref`` and stops when a
+file is missing. The files it reads are given in the following table.
+
+=================================================================  ==========================================
+Kit file                                                           Use
+=================================================================  ==========================================
+``sg13g2_stdcell/lef/sg13g2_tech.lef``                             layers, sites, vias, the first RC table,
+                                                                   cut resistance for extraction
+``sg13g2_stdcell/lef/sg13g2_stdcell.lef``                          cell abstracts
+``sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef``            SRAM abstract
+``sg13g2_stdcell/gds/sg13g2_stdcell.gds``, SRAM GDS                cell layouts for the final GDS
+``sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib``          slow corner, cells
+``sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib``            typical corner, cells
+``sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib``          fast corner, cells
+``sg13g2_sram/lib/``, the SRAM's Liberty of each corner            SRAM at ``slow_1p08V_125C``,
+                                                                   ``typ_1p20V_25C`` and ``fast_1p32V_m55C``
+``sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib``                  pad cell names, for the don't-use list
+=================================================================  ==========================================
+
+The kit has no SRAM view at -40 C, so the fast corner pairs the cells at -40 C with the
+SRAM at -55 C. The flow also takes two files from ``libs.tech``: the OpenRCX rules
+``librelane/openrcx/IHP_rcx_patterns.rules`` for extraction, and the KLayout technology
+``klayout/tech/sg13g2.lyt`` with its layer map for the GDS.
+
+1.2 Generated files
+-------------------
+
+``make tech`` runs the generator into ``FLOW_BUILD/tech``. Every stage reads these files,
+and none of them is committed. They are given in the following table.
+
+======================  =========================================================================
+File                    Contents
+======================  =========================================================================
+``tech.tcl``            paths of the kit views, the Liberty files of each corner, the four cell
+                        lists as Tcl lists, the tie cells with their pins, the scan swap table
+                        (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1``), the site ``CoreSite``
+                        and the kit root
+``layer_rc.tcl``        first per-layer RC table, from the technology LEF (section 3.1)
+``dont_use.txt``        don't-use cells with their reasons
+``clock_cells.txt``     clock tree cells with their reasons
+``hold_cells.txt``      hold repair cells with their reasons
+``tie_fill_cells.txt``  tie, filler and antenna cells with their kind and reasons
+======================  =========================================================================
+
+Each list entry in the generator is a pattern with one reason. The generator expands it
+over the cells of the kit, so the written lists name every cell.
+
+1.3 Checks
+----------
+
+The generator stops, with the entry or file named, in each case of the following table.
+
+=================================================  ==============================================
+Case                                               Reason
+=================================================  ==============================================
+a kit file is missing                              a stage would read a view of another kit
+a list entry matches no cell of the kit            a renamed or removed cell would pass unnoticed
+the typical or fast Liberty lacks a slow cell      repair at one corner could pick a cell that
+                                                   another corner cannot time
+a scan twin is missing from the kit                the scan swap would fail after placement
+a clock or tie cell is also on the don't-use list  the tree or the tie insertion would have no cell
+fewer than seven routing layers carry R and C      the first RC table would be incomplete
+=================================================  ==============================================
+
+
+2 Cell lists
+============
+
+2.1 Don't-use cells
+-------------------
+
+No tool may place or resize to the cells in the following table. Hold repair frees its
+own cells (section 2.3) for its own step only, and the filler and antenna steps place
+theirs directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Cells
+     - Reason
+   * - ``sg13g2_lgcp_1``
+     - clock gate without test enable, so a gated bank would stay stopped in shift
+   * - ``sg13g2_slgcp_1``
+     - clock gate placed by hand in the ``clock_gate`` wrapper, never added or resized by a
+       tool
+   * - ``sg13g2_sighold``
+     - bus keeper, the block has no floating nets to hold
+   * - ``sg13g2_dfrbp_1``, ``sg13g2_dfrbp_2``
+     - Q_N is never used, and the Q-only flop is smaller with a direct scan twin
+   * - ``sg13g2_sdfrbp_1``, ``sg13g2_sdfrbp_2``
+     - scan twin of a barred flop, scan uses ``sg13g2_sdfrbpq_1``
+   * - ``sg13g2_sdfbbp_1``
+     - set and reset scan flop, outside the scan swap table
+   * - ``sg13g2_dfrbpq_2``
+     - drive strength of a flop is left to buffers, so every flop has one scan twin
+   * - ``sg13g2_sdfrbpq_2``
+     - scan twin of a barred flop
+   * - ``sg13g2_dlhq_1``, ``sg13g2_dlhr_1``, ``sg13g2_dlhrq_1``, ``sg13g2_dllr_1``,
+       ``sg13g2_dllrq_1``
+     - latch, the design is edge triggered and a latch marks an RTL fault
+   * - ``sg13g2_ebufn_2``, ``sg13g2_ebufn_4``, ``sg13g2_ebufn_8``
+     - tristate driver, the block has no shared bus
+   * - ``sg13g2_einvn_2``, ``sg13g2_einvn_4``, ``sg13g2_einvn_8``
+     - tristate inverter, the block has no shared bus
+   * - ``sg13g2_antennanp``
+     - antenna diode, inserted only by antenna repair
+   * - ``sg13g2_decap_4``, ``sg13g2_decap_8``
+     - decap cells break rule M1.b next to routed Metal1
+   * - ``sg13g2_fill_1``, ``sg13g2_fill_2``, ``sg13g2_fill_4``, ``sg13g2_fill_8``
+     - filler without logic, inserted only by the filler step
+   * - ``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd3_1``
+     - delay cell, kept for hold repair so that setup repair never slows a path
+   * - ``sg13g2_buf_1``
+     - weak buffer, fanout trees built of it cost 0.3 to 0.6 ns a level, so it serves hold
+       repair only
+   * - ``sg13g2_IOPad*`` (15 cells)
+     - pad cell, the block has no pad ring and synthesis would use inputs as buffers
+
+2.2 Clock cells
+---------------
+
+The clock tree is built from the cells in the following table.
+
+=================  =============================================
+Cell               Reason
+=================  =============================================
+``sg13g2_buf_4``   tree leaf driver, eight sinks within the slew limit
+``sg13g2_buf_8``   tree branch driver
+``sg13g2_buf_16``  tree root and trunk driver over long runs
+=================  =============================================
+
+2.3 Hold cells
+--------------
+
+Hold repair uses the cells in the following table. They are on the don't-use list for
+every other step, and are freed only around ``repair_timing -hold``.
+
+========================  ===================================================
+Cell                      Reason
+========================  ===================================================
+``sg13g2_dlygate4sd1_1``  shortest delay cell, first choice for small hold misses
+``sg13g2_dlygate4sd2_1``  medium delay cell
+``sg13g2_dlygate4sd3_1``  longest delay cell, for SRAM address and data hold
+``sg13g2_buf_1``          small buffer for the last few picoseconds
+========================  ===================================================
+
+2.4 Tie, filler and antenna cells
+---------------------------------
+
+The cells in the following table are placed by their own steps. The kit has no tap cell,
+and no decap cell is placed.
+
+====================  =======  ======================================================
+Cell                  Kind     Reason
+====================  =======  ======================================================
+``sg13g2_tiehi``      tie      constant one, also RESET_B of flops without a reset
+``sg13g2_tielo``      tie      constant zero
+``sg13g2_fill_8``     fill     filler, no decap because decap cells break rule M1.b
+``sg13g2_fill_4``     fill     filler
+``sg13g2_fill_2``     fill     filler
+``sg13g2_fill_1``     fill     filler, one site
+``sg13g2_antennanp``  antenna  diode for antenna repair
+====================  =======  ======================================================
+
+Every flop of the kit has a reset pin, so a register without reset holds a tie cell on
+RESET_B. Synthesis gives each constant pin its own tie cell, and placement shares them in
+groups of eight, the kit's fanout limit.
+
+
+3 Layer RC
+==========
+
+3.1 First table
+---------------
+
+Before any routed database exists, each routing layer takes the unit resistance RPERSQ /
+WIDTH and the unit capacitance CPERSQDIST x WIDTH + 2 x EDGECAPACITANCE of the technology
+LEF, and each cut its RESISTANCE. The values are given in the following table, in the
+units of the table's own header converted to ohm and fF.
+
+==========  =============  =============
+Layer       R (ohm/um)     C (fF/um)
+==========  =============  =============
+Metal1      0.844          0.0688
+Metal2      0.515          0.0930
+Metal3      0.515          0.0920
+Metal4      0.515          0.0918
+Metal5      0.515          0.0888
+TopMetal1   0.0128         0.1109
+TopMetal2   0.00725        0.0901
+Via1-Via4   20 ohm a cut
+TopVia1     4.0 ohm a cut
+TopVia2     2.2 ohm a cut
+==========  =============  =============
+
+Placement estimates take Metal3 for signal nets and Metal4 for clock nets. Extraction gives
+about twice this capacitance on the block's routed nets, so repair against the first table
+stops short of what sign-off finds (run 04 in ``runs/``). A block uses the first table only
+until its own first routed database exists.
+
+3.2 Fitted table
+----------------
+
+``scripts/rc/fit.tcl`` fits the table to OpenRCX on one routed database (``make rc-extract
+rc-fit``). For every routed net it takes the global route length on each of Metal1 to
+Metal5, the vias on each cut and the Steiner length, against the net's total capacitance
+and resistance in the SPEF, with the SPEF's capacitance unit divided out. Least squares
+give one unit C per layer and one unit R per layer and cut. ``FIT_WEIGHT`` chooses absolute
+or relative error as the measure, and ``FIT_MIN_LENGTH`` leaves short nets out of the fit. A layer that carries under 0.5% of the total at its kit value, or whose
+fitted value comes out at zero or below, keeps the kit value, and the rest are fitted
+again. The placement estimate gets one unit R and C for signal nets and one for clock
+nets over the Steiner length. TopMetal1 and TopMetal2 carry no signal and keep the kit
+values.
+
+Sign-off scales the nominal extraction's capacitance by 1.12 at the slow corner and 0.88 at
+the fast one, and R is the same at every corner. The table therefore writes the slow values
+as its default lines and the fast values under ``-corner fast``. The flow reads the table
+from ``flow/layer_rc_fitted.tcl`` after the first one, so that the fitted values win. The
+first line of that file names the database and the SPEF that it was fitted on, and the
+fit's report (``layer_rc_fitted.txt`` beside the generated table) gives the route length
+and share of each layer. The table may be fitted again on a later run, so its values are
+quoted here only from the run that closes the block. They are given in the following table
+at the nominal corner.
+
+==========  ================  ================  =========================================
+Layer       R (ohm/um)        C (fF/um)         Fitted on
+==========  ================  ================  =========================================
+Metal1      (closing run)     (closing run)     (closing run: database and SPEF from the
+                                                table's first line)
+Metal2      (closing run)     (closing run)
+Metal3      (closing run)     (closing run)
+Metal4      (closing run)     (closing run)
+Metal5      (closing run)     (closing run)
+Via1-Via4   (closing run)
+Signal      (closing run)     (closing run)     over the Steiner length
+Clock       (closing run)     (closing run)     over the Steiner length
+==========  ================  ================  =========================================
+
+The specification's targets for the fit, and the figures of the recorded runs, are given
+in the following table (``make rc-correlation``).
+
+================================================  ==============  ==============  =============
+Figure                                            Target          Run 05          Closing run
+================================================  ==============  ==============  =============
+nets over 100 um within 5% of extracted delay     95%             53.0% of 8,810  (closing run)
+worst 1,000 setup endpoints within 150 ps         1,000           563             (closing run)
+================================================  ==============  ==============  =============
+
+A per-layer table cannot follow the coupling capacitance, whose value per um on Metal5
+spans 0.10 to 0.23 fF from the 10th to the 90th percentile of nets (run 05).
+
+
+4 Stage margins
+===============
+
+The margins are derived in the VPD Block Specification, section 8.4. Each checkpoint
+(synthesis, placement, clock tree, global route) carries a setup margin that is never
+below zero and at least the setup slack lost from that checkpoint to extracted sign-off,
+at the slow corner in the functional mode. The margins are seeded from the first full run,
+and in the sign-off run every checkpoint's WNS must meet its margin.
+
+``make stage-margins`` times each checkpoint in a session of its own
+(``scripts/stage_margins.tcl``), with the same RC tables as the flow and placement or
+global-route estimates, and counts each loss to the setup WNS of the sign-off run on the
+same final database (``SIGNOFF_OUT``). It writes the table and a seed file of this run's
+losses. The seed, once committed as ``flow/stage_margins.txt``, holds the margins of later
+runs. The figures are given in the following table, in ns. Runs 04 and 05 counted the loss
+to the flow's own extraction, whose WNS is the last row.
+
+==============  ====================  ====================  ====================
+Checkpoint      Run 04 loss           Run 05 margin         Closing run margin
+==============  ====================  ====================  ====================
+synthesis       2.26                  1.357                 (closing run)
+placement       1.86                  0                     (closing run)
+clock tree      1.77                  0                     (closing run)
+global route    1.31                  0                     (closing run)
+reference WNS   -1.119                -0.218                (closing run)
+==============  ====================  ====================  ====================
+
+Run 04 repaired against the first RC table, and run 05 against the fitted one. In run 05
+the placement, clock tree and global route checkpoints were below zero, so none met its
+margin. The losses fall as the fit improves, which is why the margins are seeded again
+from the closing run.
+
+
+5 Kit settings in the stage scripts
+===================================
+
+Besides the generated files, the stage scripts hold a few settings that follow from the
+kit rather than from this block. They are given in the following table.
+
+=============================  ==============================================================
+Setting                        Value and reason
+=============================  ==============================================================
+Tracks                         0.48 um in x and 0.42 um in y on Metal1 to Metal5, on the
+                               cells' own grid, and the kit's tracks on TopMetal1 and
+                               TopMetal2
+Routing layers                 signals on Metal1 to Metal5, clocks on Metal2 to Metal5, the
+                               grid on Metal1, Metal5, TopMetal1 and TopMetal2
+Global route adjustment        0.80, 0.65, 0.50, 0.15 and 0.15 on Metal1 to Metal5, because a
+                               crowded Metal2 slows detailed routing most
+Fanout limit                   8 from the kit's Liberty, on clock nets too, so the tree
+                               clusters eight sinks
+Hold repair margin             0.1 ns, because 0.05 ns left 8 ps at the fast corner after
+                               extraction (record of run 05)
+Derates                        5% early and late on cells and nets
+Fill                           plain filler only, because the decap cells break rule M1.b
+SRAM grid                      Metal5 straps across each SRAM's Metal4 supply pins, joined
+                               to TopMetal1, because the core grid does not reach the pins
+Scan swap                      before the power grid, because the kit's scan replacement
+                               fails once the grid is built
+Antennas                       ``sg13g2_antennanp`` by ``repair_antennas`` at global route
+                               and after detailed route
+=============================  ==============================================================
+
+
+6 Use by another block
+======================
+
+Another SG13G2 block takes over the generator and the scripts and regenerates each item
+from the installed kit and its own runs. How, and what it must not change, is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Item
+     - Regenerated by
+     - Must not change
+   * - Technology set-up
+     - ``make tech`` with ``PDK_ROOT`` set, after the SRAM name in ``flow/tech.py`` is set
+       to the block's own macro (or removed).
+     - The kit paths, the corner names and their Liberty pairs (fast cells at -40 C with
+       the SRAM at -55 C), and the generator's checks.
+   * - Cell lists
+     - The same run, from the patterns and reasons in ``flow/tech.py``. A block may add
+       entries, each with its reason.
+     - The entries that guard the kit: decap cells (M1.b), the clock gate without test
+       enable, the pad cells, the delay cells and ``sg13g2_buf_1`` kept for hold repair,
+       and filler and antenna cells kept for their own steps. No entry may name a cell
+       outside the kit.
+   * - First RC table
+     - The same run, from the technology LEF.
+     - The units (kohm/um, pF/um and kohm a cut, as the kit's Liberty expects).
+   * - Fitted RC table
+     - ``make rc-extract rc-fit`` on the block's own first routed database, then the
+       generated table copied to ``flow/layer_rc_fitted.tcl`` and checked with ``make
+       rc-correlation``.
+     - The values by hand, the corner spread of 1.12 and 0.88 while sign-off's rules stay
+       as they are, and the kit values on TopMetal1 and TopMetal2. This block's table is a
+       starting point only, because the fit follows the block's own mix of layers.
+   * - Stage margins
+     - ``make stage-margins`` after the block's first full run, with the seed committed as
+       ``flow/stage_margins.txt``.
+     - No margin below zero or below the loss measured on the block's own run.
+   * - Kit settings
+     - Taken over with the stage scripts.
+     - Tracks, fanout limit, fill without decap and the scan swap ahead of the grid,
+       which follow from the kit.
