@@ -774,6 +774,31 @@ and at least the slack lost from that checkpoint to extracted sign-off. The marg
 seeded from the first full run, and in the sign-off run the WNS of each checkpoint must
 meet its margin.
 
+The loss of a checkpoint is its setup WNS at the slow corner, timed with the flow's own
+estimate (zero wire after synthesis, placement estimates after placement and the tree,
+global-route estimates after global route), less the WNS that sign-off reports for the
+same database. The margins in ``flow/stage_margins.txt`` were measured on run 05's flow
+(rebuilt in ``build/flow`` at commit 3a8e2f0, sign-off ``build/so_base_timing``), as given
+in the following table. Placement, tree and global route repair to their margins, and
+synthesis, whose mapping does not follow a delay target, must reach its margin at zero wire.
+
+==========  ==========  ===========  ========
+Checkpoint  WNS (ns)    Loss (ns)    Margin
+==========  ==========  ===========  ========
+1_synth     +1.139      1.127        1.127
+4_place     -0.353      -0.365       0
+5_cts       -0.455      -0.467       0
+6_grt       -0.459      -0.471       0
+sign-off    +0.012
+==========  ==========  ===========  ========
+
+The losses after synthesis are negative because the flow times the slow corner with the
+kit's Liberty (revision 0.1.4), whose cells are 2 to 5% slower than those of the Liberty
+that sign-off reads (the ORFS platform's copy, revision 0.1.3). With sign-off's parasitics
+and the kit's Liberty, the same database reads -0.218 ns; with sign-off's Liberty it reads
++0.012 ns, as sign-off does. The flow keeps the kit's revision, so the difference stays on
+the safe side.
+
 The per-layer R and C used before extraction are fitted to OpenRCX on this block's routed
 nets. On the final database, 95% of nets longer than 100 um must have an estimated delay
 within 5% of the extracted one, and the worst 1,000 setup endpoints must agree with the
