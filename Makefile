@@ -233,11 +233,12 @@ RC_BUILD       ?= build/rc
 RC_ROAD         = $(OPENROAD) -no_init -no_splash -exit -threads 4
 FINAL_DB       := $(FLOW_BUILD)/8_final.odb
 FINAL_SPEF     := $(RC_BUILD)/8_final.nom.spef $(RC_BUILD)/8_final.slow.spef $(RC_BUILD)/8_final.fast.spef
-RC_TABLE       ?= $(RC_BUILD)/layer_rc_fitted.tcl
+RC_TABLE       ?= $(FLOW_DIR)/layer_rc_fitted.tcl
 STAGE_TABLES   ?= $(FLOW_BUILD)/tech/layer_rc.tcl $(wildcard $(FLOW_DIR)/layer_rc_fitted.tcl)
 CHECKPOINTS    := 1_synth 4_place 5_cts 6_grt
 RC_SCRIPTS     := scripts/rc/common.tcl
 SIGNOFF_OUT    ?= $(SIGNOFF_BUILD)/vpd
+SIGNOFF_SPEF   ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 
 export RC_BUILD
 
@@ -247,14 +248,21 @@ export RC_BUILD
 $(FINAL_SPEF) &: $(FINAL_DB) scripts/rc/extract.tcl $(RC_SCRIPTS)
 	DATABASE=$(FINAL_DB) $(RC_ROAD) scripts/rc/extract.tcl
 
-$(RC_BUILD)/layer_rc_fitted.tcl: $(FINAL_SPEF) scripts/rc/fit.tcl $(RC_SCRIPTS)
-	DATABASE=$(FINAL_DB) $(RC_ROAD) scripts/rc/fit.tcl
+# The fit and the correlation read the sign-off command's own slow-corner
+# parasitics. The fitted table goes to RC_BUILD, and is copied into the flow
+# by running the fit with RC_TABLE=$(FLOW_DIR)/layer_rc_fitted.tcl.
+$(SIGNOFF_SPEF):
+	@echo "rc: no sign-off parasitics at $@. Run sign-off with --out $(SIGNOFF_OUT), or set SIGNOFF_OUT to its out folder."
+	@exit 1
+
+$(RC_BUILD)/layer_rc_fitted.tcl: $(SIGNOFF_SPEF) scripts/rc/fit.tcl $(RC_SCRIPTS)
+	DATABASE=$(FINAL_DB) SPEF=$(SIGNOFF_SPEF) RC_TABLE=$@ $(RC_ROAD) scripts/rc/fit.tcl
 
 rc-extract: $(FINAL_SPEF)
 rc-fit: $(RC_BUILD)/layer_rc_fitted.tcl
 
-rc-correlation: $(RC_TABLE) $(FINAL_SPEF)
-	DATABASE=$(FINAL_DB) RC_TABLE=$(RC_TABLE) $(RC_ROAD) scripts/rc/correlation.tcl
+rc-correlation: $(RC_TABLE) $(SIGNOFF_SPEF)
+	DATABASE=$(FINAL_DB) SPEF=$(SIGNOFF_SPEF) RC_TABLE=$(RC_TABLE) $(RC_ROAD) scripts/rc/correlation.tcl
 
 # Each checkpoint is timed in a session of its own. The loss is counted to
 # the sign-off command's own setup WNS, read from SIGNOFF_OUT/report.json.
@@ -288,6 +296,8 @@ endef
 rc-cases: $(FLOW_BUILD)/4_place.odb $(FINAL_DB)
 	$(call rc_case,extract_unrouted,DATABASE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/rc/extract.tcl,^FAIL  routing .*holds no detailed routing)
 	$(call rc_case,fit_unrouted,DATABASE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/rc/fit.tcl,^FAIL  routing .*holds no detailed routing)
+	$(call rc_case,fit_nominal_spef,SPEF=tests/cases/nominal_header.spef $(RC_ROAD) scripts/rc/fit.tcl,^FAIL  calibration .*needs the slow corner)
+	$(call rc_case,breakdown_unrouted,DATABASE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/rc/breakdown.tcl,^FAIL  routing .*holds no detailed routing)
 	$(call rc_case,correlation_units,RC_TABLE=tests/cases/layer_rc_ohm_ff.tcl $(RC_ROAD) scripts/rc/correlation.tcl,^FAIL  table .*Metal1 resistance 0.84375 is outside)
 	$(call rc_case,margins_no_cts,STAGE_RESULTS=tests/cases/stage_margins_no_cts $(RC_ROAD) scripts/stage_margins_table.tcl,^FAIL  5_cts .*no result at)
 	$(call rc_case,margins_other_run,STAGE_RESULTS=tests/cases/stage_margins_other_run SIGNOFF_OUT=tests/cases/signoff_open $(RC_ROAD) scripts/stage_margins_table.tcl,^FAIL  signoff .*was not made from)

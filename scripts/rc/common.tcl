@@ -79,6 +79,51 @@ proc start {name} {
 }
 
 # ------------------------------------------------------------------------------
+#  Statistics
+# ------------------------------------------------------------------------------
+
+proc percentile {values fraction} {
+    if {$values eq {}} {
+        return 0.0
+    }
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {int(round($fraction * ([llength $sorted] - 1)))}]]
+}
+
+proc mean {values} {
+    if {$values eq {}} {
+        return 0.0
+    }
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+proc deviation {values} {
+    if {$values eq {}} {
+        return 0.0
+    }
+    set centre [mean $values]
+    set sum 0.0
+    foreach value $values {
+        set sum [expr {$sum + ($value - $centre) ** 2}]
+    }
+    return [expr {sqrt($sum / [llength $values])}]
+}
+
+# Share of relative errors within the tolerance.
+proc share_within_tolerance {errors tolerance} {
+    if {$errors eq {}} {
+        return 0.0
+    }
+    set within 0
+    foreach error $errors {
+        if {abs($error) <= $tolerance} {
+            incr within
+        }
+    }
+    return [expr {double($within) / [llength $errors]}]
+}
+
+# ------------------------------------------------------------------------------
 #  Timing sessions
 # ------------------------------------------------------------------------------
 
@@ -119,7 +164,14 @@ proc read_extracted {spef} {
     if {![file exists $spef]} {
         stop parasitics "no extracted parasitics at $spef"
     }
+
+    # Sign-off writes a flat layout's SPEF with '|' as the divider when a name
+    # holds a slash, and the reader must be told so.
+    set divider /
+    catch {set divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]}
+    sta::set_path_divider $divider
     read_spef $spef
+    sta::set_path_divider /
     set unannotated [parasitic_gaps]
     result parasitics [expr {$unannotated == 0}] "$unannotated loaded nets have no parasitics in $spef"
 }
@@ -181,6 +233,162 @@ proc worst_setup_ns {} {
 }
 
 # ------------------------------------------------------------------------------
+#  Stages
+# ------------------------------------------------------------------------------
+
+proc worst_arc {edge} {
+    set worst 0.0
+    foreach arc [$edge timing_arcs] {
+        if {[sta::timing_arc_disabled $edge $arc]} {
+            continue
+        }
+        set worst [tcl::mathfunc::max $worst {*}[$edge arc_delays $arc]]
+    }
+    return $worst
+}
+
+# Stage of each named net: the slowest arc of the driving cell into the net and
+# the wire to the slowest load (ns), the worst slew at the cell's inputs (ns),
+# and the net's total and pin capacitance (pF). The input vertices of each
+# stage are kept in ::stage_inputs. Nets driven by a port are left out.
+proc stage_figures {names} {
+    set scene [sta::cmd_scene]
+    set figures [dict create]
+    foreach net_name $names {
+        set net [sta::find_net $net_name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set drivers {}
+        set iterator [$net pin_iterator]
+        while {[$iterator has_next]} {
+            set pin [$iterator next]
+            if {[$pin is_driver]} {
+                lappend drivers $pin
+            }
+        }
+        $iterator finish
+        if {[llength $drivers] != 1 || [[lindex $drivers 0] is_top_level_port]} {
+            continue
+        }
+        set cell 0.0
+        set wire 0.0
+        set slew 0.0
+        set inputs {}
+        foreach vertex [[lindex $drivers 0] vertices] {
+            set iterator [$vertex in_edge_iterator]
+            while {[$iterator has_next]} {
+                set edge [$iterator next]
+                set cell [expr {max($cell, [worst_arc $edge])}]
+                set from [$edge from]
+                if {$from ni $inputs} {
+                    lappend inputs $from
+                    set slew [expr {max($slew, [$from slew rise max], [$from slew fall max])}]
+                }
+            }
+            $iterator finish
+            set iterator [$vertex out_edge_iterator]
+            while {[$iterator has_next]} {
+                set edge [$iterator next]
+                if {[$edge role] eq "wire"} {
+                    set wire [expr {max($wire, [worst_arc $edge])}]
+                }
+            }
+            $iterator finish
+        }
+        dict set ::stage_inputs $net_name $inputs
+        dict set figures $net_name [list [expr {($cell + $wire) * 1e9}] [expr {$cell * 1e9}] [expr {$wire * 1e9}] \
+            [expr {$slew * 1e9}] [expr {[$net capacitance $scene max] * 1e12}] [expr {[$net pin_capacitance $scene max] * 1e12}]]
+    }
+    return $figures
+}
+
+# Setup slack of every constrained endpoint in ns, by name. The pins are kept
+# in ::endpoint_pins.
+proc endpoint_slacks {} {
+    set slacks [dict create]
+    foreach pin [sta::endpoints] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && abs($slack) < 1e6} {
+            dict set slacks [get_full_name $pin] $slack
+            dict set ::endpoint_pins [get_full_name $pin] $pin
+        }
+    }
+    return $slacks
+}
+
+# Worst setup path to each named endpoint, as its slack, data arrival, data
+# required time, arrival at the startpoint (the launch clock latency of a
+# register) and capture clock delay in ns.
+proc endpoint_paths {pins} {
+    set paths [dict create]
+    foreach pin $pins {
+        set ends [find_timing_paths -path_delay max -to [dict get $::endpoint_pins $pin] -group_path_count 1 -endpoint_path_count 1]
+        if {$ends eq {}} {
+            continue
+        }
+        set end [lindex $ends 0]
+        set launch [get_property [lindex [get_property $end points] 0] arrival]
+        dict set paths $pin [lmap value [list [$end slack] [$end data_arrival_time] [$end data_required_time] \
+            [expr {$launch * 1e-9}] [$end target_clk_delay]] {expr {$value * 1e9}}]
+    }
+    return $paths
+}
+
+# ------------------------------------------------------------------------------
+#  Correlation target
+# ------------------------------------------------------------------------------
+
+set ::min_length_um    100.0
+set ::delay_tolerance  0.05
+set ::net_share_target 0.95
+set ::endpoint_count   1000
+set ::slack_window_ns  0.150
+
+# The worst endpoints by extracted slack, as a flat list of pin and slack.
+proc worst_endpoints {slacks} {
+    set ranked [lsort -real -stride 2 -index 1 [dict get $slacks]]
+    if {[llength $ranked] < 2 * $::endpoint_count} {
+        stop endpoints "only [expr {[llength $ranked] / 2}] constrained setup endpoints"
+    }
+    return [lrange $ranked 0 [expr {2 * $::endpoint_count - 1}]]
+}
+
+# Figures of the parasitics now loaded against the extracted stages and worst
+# endpoints: net share within the tolerance, mean stage error, endpoints
+# within the window, and the largest, mean and deviation of the gap (ns).
+proc correlation_figures {reference ranked long_nets} {
+    set trial [stage_figures $long_nets]
+    set errors {}
+    dict for {net_name values} $reference {
+        set delay [lindex $values 0]
+        if {$delay > 0.0 && [dict exists $trial $net_name]} {
+            lappend errors [expr {[lindex [dict get $trial $net_name] 0] / $delay - 1.0}]
+        }
+    }
+    set slacks [endpoint_slacks]
+    set gaps {}
+    foreach {pin slack} $ranked {
+        if {![dict exists $slacks $pin]} {
+            stop endpoints "$pin has no estimated slack"
+        }
+        lappend gaps [expr {[dict get $slacks $pin] - $slack}]
+    }
+    set within 0
+    set largest 0.0
+    foreach gap $gaps {
+        if {abs($gap) <= $::slack_window_ns} {
+            incr within
+        }
+        if {abs($gap) > abs($largest)} {
+            set largest $gap
+        }
+    }
+    return [dict create nets [share_within_tolerance $errors $::delay_tolerance] net_bias [mean $errors] \
+        endpoints $within largest $largest bias [mean $gaps] spread [deviation $gaps]]
+}
+
+# ------------------------------------------------------------------------------
 #  Routed nets
 # ------------------------------------------------------------------------------
 
@@ -206,6 +414,46 @@ proc routed_nets {} {
         }
     }
     return $nets
+}
+
+# Routed nets longer than the given length in um, by name.
+proc long_nets {nets min_length_um} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set numbers [lmap layer [routing_layers] {lindex $layer 1}]
+    set names {}
+    foreach net $nets {
+        set lengths [drt::route_layer_lengths [$net getWire]]
+        set length 0
+        foreach number $numbers {
+            incr length [lindex $lengths $number]
+        }
+        if {$length > $min_length_um * $dbu} {
+            lappend names [$net getName]
+        }
+    }
+    return $names
+}
+
+# Resistance of each cut layer in the technology LEF, in ohm.
+proc lef_cut_resistances {} {
+    set cuts [dict create]
+    set layer ""
+    set handle [open $::tech_lef]
+    foreach line [split [read $handle] "\n"] {
+        set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
+        if {[lindex $words 0] eq "LAYER" && [llength $words] == 2} {
+            set layer [lindex $words 1]
+            set type ""
+        } elseif {$layer ne "" && [lindex $words 0] eq "END" && [lindex $words 1] eq $layer} {
+            set layer ""
+        } elseif {$layer ne "" && [lindex $words 0] eq "TYPE"} {
+            set type [lindex $words 1]
+        } elseif {$layer ne "" && $type eq "CUT" && [lindex $words 0] eq "RESISTANCE"} {
+            dict set cuts $layer [lindex $words 1]
+        }
+    }
+    close $handle
+    return $cuts
 }
 
 # ------------------------------------------------------------------------------
@@ -298,10 +546,10 @@ proc check_table {path} {
 #  Extracted totals
 # ------------------------------------------------------------------------------
 
-# Total wire capacitance (pF, ground and coupling) and total resistance (ohm)
-# of each net in a SPEF file, by net name without backslashes. The SPEF
-# writer escapes dots as well as brackets, while the database escapes brackets
-# only, so both sides are compared without escapes.
+# Total wire capacitance (pF, ground and coupling), total resistance (ohm) and
+# coupling capacitance (pF) of each net in a SPEF file, by net name without
+# backslashes. The SPEF writer escapes dots as well as brackets, while the
+# database escapes brackets only, so both sides are compared without escapes.
 proc spef_totals {path} {
     if {![file exists $path]} {
         stop spef "no extracted parasitics at $path"
@@ -318,6 +566,8 @@ proc spef_totals {path} {
         if {[string index $line 0] ne "*"} {
             if {$section eq "res" && $line ne ""} {
                 set resistance [expr {$resistance + [lindex $line 3]}]
+            } elseif {$section eq "cap" && [llength $line] == 4} {
+                set coupling [expr {$coupling + [lindex $line 3]}]
             }
             continue
         }
@@ -344,17 +594,21 @@ proc spef_totals {path} {
                     set net [dict get $names $net]
                 }
                 set resistance 0.0
+                set coupling 0.0
                 set section net
             }
             *RES {
                 set section res
             }
-            *CONN -
-            *CAP {
+            *CONN {
                 set section net
             }
+            *CAP {
+                set section cap
+            }
             *END {
-                dict set totals [string map {\\ ""} $net] [list [expr {$capacitance * $c_scale}] [expr {$resistance * $r_scale}]]
+                dict set totals [string map {\\ ""} $net] [list [expr {$capacitance * $c_scale}] \
+                    [expr {$resistance * $r_scale}] [expr {$coupling * $c_scale}]]
                 set section done
             }
             default {
@@ -363,7 +617,7 @@ proc spef_totals {path} {
                 }
             }
         }
-        if {$section eq "net" && ($c_scale eq "" || $r_scale eq "")} {
+        if {$section in {net cap} && ($c_scale eq "" || $r_scale eq "")} {
             close $handle
             stop spef "$path has no capacitance or resistance unit that is understood"
         }

@@ -12,11 +12,11 @@ set table     [setting RC_TABLE $::rc_build/layer_rc_fitted.tcl]
 set estimate  [setting RC_ESTIMATE global_routing]
 set report    $::rc_build/correlation.txt
 
-set min_length_um    100.0
-set delay_tolerance  0.05
-set net_share_target 0.95
-set endpoint_count   1000
-set slack_window_ns  0.150
+set min_length_um    $::min_length_um
+set delay_tolerance  $::delay_tolerance
+set net_share_target $::net_share_target
+set endpoint_count   $::endpoint_count
+set slack_window_ns  $::slack_window_ns
 
 check_table $table
 if {$estimate ni {global_routing placement}} {
@@ -38,79 +38,9 @@ if {$estimate eq "global_routing" && ![grt::have_routes]} {
 }
 load_mode 1
 
-# Nets by routed length, from the detailed route.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set numbers [lmap layer [routing_layers] {lindex $layer 1}]
-set long_nets {}
-foreach net $routed {
-    set lengths [drt::route_layer_lengths [$net getWire]]
-    set length 0
-    foreach number $numbers {
-        incr length [lindex $lengths $number]
-    }
-    if {$length > $min_length_um * $dbu} {
-        lappend long_nets [$net getName]
-    }
-}
+set long_nets [long_nets $routed $min_length_um]
 if {$long_nets eq {}} {
     stop nets "no routed net is longer than $min_length_um um"
-}
-
-# ------------------------------------------------------------------------------
-#  Stage delays
-# ------------------------------------------------------------------------------
-
-proc worst_arc {edge} {
-    set worst 0.0
-    foreach arc [$edge timing_arcs] {
-        if {[sta::timing_arc_disabled $edge $arc]} {
-            continue
-        }
-        set worst [tcl::mathfunc::max $worst {*}[$edge arc_delays $arc]]
-    }
-    return $worst
-}
-
-# Delay of each net's stage in ns: the slowest arc of the driving cell into
-# the net plus the wire to the slowest load. Nets driven by a port are left out.
-proc stage_delays {names} {
-    set delays [dict create]
-    foreach net_name $names {
-        set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
-        if {[llength $driver] != 1} {
-            continue
-        }
-        set cell 0.0
-        set wire 0.0
-        foreach vertex [$driver vertices] {
-            set iterator [$vertex in_edge_iterator]
-            while {[$iterator has_next]} {
-                set cell [expr {max($cell, [worst_arc [$iterator next]])}]
-            }
-            $iterator finish
-            set iterator [$vertex out_edge_iterator]
-            while {[$iterator has_next]} {
-                set edge [$iterator next]
-                if {[$edge role] eq "wire"} {
-                    set wire [expr {max($wire, [worst_arc $edge])}]
-                }
-            }
-            $iterator finish
-        }
-        dict set delays $net_name [list [expr {($cell + $wire) * 1e9}] [expr {$wire * 1e9}]]
-    }
-    return $delays
-}
-
-proc endpoint_slacks {} {
-    set slacks [dict create]
-    foreach pin [sta::endpoints] {
-        set slack [get_property $pin slack_max]
-        if {[string is double -strict $slack] && abs($slack) < 1e6} {
-            dict set slacks [get_full_name $pin] $slack
-        }
-    }
-    return $slacks
 }
 
 # ------------------------------------------------------------------------------
@@ -120,7 +50,7 @@ proc endpoint_slacks {} {
 source $table
 estimate_parasitics -$estimate
 set estimated_wns [worst_setup_ns]
-set estimated_delays [stage_delays $long_nets]
+set estimated_delays [stage_figures $long_nets]
 set estimated_slacks [endpoint_slacks]
 
 # ------------------------------------------------------------------------------
@@ -129,7 +59,7 @@ set estimated_slacks [endpoint_slacks]
 
 read_extracted $spef
 set extracted_wns [worst_setup_ns]
-set extracted_delays [stage_delays $long_nets]
+set extracted_delays [stage_figures $long_nets]
 set extracted_slacks [endpoint_slacks]
 
 # ------------------------------------------------------------------------------
@@ -140,11 +70,11 @@ set net_rows {}
 set within 0
 set wire_within 0
 dict for {net_name values} $extracted_delays {
-    lassign $values delay wire
+    lassign $values delay cell wire
     if {$delay <= 0.0 || ![dict exists $estimated_delays $net_name]} {
         continue
     }
-    lassign [dict get $estimated_delays $net_name] estimated_delay estimated_wire
+    lassign [dict get $estimated_delays $net_name] estimated_delay estimated_cell estimated_wire
     set error [expr {($estimated_delay - $delay) / $delay}]
     if {abs($error) <= $delay_tolerance} {
         incr within
@@ -164,11 +94,7 @@ set net_share [expr {double($within) / $net_count}]
 #  Endpoints
 # ------------------------------------------------------------------------------
 
-set ranked [lsort -real -stride 2 -index 1 [dict get $extracted_slacks]]
-set ranked [lrange $ranked 0 [expr {2 * $endpoint_count - 1}]]
-if {[llength $ranked] < 2 * $endpoint_count} {
-    stop endpoints "only [expr {[llength $ranked] / 2}] constrained setup endpoints"
-}
+set ranked [worst_endpoints $extracted_slacks]
 set endpoint_rows {}
 set worst_gap 0.0
 set outside 0
@@ -198,6 +124,16 @@ puts $handle [format "%-30s %10.3f" "setup wns extracted ns" $extracted_wns]
 puts $handle [format "%-30s %10d" "nets over $min_length_um um" $net_count]
 puts $handle [format "%-30s %9.1f%%" "stage delay within 5%" [expr {100.0 * $net_share}]]
 puts $handle [format "%-30s %9.1f%%" "wire delay within 5%" [expr {100.0 * $wire_within / $net_count}]]
+set errors [lmap row $net_rows {lindex $row 3}]
+set mean_error [expr {[tcl::mathop::+ {*}$errors] / $net_count}]
+set error_spread 0.0
+foreach error $errors {
+    set error_spread [expr {$error_spread + ($error - $mean_error) ** 2}]
+}
+set error_spread [expr {sqrt($error_spread / $net_count)}]
+puts $handle [format "%-30s %9.1f%%" "mean stage delay error" [expr {100.0 * $mean_error}]]
+puts $handle [format "%-30s %9.1f%%" "stage delay error deviation" [expr {100.0 * $error_spread}]]
+puts $handle [format "%-30s %10d" "endpoints within window" [expr {$endpoint_count - $outside}]]
 set gaps [lmap row $endpoint_rows {lindex $row 3}]
 set mean_gap [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
 set spread 0.0
@@ -224,7 +160,7 @@ foreach row $endpoint_rows {
     puts $handle [format "%-60s %10.3f %10.3f %10.3f" {*}$row]
 }
 close $handle
-puts [exec head -10 $report]
+puts [exec head -14 $report]
 
 result nets [expr {$net_share >= $net_share_target}] \
     [format "%.1f%% of %d nets over %.0f um have a %s stage delay within 5%% of extraction (at least %.0f%%)" \

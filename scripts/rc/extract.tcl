@@ -27,26 +27,13 @@ if {$routed == 0} {
 # its own value into the database. Each cut takes the technology LEF's value,
 # as in sign-off.
 set cuts {}
-set layer ""
-set handle [open $::tech_lef]
-foreach line [split [read $handle] "\n"] {
-    set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
-    if {[lindex $words 0] eq "LAYER" && [llength $words] == 2} {
-        set layer [lindex $words 1]
-        set type ""
-    } elseif {$layer ne "" && [lindex $words 0] eq "END" && [lindex $words 1] eq $layer} {
-        set layer ""
-    } elseif {$layer ne "" && [lindex $words 0] eq "TYPE"} {
-        set type [lindex $words 1]
-    } elseif {$layer ne "" && $type eq "CUT" && [lindex $words 0] eq "RESISTANCE"} {
-        set cut [[ord::get_db_tech] findLayer $layer]
-        if {$cut ne "NULL"} {
-            $cut setResistance [lindex $words 1]
-            lappend cuts "$layer [lindex $words 1]"
-        }
+dict for {layer ohms} [lef_cut_resistances] {
+    set cut [[ord::get_db_tech] findLayer $layer]
+    if {$cut ne "NULL"} {
+        $cut setResistance $ohms
+        lappend cuts "$layer $ohms"
     }
 }
-close $handle
 if {$cuts eq {}} {
     stop vias "no cut resistance in $::tech_lef"
 }
