@@ -29,10 +29,19 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 05     1f57d37  build/flow_rc    tree         -0.455     -7.2       +0.099                      0.945       05
 05     1f57d37  build/flow_rc    global       -0.459     -4.8       +0.091     0                0.950       05
 05     1f57d37  build/flow_rc    final        +0.012     0          +0.064     0         0      0.950       05
+05r    3a8e2f0  build/flow       final        +0.012     0          +0.064     0         0      0.950       06
+06     8d4e1f4  build/run06      placement    -0.039     -0.24                                  0.823       06
+06     8d4e1f4  build/run06      tree         -0.092     -0.3       +0.098                      0.949       06
+06     8d4e1f4  build/run06      global       -0.140     -0.6       +0.095     0                0.955       06
+06     8d4e1f4  build/run06      final        -0.056     -0.13      +0.052     0         0      0.955       06
+07     32f990f  build/run07      tree         -0.092     -0.3       +0.091                      0.947       06
+07     32f990f  build/run07      global       -0.094     -0.2       +0.080     0                0.953       06
+07     32f990f  build/run07      final        +0.296     0          +0.089     0         0      0.953       06
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
 
-The "final" rows of runs 04 and 05 are sign-off's figures (``signoff run signoff/vpd.toml``
-on the final database, run 05 with the timing and layout groups only);
+Run 05r is run 05's flow rebuilt on a new machine, with the same figures to the last digit.
+The "final" rows of runs 04 to 07 are sign-off's figures (``signoff run signoff/vpd.toml``
+on the final database, runs 05 to 07 with the timing, electrical and clock groups only);
 the DRC column there is the router's own count, and the kit's deck is reported in the
 record. Run 03a's final row is the flow's own extraction. Run 05 first stopped in global
 route with GRT-0229 (an edge usage of 65535 after buffer removal under incremental routing)
