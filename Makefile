@@ -111,6 +111,22 @@ $(FLOW_BUILD)/8_final.gds: $(STAMPS)/gds
 flow-clean:
 	rm -rf $(FLOW_BUILD)
 
+# ------------------------------------------------------------------------------
+#  Clock ECO trial
+# ------------------------------------------------------------------------------
+
+# Splits wide leaf clock nets on a copy of the final database. It stands
+# outside the stage chain until it has been through a whole sign-off run.
+ECO_BUILD      ?= build/eco
+ECO_SPAN       ?= 150
+
+.PHONY: eco-clock
+eco-clock: $(FLOW_BUILD)/8_final.odb
+	@rm -rf $(ECO_BUILD) && mkdir -p $(ECO_BUILD)/reports
+	cp -a $(FLOW_BUILD)/tech $(FLOW_BUILD)/1_synth.v $(ECO_BUILD)/
+	FLOW_BUILD=$(ECO_BUILD) ECO_IN=$(FLOW_BUILD)/8_final.odb ECO_OUT=$(ECO_BUILD)/8_final.odb ECO_SPAN=$(ECO_SPAN) \
+	    $(RUN_ROAD) -log $(ECO_BUILD)/eco_clock.log $(FLOW_DIR)/eco_clock.tcl
+
 # ==============================================================================
 #  Hand-off views
 # ==============================================================================
