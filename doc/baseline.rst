@@ -14,8 +14,9 @@ stage margins are measured from a full run against extracted sign-off. The set-u
 restricts what the kit allows. It never adds a cell, a layer or a value that the kit does
 not hold.
 
-Figures that come from a run name that run. Rows marked (closing run) are filled from the
-run that closes the block.
+Figures that come from a run name that run. Run 08 closes the block. It took the flow of
+commit b8096ca from a clean checkout to GDS, with a whole sign-off run on its final
+database.
 
 
 1 Technology set-up
@@ -228,50 +229,67 @@ until its own first routed database exists.
 3.2 Fitted table
 ----------------
 
-``scripts/rc/fit.tcl`` fits the table to OpenRCX on one routed database (``make rc-extract
-rc-fit``). For every routed net it takes the global route length on each of Metal1 to
-Metal5, the vias on each cut and the Steiner length, against the net's total capacitance
-and resistance in the SPEF, with the SPEF's capacitance unit divided out. Least squares
-give one unit C per layer and one unit R per layer and cut. ``FIT_WEIGHT`` chooses absolute
-or relative error as the measure, and ``FIT_MIN_LENGTH`` leaves short nets out of the fit. A layer that carries under 0.5% of the total at its kit value, or whose
-fitted value comes out at zero or below, keeps the kit value, and the rest are fitted
-again. The placement estimate gets one unit R and C for signal nets and one for clock
-nets over the Steiner length. TopMetal1 and TopMetal2 carry no signal and keep the kit
-values.
+``scripts/rc/fit.tcl`` fits the table on one routed database to the slow-corner parasitics
+that sign-off extracted from it (``make rc-fit``, with ``SIGNOFF_OUT`` naming the sign-off
+run's folder). For every routed net it takes the length on each of Metal1 to Metal5 and the
+vias on each cut, from the detailed route or, with ``FIT_ROUTE=global``, from the global
+route, and the Steiner length. These are set against the net's total capacitance and
+resistance in the SPEF, with the SPEF's capacitance unit divided out. Least squares give one
+unit C per layer and one unit R per layer and cut. ``FIT_WEIGHT`` chooses the measure of
+the error (absolute, relative to the net's wire, or relative to the load that its driver
+sees), and ``FIT_MIN_LENGTH`` leaves nets with a shorter global route out of the fit. A
+layer that carries under 0.5% of the total at its kit value, or whose fitted value comes
+out at zero or below, keeps the kit value, and the rest are fitted again. Units fitted on
+the detailed route are carried over to the global route by the ratio of detailed to global
+length on each layer. Unless ``FIT_CALIBRATE`` is 0, the C of Metal1 and Metal2 and the C
+of the upper layers are then scaled, on the timer, by the factors that best meet the
+correlation targets below. The placement estimate gets one unit R and C for signal nets
+and one for clock nets over the Steiner length. TopMetal1 and TopMetal2 carry no signal and
+keep the kit values.
 
 Sign-off scales the nominal extraction's capacitance by 1.12 at the slow corner and 0.88 at
 the fast one, and R is the same at every corner. The table therefore writes the slow values
 as its default lines and the fast values under ``-corner fast``. The flow reads the table
 from ``flow/layer_rc_fitted.tcl`` after the first one, so that the fitted values win. The
-first line of that file names the database and the SPEF that it was fitted on, and the
-fit's report (``layer_rc_fitted.txt`` beside the generated table) gives the route length
-and share of each layer. The table may be fitted again on a later run, so its values are
-quoted here only from the run that closes the block. They are given in the following table
-at the nominal corner.
+header of that file names the database and the SPEF that it was fitted on, and the fit's
+report (``layer_rc_fitted.txt`` in ``RC_BUILD``) gives the route length and share of each
+layer.
+
+Run 08 used the table that is committed in ``flow/layer_rc_fitted.tcl``. It was fitted on
+run 04's final database, to the flow's own nominal OpenRCX extraction of it, by an earlier
+form of the script that took the global route and had no timing calibration. Its values are
+given in the following table at the nominal corner, with C taken from the file's slow lines
+divided by 1.12.
 
 ==========  ================  ================  =========================================
-Layer       R (ohm/um)        C (fF/um)         Fitted on
+Layer       R (ohm/um)        C (fF/um)         Note
 ==========  ================  ================  =========================================
-Metal1      (closing run)     (closing run)     (closing run: database and SPEF from the
-                                                table's first line)
-Metal2      (closing run)     (closing run)
-Metal3      (closing run)     (closing run)
-Metal4      (closing run)     (closing run)
-Metal5      (closing run)     (closing run)
-Via1-Via4   (closing run)
-Signal      (closing run)     (closing run)     over the Steiner length
-Clock       (closing run)     (closing run)     over the Steiner length
+Metal1      0.650             0.1368            table of run 08, fitted on run 04
+Metal2      0.693             0.1004
+Metal3      0.383             0.1607
+Metal4      0.472             0.1568
+Metal5      0.445             0.1708
+Via1        27.6 ohm a cut
+Via2        19.1 ohm a cut
+Via3        17.2 ohm a cut
+Via4        15.7 ohm a cut
+Signal      1.163             0.1816            over the Steiner length
+Clock       1.651             0.1710            over the Steiner length
 ==========  ================  ================  =========================================
 
-The specification's targets for the fit, and the figures of the recorded runs, are given
-in the following table (``make rc-correlation``).
+``make rc-correlation`` sets the global-route estimate with the table against sign-off's
+slow-corner parasitics of the same database. The specification's targets, and the figures
+of the recorded runs, are given in the following table. Both runs used the table above.
 
-================================================  ==============  ==============  =============
-Figure                                            Target          Run 05          Closing run
-================================================  ==============  ==============  =============
-nets over 100 um within 5% of extracted delay     95%             53.0% of 8,810  (closing run)
-worst 1,000 setup endpoints within 150 ps         1,000           563             (closing run)
-================================================  ==============  ==============  =============
+================================================  ==============  ==============  ==============
+Figure                                            Target          Run 05          Run 08
+================================================  ==============  ==============  ==============
+nets over 100 um within 5% of extracted delay     95%             53.0% of 8,810  53.8% of 8,176
+worst 1,000 setup endpoints within 150 ps         1,000           563             523
+================================================  ==============  ==============  ==============
+
+On run 08 the largest gap among those endpoints is -707 ps, and the estimate is
+pessimistic by 165 ps on average. The table misses both targets on every recorded run.
 
 A per-layer table cannot follow the coupling capacitance, whose value per um on Metal5
 spans 0.10 to 0.23 fF from the 10th to the 90th percentile of nets (run 05).
@@ -292,22 +310,27 @@ global-route estimates, and counts each loss to the setup WNS of the sign-off ru
 same final database (``SIGNOFF_OUT``). It writes the table and a seed file of this run's
 losses. The seed, once committed as ``flow/stage_margins.txt``, holds the margins of later
 runs. The figures are given in the following table, in ns. Runs 04 and 05 counted the loss
-to the flow's own extraction, whose WNS is the last row.
+to the flow's own extraction, whose WNS is the last row. Run 08 held the committed margins,
+which were measured on run 05's flow rebuilt at commit 3a8e2f0 against sign-off (VPD Block
+Specification, section 8.4), and its last row is sign-off's setup WNS of run 08.
 
 ==============  ====================  ====================  ====================
-Checkpoint      Run 04 loss           Run 05 margin         Closing run margin
+Checkpoint      Run 04 loss           Run 05 margin         Run 08 margin
 ==============  ====================  ====================  ====================
-synthesis       2.26                  1.357                 (closing run)
-placement       1.86                  0                     (closing run)
-clock tree      1.77                  0                     (closing run)
-global route    1.31                  0                     (closing run)
-reference WNS   -1.119                -0.218                (closing run)
+synthesis       2.26                  1.357                 1.127
+placement       1.86                  0                     0
+clock tree      1.77                  0                     0
+global route    1.31                  0                     0
+reference WNS   -1.119                -0.218                +0.242
 ==============  ====================  ====================  ====================
 
-Run 04 repaired against the first RC table, and run 05 against the fitted one. In run 05
-the placement, clock tree and global route checkpoints were below zero, so none met its
-margin. The losses fall as the fit improves, which is why the margins are seeded again
-from the closing run.
+Run 04 repaired against the first RC table, and runs 05 and 08 against the fitted one. In
+run 05 the placement, clock tree and global route checkpoints were below zero, so none met
+its margin. On run 08 ``make stage-margins`` against sign-off's report (+0.242 ns) read
++1.139 ns after synthesis (met), and -0.039 ns after placement, -0.181 ns after the clock
+tree and -0.394 ns at global route, each below its margin of zero, with losses of -0.281,
+-0.423 and -0.636 ns. Another block should seed its own margins from its first full run
+and keep the floor of zero only where its losses are positive.
 
 
 5 Kit settings in the stage scripts
@@ -371,8 +394,8 @@ following table.
      - The same run, from the technology LEF.
      - The units (kohm/um, pF/um and kohm a cut, as the kit's Liberty expects).
    * - Fitted RC table
-     - ``make rc-extract rc-fit`` on the block's own first routed database, then the
-       generated table copied to ``flow/layer_rc_fitted.tcl`` and checked with ``make
+     - ``make rc-fit`` on the block's own first routed database and its sign-off run, then
+       the generated table copied to ``flow/layer_rc_fitted.tcl`` and checked with ``make
        rc-correlation``.
      - The values by hand, the corner spread of 1.12 and 0.88 while sign-off's rules stay
        as they are, and the kit values on TopMetal1 and TopMetal2. This block's table is a

@@ -14,11 +14,15 @@ west edge and rays leave on the east edge. The ring, clocks and resets are on th
 edge and the scan pins on the south edge. The function, ports and registers are given in
 the VPD Block Specification and the VPD Block Interface.
 
-Figures that come from a run name that run. Rows marked (closing run) are filled from the
-run that closes the block. Rows marked 3a8e2f0 come from ``make views`` on the final
-database of the flow run of that commit (``build/flow``), except the scan chain lengths,
-which come from its placement report. That run had not been through sign-off when they
-were taken.
+Figures that come from a run name that run. Run 08 closes the block. It took the flow of
+commit b8096ca from a clean checkout to GDS and the hand-off views, and a whole sign-off
+run followed on its final database (``signoff run signoff/vpd.toml --record``). Its rows
+come from ``make views`` (``vpd.port_timing.txt``), from sign-off's report and from the
+placement report. Sign-off passed every check of run 08 except the clock slew at the typical
+corner, 163 ps against 150 ps on 2 of 6,347 clock pins. Rows marked 3a8e2f0 come from
+``make views`` on the final database of the flow run of that commit (``build/flow``),
+except the scan chain lengths, which come from its placement report. That run had not been
+through sign-off when they were taken.
 
 
 1 Pins
@@ -68,32 +72,36 @@ are the earliest and latest clock tree paths of the Liberty model, which include
 gates and the SRAM clock pins. The mean register arrival is the reference of the port
 budgets, once from the clock pin as the model counts it ("pin", no driver and no derate),
 and once as the block is closed ("block", with ``sg13g2_buf_8`` at the pin and 5% derate).
-The chip's tree balances against the "pin" row, to which the chip adds its own driver and
-derate.
+The "sign-off" row is the mean register arrival that sign-off reports with its own
+parasitics and Liberty, in either mode. The chip's tree balances against the "pin" row, to
+which the chip adds its own driver and derate.
 
-==============================  =============  ======  ======  ======
-Figure (ns)                     Run            slow    typ     fast
-==============================  =============  ======  ======  ======
-core_clk, model, earliest pin   (closing run)
-                                3a8e2f0        1.317   0.866   0.614
-core_clk, model, latest pin     (closing run)
-                                3a8e2f0        2.318   1.499   1.067
-core_clk, mean register, pin    (closing run)
-                                3a8e2f0        1.926   1.251   0.875
-core_clk, mean register, block  (closing run)
-                                3a8e2f0        2.059   1.321   0.912
-ring_clk, model, earliest pin   (closing run)
-                                3a8e2f0        0.866   0.577   0.406
-ring_clk, model, latest pin     (closing run)
-                                3a8e2f0        1.047   0.676   0.478
-ring_clk, mean register, pin    (closing run)
-                                3a8e2f0        0.956   0.625   0.441
-ring_clk, mean register, block  (closing run)
-                                3a8e2f0        1.099   0.698   0.477
-==============================  =============  ======  ======  ======
+==================================  =============  ======  ======  ======
+Figure (ns)                         Run            slow    typ     fast
+==================================  =============  ======  ======  ======
+core_clk, model, earliest pin       run 08         1.296   0.852   0.605
+                                    3a8e2f0        1.317   0.866   0.614
+core_clk, model, latest pin         run 08         2.314   1.556   1.116
+                                    3a8e2f0        2.318   1.499   1.067
+core_clk, mean register, pin        run 08         1.934   1.257   0.879
+                                    3a8e2f0        1.926   1.251   0.875
+core_clk, mean register, block      run 08         2.065   1.324   0.915
+                                    3a8e2f0        2.059   1.321   0.912
+core_clk, mean register, sign-off   run 08         2.066   1.326   0.916
+ring_clk, model, earliest pin       run 08         0.792   0.512   0.362
+                                    3a8e2f0        0.866   0.577   0.406
+ring_clk, model, latest pin         run 08         0.856   0.580   0.416
+                                    3a8e2f0        1.047   0.676   0.478
+ring_clk, mean register, pin        run 08         0.822   0.541   0.382
+                                    3a8e2f0        0.956   0.625   0.441
+ring_clk, mean register, block      run 08         0.962   0.612   0.416
+                                    3a8e2f0        1.099   0.698   0.477
+ring_clk, mean register, sign-off   run 08         0.963   0.613   0.417
+==================================  =============  ======  ======  ======
 
-The block clocks its SRAMs about 0.4 ns ahead of the surrounding registers inside its own
-tree. Nothing of this is seen at the pins.
+Inside its own tree the block clocks its SRAMs ahead of the surrounding registers, by 0.45
+to 0.56 ns at the slow corner on run 08 (the tree's own estimates). Nothing of this is seen
+at the pins.
 
 
 3 Port timing
@@ -142,54 +150,54 @@ model within 1 ps for every setup and hold and every late clock-to-output.
 =====================================  =============  ===============  ===============  ===============
 Figure (ns), model / block             Run            slow             typ              fast
 =====================================  =============  ===============  ===============  ===============
-``in_*`` setup                         (closing run)
+``in_*`` setup                         run 08         -0.211 / -0.159  -0.216 / -0.168  -0.232 / -0.186
                                        3a8e2f0        -0.591 / -0.550  -0.458 / -0.418  -0.372 / -0.331
-``in_*`` hold                          (closing run)
+``in_*`` hold                          run 08         1.351 / 1.590    0.905 / 1.040    0.666 / 0.744
                                        3a8e2f0        1.380 / 1.622    0.923 / 1.061    0.677 / 0.758
-``out_*`` clock-to-output, late        (closing run)
+``out_*`` clock-to-output, late        run 08         3.669 / 4.004    2.310 / 2.503    1.558 / 1.673
                                        3a8e2f0        3.418 / 3.731    2.185 / 2.370    1.484 / 1.600
-``out_*`` clock-to-output, early       (closing run)
+``out_*`` clock-to-output, early       run 08         2.905 / 2.816    1.866 / 1.787    1.280 / 1.211
                                        3a8e2f0        2.741 / 2.671    1.769 / 1.700    1.222 / 1.158
-``ring_in_*`` setup                    (closing run)
+``ring_in_*`` setup                    run 08         2.708 / 2.792    1.644 / 1.712    1.020 / 1.079
                                        3a8e2f0        2.889 / 2.994    1.713 / 1.794    1.065 / 1.132
-``ring_in_*`` hold                     (closing run)
+``ring_in_*`` hold                     run 08         0.172 / 0.349    0.174 / 0.273    0.155 / 0.215
                                        3a8e2f0        0.361 / 0.570    0.276 / 0.388    0.229 / 0.289
-``ring_out_*`` clock-to-output, late   (closing run)
+``ring_out_*`` clock-to-output, late   run 08         1.721 / 1.968    1.068 / 1.202    0.709 / 0.781
                                        3a8e2f0        2.001 / 2.274    1.251 / 1.403    0.842 / 0.925
-``ring_out_*`` clock-to-output, early  (closing run)
+``ring_out_*`` clock-to-output, early  run 08         1.473 / 1.526    0.927 / 0.939    0.628 / 0.617
                                        3a8e2f0        1.672 / 1.710    1.053 / 1.057    0.717 / 0.700
-``scan_in[6:0]`` setup                 (closing run)
+``scan_in[6:0]`` setup                 run 08         -0.389 / -0.338  -0.332 / -0.288  -0.278 / -0.241
                                        3a8e2f0        -0.364 / -0.278  -0.288 / -0.221  -0.245 / -0.192
-``scan_in[6:0]`` hold                  (closing run)
+``scan_in[6:0]`` hold                  run 08         1.367 / 1.583    0.909 / 1.033    0.652 / 0.731
                                        3a8e2f0        1.105 / 1.326    0.780 / 0.908    0.586 / 0.666
-``scan_in[7]`` setup                   (closing run)
+``scan_in[7]`` setup                   run 08         0.049 / 0.007    0.018 / 0.011    0.001 / 0.011
                                        3a8e2f0        -0.056 / -0.079  -0.072 / -0.072  -0.065 / -0.057
-``scan_in[7]`` hold                    (closing run)
+``scan_in[7]`` hold                    run 08         0.102 / 0.298    0.065 / 0.170    0.064 / 0.120
                                        3a8e2f0        0.226 / 0.413    0.170 / 0.275    0.139 / 0.204
-``scan_out[6:0]`` late                 (closing run)
+``scan_out[6:0]`` late                 run 08         3.347 / 3.663    2.134 / 2.319    1.450 / 1.566
                                        3a8e2f0        3.351 / 3.676    2.120 / 2.308    1.442 / 1.553
-``scan_out[6:0]`` early                (closing run)
+``scan_out[6:0]`` early                run 08         2.673 / 2.625    1.712 / 1.657    1.177 / 1.125
                                        3a8e2f0        2.694 / 2.641    1.705 / 1.650    1.160 / 1.107
-``scan_out[7]`` late                   (closing run)
+``scan_out[7]`` late                   run 08         2.459 / 2.727    1.560 / 1.715    1.045 / 1.138
                                        3a8e2f0        2.391 / 2.658    1.515 / 1.668    1.012 / 1.105
-``scan_out[7]`` early                  (closing run)
+``scan_out[7]`` early                  run 08         2.404 / 2.365    1.526 / 1.479    1.030 / 0.983
                                        3a8e2f0        2.330 / 2.300    1.474 / 1.434    0.994 / 0.953
-``scan_en``, ``test_mode`` setup       (closing run)
+``scan_en``, ``test_mode`` setup       run 08         2.055 / 2.183    1.264 / 1.359    0.779 / 0.849
                                        3a8e2f0        2.539 / 2.842    1.451 / 1.687    0.837 / 0.992
-``scan_en``, ``test_mode`` hold        (closing run)
+``scan_en``, ``test_mode`` hold        run 08         1.203 / 1.445    0.818 / 0.957    0.603 / 0.691
                                        3a8e2f0        1.211 / 1.225    0.796 / 0.831    0.578 / 0.611
 =====================================  =============  ===============  ===============  ===============
 
-The model holds one clock-to-output table for each output, taken from the late paths. Its
-early clock-to-output is 15 to 62 ps later than the block's own early paths at the same
-terms, and up to 70 ps later than the block as closed (``out_*`` at the slow corner). The
-chip's hold checks at the output framer, at the next ring node and at the scan receiver
-therefore take 0.07 ns off the model's clock-to-output.
+The model holds one clock-to-output table for each output, taken from the late paths. On
+run 08 its early clock-to-output is 14 to 71 ps later than the block's own early paths at
+the same terms, and up to 89 ps later than the block as closed (``out_*`` at the slow
+corner). The chip's hold checks at the output framer, at the next ring node and at the scan
+receiver therefore take 0.09 ns off the model's clock-to-output.
 
 The model also carries arcs that the block's own timing does not check. Each reset port has
-a setup arc to its own clock (core_rst_n 2.048 ns and ring_rst_n 1.070 ns at the slow
-corner, run of commit 3a8e2f0), while the block bounds the resets with ``set_max_delay`` of
-one core period and treats them as asynchronous. ``scan_en`` and ``test_mode`` have arcs to
+a setup arc to its own clock (core_rst_n 1.546 ns and ring_rst_n 1.279 ns at the slow
+corner, run 08), while the block bounds the resets with ``set_max_delay`` of one core
+period and treats them as asynchronous. ``scan_en`` and ``test_mode`` have arcs to
 ring_clk, which the block bounds in the same way because they are static in each mode. The
 chip bounds these ports as the block does and need not meet those arcs.
 
@@ -263,17 +271,17 @@ that lie on the block's own or continue them, and routes nothing else over the b
 The chip's limit on static IR drop is 3% of the supply on each rail, from the pads to the
 cells. The levels add, so the chip's grid and package may lose only what the block's own
 drop leaves. The block's drop is measured from its TopMetal2 pins, with every strap taken
-as a feed, at the power of the sustained workload. The figures are given in the following
-table.
+as a feed, at the power of the sustained workload (sign-off's workload run at the typical
+corner). The figures are given in the following table.
 
 ===================================  ==============  ============================================
 Figure                               Run             Value
 ===================================  ==============  ============================================
-Block drop, worst rail               (closing run)
+Block drop, worst rail               run 08          0.063% (VSS, 0.761 mV)
                                      run 04          0.05%
-Share of 3% left to the chip         (closing run)
+Share of 3% left to the chip         run 08          2.94%
                                      run 04          2.95%
-Power of the sustained workload      (closing run)
+Power of the sustained workload      run 08          39.7 mW
                                      run 04          39.0 mW
 ===================================  ==============  ============================================
 
@@ -295,10 +303,13 @@ The chain lengths are given in the following table.
 =============  ====================================  ==============  ==============
 Run            Source                                Chains 0 to 6   Chain 7
 =============  ====================================  ==============  ==============
-(closing run)
+run 08         placement report                      894 to 895      84
 3a8e2f0        ``build/flow`` placement report       894 to 895      88
 run 04         run record                            862 to 895
 =============  ====================================  ==============  ==============
+
+On run 08, ``make check-scan`` traced the same lengths in the final netlist and shifted
+every chain without an error.
 
 6.2 Shift protocol
 ------------------
@@ -386,11 +397,16 @@ File                       Content                                              
 The kit has no tap cell and the flow places no decap, so filler is the only cell left out of
 the logical netlist. The SPEF is the flow's own extraction with the kit's nominal rules,
 not sign-off's. Read together with ``vpd.v`` and ``vpd_func.sdc`` at the slow corner, it
-gives a setup WNS of -0.218 ns on the run of commit 3a8e2f0. That equals the own
-extraction of run 05, which sign-off read as +0.012 ns, so the views time about 0.23 ns
-more pessimistically than sign-off on that path. The SPEF's only
-unannotated drivers are the clock tree's dummy loads, which drive no net. The SDC files are
-resolved copies without comments. The commented sources, with the reason of every
-exception, are the mode files in ``constraints/``. The flow's technology set-up, cell lists, RC table and stage margins are
-handed over with the views, as the baseline for the chip's other SG13G2 blocks. They are
-described in the SG13G2 Flow Baseline.
+gave a setup WNS of -0.218 ns on the run of commit 3a8e2f0, which sign-off read as
++0.012 ns. The difference comes from the Liberty and not from the extraction, because the
+views and the flow time with the kit's Liberty, whose cells are 2 to 5% slower than those
+of the Liberty that sign-off reads (VPD Block Specification, section 8.4). On run 08 the
+kit's Liberty with sign-off's own parasitics reads -0.037 ns, against sign-off's +0.242 ns,
+so a chip that times the views should expect about 0.28 ns less setup slack than sign-off
+found. The views' own WNS was not measured on run 08.
+
+The SPEF's only unannotated drivers are the clock tree's dummy loads, which drive no net.
+The SDC files are resolved copies without comments. The commented sources, with the reason
+of every exception, are the mode files in ``constraints/``. The flow's technology set-up,
+cell lists, RC table and stage margins are handed over with the views, as the baseline for
+the chip's other SG13G2 blocks. They are described in the SG13G2 Flow Baseline.

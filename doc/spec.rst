@@ -799,7 +799,7 @@ and the kit's Liberty, the same database reads -0.218 ns; with sign-off's Libert
 +0.012 ns, as sign-off does. The flow keeps the kit's revision, so the difference stays on
 the safe side.
 
-The per-layer R and C used before extraction are fitted to OpenRCX on this block's routed
+The per-layer R and C used before extraction are fitted to the extraction of this block's routed
 nets. On the final database, 95% of nets longer than 100 um must have an estimated delay
 within 5% of the extracted one, and the worst 1,000 setup endpoints must agree with the
 extracted slack within 150 ps.
