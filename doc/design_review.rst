@@ -85,8 +85,9 @@ table.
      - Serious
      - The 5% gate applies to the trial netlist only. Each checkpoint then carries a
        margin of at least zero and at least its loss, met in the sign-off run.
-     - Stage-margin script on run 04: all four checkpoints miss their margins (open in
-       ``signoff/pending``).
+     - Stage-margin script on run 08 against sign-off's own WNS (+0.242 ns): synthesis
+       meets its margin, and placement, tree and global route end at -0.039, -0.181 and
+       -0.394 ns against margins of zero (open in ``signoff/pending``).
    * - DR-8
      - The latency table gave 35 cycles, leaving out phase spreading and the two product
        stages.
@@ -100,7 +101,8 @@ table.
      - Figures taken from the kit's Liberty, the advance eases input hold, and about 1,300
        hold cells are budgeted.
      - Runs 03 and 04: hold met at both corners after the tree and at sign-off
-       (+0.029 ns), with 525 hold cells.
+       (+0.029 ns), with 525 hold cells. Run 08: hold +0.089 ns at sign-off with 2,043
+       hold cells, SRAM advance 0.290 to 0.509 ns at slow.
    * - DR-10
      - An asynchronous clear of the registers that drive A_MEN and A_WEN can land in the
        SRAM's setup and hold window and corrupt a word.
