@@ -9,7 +9,8 @@ VPD 1.0 Release Note
 1 Contents
 ==========
 
-Release 1.0 of the VPD block is the RTL of commit ec4b18c with the flow of commit b8096ca,
+Release 1.0 of the VPD block is commit 785e7c9: the RTL of commit ec4b18c with the flow of
+commit b8096ca,
 taken to a routed, DRC- and LVS-clean database by run 08 (``runs/08_closing.rst``). It
 contains the following:
 
@@ -30,15 +31,15 @@ Views and databases are built, never committed.
 Run 08 was judged by a whole sign-off run (``signoff run signoff/vpd.toml --record``),
 whose figures stand in ``runs/signoff.csv``. Its verdict is given in the following table.
 
-=========================  ==============================================================
-Item                       Run 08
-=========================  ==========================================================
-Verdict                    FAIL as run (the clock-slew rows were added to signoff/pending afterwards, which makes it OPEN); 28 checks pass
-Setup WNS, slow            +0.242 ns
-Hold WNS                   +0.089 ns
-Static IR drop             0.063% (VSS, 0.76 mV), 0.050% (VDD), every TopMetal2 pin as a feed
-Workload power             39.7 mW at typical (clock 19.0 mW)
-=========================  ==========================================================
+===============  ===============================================================================================================
+Item             Run 08
+===============  ===============================================================================================================
+Verdict          FAIL as run (the clock-slew rows were added to signoff/pending afterwards, which makes it OPEN); 28 checks pass
+Setup WNS, slow  +0.242 ns
+Hold WNS         +0.089 ns
+Static IR drop   0.063% (VSS, 0.76 mV), 0.050% (VDD), every TopMetal2 pin as a feed
+Workload power   39.7 mW at typical (clock 19.0 mW)
+===============  ===============================================================================================================
 
 The block is **not signed off**, and ``signoff run signoff/vpd.toml --release`` cannot pass
 while the items below stand open.

@@ -98,8 +98,8 @@ Figure                             Run 08     ECO trial
 =================================  =========  ===========
 Clock slew at typical, worst (ps)  163        84
 Clock pins over 150 ps             2          0
-Setup WNS (ns)                     +0.242   +0.254
-Hold WNS (ns)                      +0.089    +0.092
+Setup WNS (ns)                     +0.242     +0.254
+Hold WNS (ns)                      +0.089     +0.092
 Pins over slew, cap, fanout        0          0
 =================================  =========  ===========
 

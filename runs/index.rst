@@ -37,11 +37,17 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 07     32f990f  build/run07      tree         -0.092     -0.3       +0.091                      0.947       06
 07     32f990f  build/run07      global       -0.094     -0.2       +0.080     0                0.953       06
 07     32f990f  build/run07      final        +0.296     0          +0.089     0         0      0.953       06
+08     b8096ca  /work/closing    placement    -0.039     -0.24                                  0.823       08
+08     b8096ca  /work/closing    tree         -0.181     -0.6       +0.095                      0.948       08
+08     b8096ca  /work/closing    global       -0.394     -1.6       +0.095     0                0.954       08
+08     b8096ca  /work/closing    final        +0.242     0          +0.089     0         0      0.954       08
+09     71055de  /var/cache/eco   ECO          +0.254     0          +0.092               0                  08
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Run 05r is run 05's flow rebuilt on a new machine, with the same figures to the last digit.
-The "final" rows of runs 04 to 07 are sign-off's figures (``signoff run signoff/vpd.toml``
-on the final database, runs 05 to 07 with the timing, electrical and clock groups only);
+Run 08 is the closing run, built from a clean checkout, and run 09 the clock ECO trial on a
+copy of its final database. The "final" rows of runs 04 to 08 and run 09's row are sign-off's figures (``signoff run signoff/vpd.toml``
+on the final database, runs 05 to 07 and 09 with the timing, electrical and clock groups only, run 08 whole);
 the DRC column there is the router's own count, and the kit's deck is reported in the
 record. Run 03a's final row is the flow's own extraction. Run 05 first stopped in global
 route with GRT-0229 (an edge usage of 65535 after buffer removal under incremental routing)
