@@ -51,8 +51,8 @@ The open items are listed in ``signoff/pending`` with their figures. They are th
 following:
 
 - Clock-pin slew at typical: 163 ps against 150 ps on two pins of ``calib3_word``. The
-  ECO ``flow/eco_clock.tcl`` clears it on a copy of run 08 (84 ps worst) and still needs
-  an antenna repair round and a whole sign-off run.
+  ECO ``flow/eco_clock.tcl`` clears it on a copy of run 08 (84 ps worst, antennas clean)
+  and still needs a whole sign-off run.
 - RC correlation: 53.8% of nets over 100 um within 5% (95% required) and 523 of the worst
   1,000 endpoints within 150 ps (all required). The best of five fits reaches 934
   endpoints and 47.8% of nets on run 05's database, and is not yet in the flow.

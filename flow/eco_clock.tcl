@@ -111,8 +111,20 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental
 set_routing_layers -signal Metal1-Metal5
-detailed_route -output_drc $::reports/eco.drc.rpt -verbose 1
+set route_options [list -output_drc $::reports/eco.drc.rpt -verbose 1]
+detailed_route {*}$route_options
+
+# The rerouted clock nets can break the antenna rule again, so diodes are
+# added and the router run again, as in the route stage.
 check_antennas -report_file $::reports/eco.antenna.txt
+set antenna_nets [ant::antenna_violation_count]
+for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
+    repair_antennas $::antenna_cell -ratio_margin 20
+    detailed_route {*}$route_options
+    check_antennas -report_file $::reports/eco.antenna.txt
+    set antenna_nets [ant::antenna_violation_count]
+}
+puts "eco: $antenna_nets antenna nets left"
 
 # ------------------------------------------------------------------------------
 #  Fill and checkpoint

@@ -103,7 +103,11 @@ Hold WNS (ns)                      +0.089     +0.092
 Pins over slew, cap, fanout        0          0
 =================================  =========  ===========
 
-The trial left one net over the antenna ratio (``check_antennas``), and was not taken
-through DRC, LVS, the netlist checks, power or IR drop, so it does not replace run 08. The
-ECO needs an antenna repair round before fill, and then a whole sign-off run of its own
-with a ``[frozen]`` table, before it can join the stage chain.
+The first trial left one net over the antenna ratio (``check_antennas``). The ECO now
+adds diodes and routes again until no antenna net is left, as the route stage does, and a
+second trial (``/var/cache/eco2``, ``build/so_eco2``) ended with none; sign-off's antenna,
+timing, electrical and clock groups then passed with setup +0.254 ns and hold +0.092 ns,
+and only the two clock-slew rows of ``signoff/pending`` stood with nothing under them. The
+trial was not taken through DRC, LVS, the netlist checks, power or IR drop, so it does not
+replace run 08. The ECO joins the stage chain once it has had a whole sign-off run of its
+own with a ``[frozen]`` table.

@@ -56,7 +56,7 @@ Open, each in `signoff/pending` with its figure and cause:
 
 - Clock-pin slew at typical, 163 ps on two pins behind one leaf buffer whose cluster spans
   330 um. The ECO of `flow/eco_clock.tcl` clears it on a copy of run 08 (84 ps worst,
-  setup and hold still met) but leaves one antenna net and has not been through a whole
+  setup +0.254 ns, hold +0.092 ns, antennas clean) but has not been through a whole
   sign-off run, so it is not in the stage chain yet. Three attempts were made on routed
   databases: short trees split (run 06, 280 ps on 14 pins), leaf buffers moved to their
   registers (run 08, 163 ps on 2 pins) and wide leaf nets split by ECO (run 09, met).
