@@ -83,7 +83,7 @@ timing is about 0.23 ns more pessimistic than sign-off's (section 8.4 of `doc/sp
 
 Release 1.0 (`doc/release_1.0.rst`) is commit 785e7c9: the RTL of commit ec4b18c and the
 flow of commit b8096ca, as built and judged by run 08, with `runs/signoff.csv` from that
-run. Later commits change documents only. It is released with the open items above standing in
+run. Later commits change documents and the ECO trial script, which is outside the stage chain. It is released with the open items above standing in
 `signoff/pending`, so it is **not signed off**, and `signoff run signoff/vpd.toml
 --release` was not run, since it cannot pass while items stand open.
 
