@@ -40,7 +40,7 @@ COMMON         := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/stage_margins.txt $(FLOW_BU
 SDC_INPUTS     := $(sort $(wildcard $(dir $(SDC_FILE))*.sdc)) SDC_FILE=$(SDC_FILE)
 RUN_ROAD        = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: tech synth floorplan pdn place cts grt route final gds flow-clean FORCE
+.PHONY: tech synth floorplan pdn place cts grt route eco final gds flow-clean FORCE
 FORCE:
 
 tech:      $(FLOW_BUILD)/tech/tech.tcl
@@ -51,6 +51,7 @@ place:     $(FLOW_BUILD)/4_place.odb
 cts:       $(FLOW_BUILD)/5_cts.odb
 grt:       $(FLOW_BUILD)/6_grt.odb
 route:     $(FLOW_BUILD)/7_route.odb
+eco:       $(FLOW_BUILD)/7_1_eco.odb
 final:     $(FLOW_BUILD)/8_final.odb
 gds:       $(FLOW_BUILD)/8_final.gds
 
@@ -101,7 +102,8 @@ $(eval $(call stage_rule,place,place,4_place.odb,$(FLOW_BUILD)/3_pdn.odb,$(FLOW_
 $(eval $(call stage_rule,cts,cts,5_cts.odb,$(FLOW_BUILD)/4_place.odb,$(FLOW_DIR)/corners.tcl))
 $(eval $(call stage_rule,grt,grt,6_grt.odb,$(FLOW_BUILD)/5_cts.odb,$(FLOW_DIR)/corners.tcl))
 $(eval $(call stage_rule,route,route,7_route.odb,$(FLOW_BUILD)/6_grt.odb,$(FLOW_DIR)/corners.tcl))
-$(eval $(call stage_rule,final,final,8_final.odb,$(FLOW_BUILD)/7_route.odb,$(FLOW_DIR)/corners.tcl))
+$(eval $(call stage_rule,eco,eco,7_1_eco.odb,$(FLOW_BUILD)/7_route.odb,$(FLOW_DIR)/corners.tcl))
+$(eval $(call stage_rule,final,final,8_final.odb,$(FLOW_BUILD)/7_1_eco.odb,$(FLOW_DIR)/corners.tcl))
 
 $(STAMPS)/gds: $(FLOW_BUILD)/8_final.odb
 $(STAMPS)/gds: STAMP_INPUTS = $(FLOW_DIR)/gds.py $(FLOW_BUILD)/tech/tech.tcl $(FLOW_BUILD)/8_final.odb $(FLOW_BUILD)/8_final.def TOP=$(TOP)
@@ -110,22 +112,6 @@ $(FLOW_BUILD)/8_final.gds: $(STAMPS)/gds
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
-
-# ------------------------------------------------------------------------------
-#  Clock ECO trial
-# ------------------------------------------------------------------------------
-
-# Splits wide leaf clock nets on a copy of the final database. It stands
-# outside the stage chain until it has been through a whole sign-off run.
-ECO_BUILD      ?= build/eco
-ECO_SPAN       ?= 150
-
-.PHONY: eco-clock
-eco-clock: $(FLOW_BUILD)/8_final.odb
-	@rm -rf $(ECO_BUILD) && mkdir -p $(ECO_BUILD)/reports
-	cp -a $(FLOW_BUILD)/tech $(FLOW_BUILD)/1_synth.v $(ECO_BUILD)/
-	FLOW_BUILD=$(ECO_BUILD) ECO_IN=$(FLOW_BUILD)/8_final.odb ECO_OUT=$(ECO_BUILD)/8_final.odb ECO_SPAN=$(ECO_SPAN) \
-	    $(RUN_ROAD) -log $(ECO_BUILD)/eco_clock.log $(FLOW_DIR)/eco_clock.tcl
 
 # ==============================================================================
 #  Hand-off views

@@ -456,3 +456,10 @@ proc stage_margin {stage} {
     }
     error "flow/stage_margins.txt has no margin for $stage"
 }
+
+# A negative margin means that the stage's estimate is more pessimistic than
+# sign-off. Repair still aims at zero, so that a change in that bias between
+# runs is not left unrepaired.
+proc repair_margin {stage} {
+    return [expr {max(0.0, [stage_margin $stage])}]
+}

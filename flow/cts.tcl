@@ -439,11 +439,11 @@ set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
 # ------------------------------------------------------------------------------
 
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin [stage_margin 5_cts] -max_utilization 70
+repair_timing -setup -setup_margin [repair_margin 5_cts] -max_utilization 70
 if {[remove_buffer_chains]} {
     estimate_parasitics -placement
     repair_design
-    repair_timing -setup -setup_margin [stage_margin 5_cts] -max_utilization 70 -skip_buffering
+    repair_timing -setup -setup_margin [repair_margin 5_cts] -max_utilization 70 -skip_buffering
 }
 
 # The delay cells are kept from every other repair, so they are freed only

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-load_checkpoint $::build/7_route.odb {slow fast}
+load_checkpoint $::build/7_1_eco.odb {slow fast}
 
 # ------------------------------------------------------------------------------
 #  Fill

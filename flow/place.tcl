@@ -189,11 +189,11 @@ optimize_mirroring
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin [stage_margin 4_place] -max_utilization 70
+repair_timing -setup -setup_margin [repair_margin 4_place] -max_utilization 70
 if {[remove_buffer_chains]} {
     estimate_parasitics -placement
     repair_design
-    repair_timing -setup -setup_margin [stage_margin 4_place] -max_utilization 70 -skip_buffering
+    repair_timing -setup -setup_margin [repair_margin 4_place] -max_utilization 70 -skip_buffering
 }
 
 detailed_placement

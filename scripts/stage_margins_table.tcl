@@ -12,6 +12,13 @@ set report      $::rc_build/stage_margins.txt
 set seed        $::rc_build/stage_margins.seed.txt
 set checkpoints {1_synth 4_place 5_cts 6_grt}
 
+# A new margin is the measured loss plus a guard for the change between runs,
+# rounded up to 10 ps.
+set ::guard 0.100
+proc seed_of {loss} {
+    return [expr {ceil(($loss + $::guard) * 100.0 - 1e-6) / 100.0}]
+}
+
 proc read_rows {path} {
     set rows [dict create]
     set handle [open $path]
@@ -119,14 +126,17 @@ puts $handle "# Setup WNS at the slow corner in the functional mode, in ns. Sign
 puts $handle "# of $signoff_report."
 puts $handle [format "%-10s %9s %9s %9s %9s  %s" checkpoint wns loss "new seed" margin verdict]
 set lines {}
+# A checkpoint passes when its WNS meets its margin and the margin is no
+# smaller than the loss that this run measured.
 foreach stage $checkpoints {
     set stage_wns [dict get $wns $stage]
     set loss [expr {$stage_wns - $signoff}]
-    set margin [expr {max(0.0, $seeded ? [lindex [dict get $seeds $stage] 0] : $loss)}]
-    set ok [expr {$stage_wns >= $margin}]
-    puts $handle [format "%-10s %9.3f %9.3f %9.3f %9.3f  %s" $stage $stage_wns $loss [expr {max(0.0, $loss)}] $margin \
-        [expr {$ok ? "met" : "missed"}]]
-    lappend lines [list $stage $ok [format "WNS %+.3f ns against a margin of %.3f ns, loss %.3f ns to sign-off %+.3f ns" \
+    set margin [expr {$seeded ? [lindex [dict get $seeds $stage] 0] : [seed_of $loss]}]
+    set met [expr {$stage_wns >= $margin}]
+    set covers [expr {$margin >= $loss}]
+    set verdict [expr {!$met ? "missed" : !$covers ? "below loss" : "met"}]
+    puts $handle [format "%-10s %9.3f %9.3f %9.3f %9.3f  %s" $stage $stage_wns $loss [seed_of $loss] $margin $verdict]
+    lappend lines [list $stage [expr {$met && $covers}] [format "WNS %+.3f ns against a margin of %+.3f ns, loss %+.3f ns to sign-off %+.3f ns" \
         $stage_wns $margin $loss $signoff]]
 }
 puts $handle [format "%-10s %9.3f" signoff $signoff]
@@ -137,7 +147,7 @@ puts $seed_handle "#  stage_margins.txt    setup margin of each checkpoint in ns
 puts $seed_handle "# =============================================================================="
 puts $seed_handle ""
 foreach stage $checkpoints {
-    puts $seed_handle [format "%-10s %.3f" $stage [expr {max(0.0, [dict get $wns $stage] - $signoff)}]]
+    puts $seed_handle [format "%-10s %6.3f" $stage [seed_of [expr {[dict get $wns $stage] - $signoff}]]]
 }
 close $seed_handle
 puts $handle ""

@@ -1,11 +1,11 @@
 # ==============================================================================
-#  eco_clock.tcl    leaf clock nets split on the routed database
+#  eco.tcl    wide leaf clock nets split after routing
 # ==============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-load_checkpoint $::env(ECO_IN) {slow}
+load_checkpoint $::build/7_route.odb {slow}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -19,10 +19,11 @@ proc center {iterm} {
 #  Wide leaf nets
 # ------------------------------------------------------------------------------
 
-# A leaf net whose registers span more than ECO_SPAN um gets a second buffer of
-# the same size on the same input, which takes the far half of the registers.
-# The tree builder's clusters beside calib3 spanned 330 um and gave 163 ps of
-# clock slew at typical on run 08.
+# A leaf net whose registers span more than 150 um gets a second buffer of the
+# same size on the same input, which takes the far half of the registers. The
+# tree builder's clusters beside calib3 spanned 330 um and gave 163 ps of clock
+# slew at typical.
+set span 150
 set split {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -41,12 +42,12 @@ foreach net [$block getNets] {
     set ys [lmap l $loads {lindex $l 2}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($width, $height) < $::env(ECO_SPAN)} continue
+    if {max($width, $height) < $span} continue
     set upstream [[$inst findITerm A] getNet]
     if {[llength [$upstream getITerms]] > 8} continue
     lappend split [list $net $inst $loads [expr {$width >= $height ? 1 : 2}]]
 }
-puts "eco: [llength $split] leaf nets span over $::env(ECO_SPAN) um"
+puts "eco: [llength $split] leaf nets span over $span um"
 
 # ------------------------------------------------------------------------------
 #  Edit
@@ -111,27 +112,23 @@ foreach net [lsort -unique $touched] {
 }
 global_route -end_incremental
 set_routing_layers -signal Metal1-Metal5
-set route_options [list -output_drc $::reports/eco.drc.rpt -verbose 1]
+set route_options [list -output_drc [report_file 7_1_eco.drc.rpt] -verbose 1]
 detailed_route {*}$route_options
 
 # The rerouted clock nets can break the antenna rule again, so diodes are
 # added and the router run again, as in the route stage.
-check_antennas -report_file $::reports/eco.antenna.txt
+check_antennas -report_file [report_file 7_1_eco.antenna.txt]
 set antenna_nets [ant::antenna_violation_count]
 for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
     repair_antennas $::antenna_cell -ratio_margin 20
     detailed_route {*}$route_options
-    check_antennas -report_file $::reports/eco.antenna.txt
+    check_antennas -report_file [report_file 7_1_eco.antenna.txt]
     set antenna_nets [ant::antenna_violation_count]
 }
 puts "eco: $antenna_nets antenna nets left"
 
 # ------------------------------------------------------------------------------
-#  Fill and checkpoint
+#  Checkpoint
 # ------------------------------------------------------------------------------
 
-filler_placement $::fill_cells
-global_connect
-check_placement -verbose
-write_db $::env(ECO_OUT)
-write_def [file rootname $::env(ECO_OUT)].def
+write_db $::build/7_1_eco.odb
