@@ -302,6 +302,7 @@ rc-cases: $(FLOW_BUILD)/4_place.odb $(FINAL_DB)
 	$(call rc_case,breakdown_unrouted,DATABASE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/rc/breakdown.tcl,^FAIL  routing .*holds no detailed routing)
 	$(call rc_case,correlation_units,RC_TABLE=tests/cases/layer_rc_ohm_ff.tcl $(RC_ROAD) scripts/rc/correlation.tcl,^FAIL  table .*Metal1 resistance 0.84375 is outside)
 	$(call rc_case,margins_no_cts,STAGE_RESULTS=tests/cases/stage_margins_no_cts $(RC_ROAD) scripts/stage_margins_table.tcl,^FAIL  5_cts .*no result at)
+	$(call rc_case,margins_below_loss,MARGINS=tests/cases/stage_margins_below_loss.txt $(RC_ROAD) scripts/stage_margins_table.tcl,^FAIL  4_place .*margin of -0.500)
 	$(call rc_case,margins_other_run,STAGE_RESULTS=tests/cases/stage_margins_other_run SIGNOFF_OUT=tests/cases/signoff_open $(RC_ROAD) scripts/stage_margins_table.tcl,^FAIL  signoff .*was not made from)
 	$(call rc_case,implementation_no_tree,DATABASE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/implementation_report.tcl,^FAIL  tree .*holds no clock tree)
 
