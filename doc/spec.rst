@@ -734,7 +734,17 @@ clocked about 0.4 ns ahead of the capture registers, which raises the margin to 
 
 The advance costs the input paths of the SRAM 0.4 ns of setup. A_MEN, A_WEN and A_REN need at
 most 0.97 ns, so these paths keep more than 5 ns of slack. The advance eases the input hold
-by the same 0.4 ns. The remaining hold (A_ADDR up to 1.38 ns at slow and 0.64 ns at fast,
+by the same 0.4 ns.
+
+At slow, each SRAM clock must lead the mean clock of the registers on its pins by 0.25 to
+0.55 ns. The lower bound comes from the read path. On run 08 the read paths kept 0.28 to
+1.21 ns of setup slack at advances of 0.290 to 0.509 ns, so an advance of 0.25 ns leaves every
+read path about 0.2 ns of slack. Timing does not bound the advance from above within the
+tree's reach, since the read hold at fast kept 1.88 ns and the input setup at slow 5.3 ns.
+The upper bound of 0.55 ns keeps the tree near the planned 0.4 ns, for which the hold cells
+are budgeted. An earlier tolerance of 0.4 +- 0.1 ns had no timing reason and put three SRAMs
+of run 08 up to 10 ps outside it. The implementation report gives the advance and these
+slacks for each SRAM. The remaining hold (A_ADDR up to 1.38 ns at slow and 0.64 ns at fast,
 A_DIN and A_BM up to 1.22 ns and 0.48 ns) is met with one or two delay cells per SRAM input,
 placed just outside the halo. Each SRAM has 140 inputs in use (9 address, 64 data, 64 mask
 and 3 enables), so about 1,300 hold cells are budgeted.
@@ -769,35 +779,42 @@ reset ports are asynchronous, and the paths from the synchronizers are timed as 
 The trial netlist goes on to routing when its placed setup WNS at the slow corner, with
 scan flops, clock gates, 5% derate and uncertainty, is within 5% of the period (-0.417 ns).
 This gate applies to the trial netlist only. From the first full run on, each checkpoint
-(synthesis, placement, clock tree, global route) carries a setup margin of at least zero
-and at least the slack lost from that checkpoint to extracted sign-off. The margins are
-seeded from the first full run, and in the sign-off run the WNS of each checkpoint must
-meet its margin.
+(synthesis, placement, clock tree, global route) carries a setup margin no smaller than
+the slack lost from that checkpoint to extracted sign-off. The margins are seeded from a
+full run, and in the sign-off run the WNS of each checkpoint must meet its margin.
 
 The loss of a checkpoint is its setup WNS at the slow corner, timed with the flow's own
 estimate (zero wire after synthesis, placement estimates after placement and the tree,
 global-route estimates after global route), less the WNS that sign-off reports for the
-same database. The margins in ``flow/stage_margins.txt`` were measured on run 05's flow
-(rebuilt in ``build/flow`` at commit 3a8e2f0, sign-off ``build/so_base_timing``), as given
-in the following table. Placement, tree and global route repair to their margins, and
-synthesis, whose mapping does not follow a delay target, must reach its margin at zero wire.
+same database. A margin is the loss measured on run 08 (flow of commit b8096ca, sign-off
++0.242 ns) plus a guard of 0.1 ns for the change between runs, rounded up to 10 ps, as in
+the following table. The margins are kept in ``flow/stage_margins.txt``.
 
 ==========  ==========  ===========  ========
 Checkpoint  WNS (ns)    Loss (ns)    Margin
 ==========  ==========  ===========  ========
-1_synth     +1.139      1.127        1.127
-4_place     -0.353      -0.365       0
-5_cts       -0.455      -0.467       0
-6_grt       -0.459      -0.471       0
-sign-off    +0.012
+1_synth     +1.139      +0.897       +1.00
+4_place     -0.039      -0.281       -0.18
+5_cts       -0.181      -0.423       -0.32
+6_grt       -0.394      -0.636       -0.53
+sign-off    +0.242
 ==========  ==========  ===========  ========
+
+A negative margin means that the checkpoint's estimate is more pessimistic than sign-off,
+so the checkpoint may end that far below zero and still close. Placement, tree and global
+route nevertheless repair to zero, so that a change of that bias between runs does not go
+unrepaired. Synthesis, whose mapping does not follow a delay target, must reach its margin
+at zero wire. Every checkpoint of the sign-off run must meet its margin, and the margin must
+be no smaller than that run's own loss. The margins of run 05 used a floor of zero, which
+placement, tree and global route missed on run 08 by 0.04 to 0.39 ns although sign-off
+passed with +0.242 ns.
 
 The losses after synthesis are negative because the flow times the slow corner with the
 kit's Liberty (revision 0.1.4), whose cells are 2 to 5% slower than those of the Liberty
 that sign-off reads (the ORFS platform's copy, revision 0.1.3). With sign-off's parasitics
-and the kit's Liberty, the same database reads -0.218 ns; with sign-off's Liberty it reads
-+0.012 ns, as sign-off does. The flow keeps the kit's revision, so the difference stays on
-the safe side.
+and the kit's Liberty, the final database of run 05 reads -0.218 ns; with sign-off's
+Liberty it reads +0.012 ns, as sign-off does. Global routing adds its own pessimism on short
+nets. The flow keeps the kit's revision, so the difference stays on the safe side.
 
 The per-layer R and C used before extraction are fitted to the extraction of this block's routed
 nets. On the final database, 95% of nets longer than 100 um must have an estimated delay

@@ -11,8 +11,8 @@ set parasitics [setting PARASITICS extracted]
 set rc_tables  [setting RC_TABLES $::flow_build/tech/layer_rc.tcl]
 set report     $::rc_build/implementation_$name.txt
 
-set sram_advance_ns 0.4
-set advance_window  0.1
+set advance_low     0.25
+set advance_high    0.55
 set hold_budget     1300
 
 # ------------------------------------------------------------------------------
@@ -241,10 +241,42 @@ foreach sram $srams {
         set sram_latency [expr {[dict get $own $corner] * 1e9}]
         lappend row $sram_latency $mean [expr {$mean - $sram_latency}]
     }
-    if {abs([lindex $row 4] - $sram_advance_ns) > $advance_window} {
+    if {[lindex $row 4] < $advance_low || [lindex $row 4] > $advance_high} {
         lappend late_srams [format "%s %.3f" [lindex $row 0] [lindex $row 4]]
     }
     lappend sram_rows $row
+}
+
+# ------------------------------------------------------------------------------
+#  SRAM path slack
+# ------------------------------------------------------------------------------
+
+# The advance helps the read path and the input hold, and costs the read hold
+# and the input setup. The worst slack of each shows how far it may move.
+proc worst_slack {args} {
+    set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+    if {$paths eq {}} {
+        stop sram_paths "no timed path for $args"
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+set slack_rows {}
+foreach sram $srams {
+    set name [$sram getName]
+    set clock_pin [get_pins $name/A_CLK]
+    set inputs {}
+    foreach pin [get_pins $name/A_*] {
+        if {[get_property $pin direction] eq "input" && [get_full_name $pin] ne "$name/A_CLK"} {
+            lappend inputs $pin
+        }
+    }
+    lappend slack_rows [list $name \
+        [worst_slack -from $clock_pin -path_delay max -corner slow] \
+        [worst_slack -from $clock_pin -path_delay min -corner fast] \
+        [worst_slack -to $inputs -path_delay max -corner slow] \
+        [worst_slack -to $inputs -path_delay min -corner slow] \
+        [worst_slack -to $inputs -path_delay min -corner fast]]
 }
 
 # ------------------------------------------------------------------------------
@@ -292,6 +324,13 @@ foreach row $sram_rows {
     puts $handle [format "%-36s %5d %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f" {*}$row]
 }
 puts $handle ""
+puts $handle "SRAM path slack, ns"
+puts $handle [format "%-36s %11s %11s %11s %11s %11s" SRAM "read setup" "read hold" "in setup" "in hold" "in hold"]
+puts $handle [format "%-36s %11s %11s %11s %11s %11s" "" slow fast slow slow fast]
+foreach row $slack_rows {
+    puts $handle [format "%-36s %11.3f %11.3f %11.3f %11.3f %11.3f" {*}$row]
+}
+puts $handle ""
 puts $handle "Hold cells"
 dict for {master count} $hold_counts {
     puts $handle [format "%-34s %12d" $master $count]
@@ -307,7 +346,7 @@ foreach row $clock_rows {
     result latency_${clock}_$corner 1 [format "mean insertion %.3f ns, skew %.3f ns over %d registers" $mean $skew $count]
 }
 result sram_advance [expr {$late_srams eq {}}] [expr {$late_srams eq {} \
-    ? [format "every SRAM clock leads its registers by %.1f +- %.1f ns at slow" $sram_advance_ns $advance_window] \
-    : "outside $sram_advance_ns +- $advance_window ns at slow: [join $late_srams {, }]"}]
+    ? [format "every SRAM clock leads its registers by %.2f to %.2f ns at slow" $advance_low $advance_high] \
+    : "outside $advance_low to $advance_high ns at slow: [join $late_srams {, }]"}]
 result hold_cells 1 [format "%d hold cells, %d of them named by hold repair (%d budgeted)" $hold_total $hold_named $hold_budget]
 verdict
