@@ -14,6 +14,13 @@ synth = "$build/1_synth.v"
 odb   = "$build/8_final.odb"
 gds   = "$build/8_final.gds"
 
+# The clock ECO after routing may add buffers, diodes and wires, but must move
+# no cell and change no function, port or outline.
+[frozen]
+start  = "$build/7_route.odb"
+keep   = ["logic", "placement", "ports", "pins", "pin_order", "outline"]
+reason = "the eco stage splits wide leaf clock nets on the routed database"
+
 # ------------------------------------------------------------------------------
 #  Modes
 # ------------------------------------------------------------------------------
