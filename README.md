@@ -98,10 +98,9 @@ the scan shift simulation, each own check also against its failing input.
 |---|---|
 | `make test` | the CI checks above, about 20 minutes |
 | `make model` | regenerates `tests/cases` from the reference model |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow stages, each restarting from the previous checkpoint in `build/flow` |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages, each restarting from the previous checkpoint in `build/flow` |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC, pin order |
 | `make signoff` | rebuilds everything from a clean checkout to GDS and the views, runs `signoff` and the own scripts, and fails unless the verdict is SIGNOFF PASS and every own script passes |
-| `make eco-clock` | the clock ECO trial on a copy of the final database (outside the stage chain) |
 | `make rc-correlation`, `stage-margins`, `implementation-report` | own scripts against a sign-off run's parasitics and report (`SIGNOFF_OUT`) |
 
 Stages are redone when the content of their inputs changes (`flow/stamp.py`), and the
@@ -117,7 +116,7 @@ Icarus Verilog 13, KLayout, Python 3.11, GNU make, and the IHP SG13G2 kit in `$P
 | `tb/` | self-checking testbench, eight runs over the cases in `tests/cases/` |
 | `model/` | bit-exact reference model and the case generator |
 | `constraints/` | `vpd.sdc` and the mode files `func.sdc` and `shift.sdc` |
-| `flow/` | technology set-up, synthesis, floorplan, grid, scan, placement, clock tree, routing, fill, GDS |
+| `flow/` | technology set-up, synthesis, floorplan, grid, scan, placement, clock tree, routing, clock ECO, fill, GDS |
 | `scripts/` | own checks: floorplan and scan targets, scan shift, four-state reset, RC fit and correlation, stage margins |
 | `signoff/` | sign-off configuration, locked limits and the open items (`pending`) |
 | `doc/` | specification, interface, design review, integration notes, SG13G2 baseline, release note |
