@@ -109,5 +109,6 @@ second trial (``/var/cache/eco2``, ``build/so_eco2``) ended with none; sign-off'
 timing, electrical and clock groups then passed with setup +0.254 ns and hold +0.092 ns,
 and only the two clock-slew rows of ``signoff/pending`` stood with nothing under them. The
 trial was not taken through DRC, LVS, the netlist checks, power or IR drop, so it does not
-replace run 08. The ECO joins the stage chain once it has had a whole sign-off run of its
-own with a ``[frozen]`` table.
+replace run 08. The ECO has since become the ``eco`` stage of the flow (``flow/eco.tcl``),
+with a ``[frozen]`` table in the sign-off configuration, and run 10 took it through a whole
+sign-off run.

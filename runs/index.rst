@@ -42,12 +42,17 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 08     b8096ca  /work/closing    global       -0.394     -1.6       +0.095     0                0.954       08
 08     b8096ca  /work/closing    final        +0.242     0          +0.089     0         0      0.954       08
 09     71055de  /var/cache/eco   ECO          +0.254     0          +0.092               0                  08
+10     ba50bae  /work/closing    placement    -0.039     -0.24                                  0.823       10
+10     ba50bae  /work/closing    tree         -0.181     -0.6       +0.095                      0.948       10
+10     ba50bae  /work/closing    global       -0.394     -1.6       +0.095     0                0.954       10
+10     ba50bae  /work/closing    final        +0.254     0          +0.092     0         0      0.957       10
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Run 05r is run 05's flow rebuilt on a new machine, with the same figures to the last digit.
-Run 08 is the closing run, built from a clean checkout, and run 09 the clock ECO trial on a
-copy of its final database. The "final" rows of runs 04 to 08 and run 09's row are sign-off's figures (``signoff run signoff/vpd.toml``
-on the final database, runs 05 to 07 and 09 with the timing, electrical and clock groups only, run 08 whole);
+Run 08 was the first closing run, built from a clean checkout, and run 09 the clock ECO
+trial on a copy of its final database. Run 10 is the closing run with the ECO as a stage of
+the flow, built from a clean checkout, and the first to reach SIGNOFF PASS. The "final" rows of runs 04 to 08 and 10 and run 09's row are sign-off's figures (``signoff run signoff/vpd.toml``
+on the final database, runs 05 to 07 and 09 with the timing, electrical and clock groups only, runs 08 and 10 whole);
 the DRC column there is the router's own count, and the kit's deck is reported in the
 record. Run 03a's final row is the flow's own extraction. Run 05 first stopped in global
 route with GRT-0229 (an edge usage of 65535 after buffer removal under incremental routing)
