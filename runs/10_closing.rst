@@ -127,6 +127,28 @@ or more at fast.
 The 2,043 hold cells exceed the specification's estimate of about 1,300 by 743. The check
 reports the count and does not judge it.
 
+Clean-checkout sign-off
+-----------------------
+
+``make signoff`` ran from a clean checkout of commit 30176de (``/work/final``), whose
+``build/`` link pointed at run 10's build folder. Every stage's inputs were unchanged, so
+nothing was rebuilt. The sign-off command gave SIGNOFF PASS with 31 checks, the record
+check comparing 18 figures against ``runs/signoff.csv``, in 51 minutes, and the own
+scripts took 5 more. The summary of the step logs read as follows::
+
+    step                   exit  result   detail
+    signoff                0     PASS     SIGNOFF PASS in build/signoff/vpd/report.json
+    check-scan             0     PASS
+    check-four-state       0     PASS
+    rc-correlation         0     OPEN     open on the pending list: 2
+    stage-margins          0     PASS
+    implementation-report  0     PASS
+    make signoff: not signed off, 1 of 6 steps short of PASS
+
+The failing inputs of the RC, margin and implementation scripts (``make rc-cases``) were
+each rejected for the stated reason on the same database, the new case of a margin below
+its loss among them.
+
 Not run
 -------
 

@@ -78,11 +78,14 @@ pessimistic than sign-off's (section 8.4 of `doc/spec.rst`).
 
 ## Release
 
-Release 1.0 (`doc/release_1.0.rst`) is commit 785e7c9: the RTL of commit ec4b18c and the
-flow of commit b8096ca, as built and judged by run 08, with `runs/signoff.csv` from that
-run. Later commits change documents and the ECO trial script, which is outside the stage chain. It is released with the open items above standing in
-`signoff/pending`, so it is **not signed off**, and `signoff run signoff/vpd.toml
---release` was not run, since it cannot pass while items stand open.
+Release 1.1 (`doc/release_1.1.rst`) is commit 30176de: the RTL of commit ec4b18c and the
+flow of commit ba50bae, as built and judged by run 10, with `runs/signoff.csv` from that
+run. A `make signoff` from a clean checkout of that commit rebuilt nothing, since every
+stage's inputs were unchanged, and gave SIGNOFF PASS with the record check against
+`runs/signoff.csv`. Check-scan, four-state, stage margins and the implementation report
+passed on the same database, and RC correlation stayed open, so `make signoff` exited
+non-zero. Later commits change documents only. Release 1.0 (`doc/release_1.0.rst`,
+commit 785e7c9, run 08) is superseded.
 
 ## Using the repository
 
