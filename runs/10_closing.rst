@@ -28,6 +28,13 @@ antenna round, and ended with no router violation. Sign-off's ``[frozen]`` check
 the final database with ``7_route.odb`` and found 71 cells added, none moved, removed or
 resized, 696 nets rerouted, and no change of logic, ports, pins or outline.
 
+Before run 10, the stage ran at 6 threads on a copy of run 08's routed database (run 09b,
+``/var/cache/eco3``). Sign-off's drc, lvs, antenna, clock, timing and electrical groups
+passed there (``build/so_eco3``), except that the two clock-slew rows then in
+``signoff/pending`` had nothing under them, and ``[frozen]`` passed on its own
+(``build/so_eco3_frozen``). The rows were removed and the ``[frozen]`` table added before
+the record run.
+
 Stage figures
 -------------
 

@@ -42,6 +42,7 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 08     b8096ca  /work/closing    global       -0.394     -1.6       +0.095     0                0.954       08
 08     b8096ca  /work/closing    final        +0.242     0          +0.089     0         0      0.954       08
 09     71055de  /var/cache/eco   ECO          +0.254     0          +0.092               0                  08
+09b    eededcf  /var/cache/eco3  ECO          +0.254     0          +0.092     0         0      0.957       10
 10     ba50bae  /work/closing    placement    -0.039     -0.24                                  0.823       10
 10     ba50bae  /work/closing    tree         -0.181     -0.6       +0.095                      0.948       10
 10     ba50bae  /work/closing    global       -0.394     -1.6       +0.095     0                0.954       10
