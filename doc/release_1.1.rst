@@ -61,7 +61,9 @@ Own scripts             check-scan, four-state, stage margins, implementation pa
 RC correlation          open, 54.2% of nets and 521 of 1,000 endpoints
 ======================  ===========================================================
 
-``make signoff`` exits non-zero, because the RC correlation script is open. The block is
+``signoff run signoff/vpd.toml --release`` on the same checkout and database also gave
+SIGNOFF PASS, with 31 checks passed. ``make signoff`` exits non-zero, because the RC
+correlation script is open. The block is
 therefore **not signed off at the specification's targets**, although the sign-off command
 passes.
 

@@ -84,7 +84,8 @@ run. A `make signoff` from a clean checkout of that commit rebuilt nothing, sinc
 stage's inputs were unchanged, and gave SIGNOFF PASS with the record check against
 `runs/signoff.csv`. Check-scan, four-state, stage margins and the implementation report
 passed on the same database, and RC correlation stayed open, so `make signoff` exited
-non-zero. Later commits change documents only. Release 1.0 (`doc/release_1.0.rst`,
+non-zero. `signoff run signoff/vpd.toml --release` on the same database also gave SIGNOFF
+PASS; its bars do not include the own scripts. Later commits change documents only. Release 1.0 (`doc/release_1.0.rst`,
 commit 785e7c9, run 08) is superseded.
 
 ## Using the repository
