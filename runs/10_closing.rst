@@ -156,12 +156,17 @@ The failing inputs of the RC, margin and implementation scripts (``make rc-cases
 each rejected for the stated reason on the same database, the new case of a margin below
 its loss among them.
 
-Not run
--------
+Release run
+-----------
 
 ``signoff run signoff/vpd.toml --release -j 10`` ran on the same checkout and database
 afterwards (``build/signoff/release``) and gave SIGNOFF PASS with the release bars, 31
 checks passed and the record check 18 of 18, in 33 minutes. The release bars do not
-include the own scripts, so RC correlation stays open. The density rules of the DRC
-decks were not checked. The RC correlation targets stay missed after five fits (run 06's
-record), and ``signoff/pending`` lists them with run 10's figures.
+include the own scripts, so RC correlation stays open.
+
+Not checked
+-----------
+
+The density rules of the DRC decks were not checked. The RC correlation targets stay
+missed after five fits (run 06's record), and ``signoff/pending`` lists them with run 10's
+figures.
