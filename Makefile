@@ -35,7 +35,7 @@ STAMPS         := $(FLOW_BUILD)/stamps
 LOGS           := $(FLOW_BUILD)/logs
 STAMP          := $(PYTHON) $(FLOW_DIR)/stamp.py
 RTL            := $(sort $(wildcard $(RTL_DIR)/*.sv))
-COMMON         := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/stage_margins.txt $(FLOW_BUILD)/tech/tech.tcl $(FLOW_BUILD)/tech/layer_rc.tcl \
+COMMON         := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extraction.tcl $(FLOW_DIR)/stage_margins.txt $(FLOW_BUILD)/tech/tech.tcl $(FLOW_BUILD)/tech/layer_rc.tcl \
                   $(wildcard $(FLOW_DIR)/layer_rc_fitted.tcl)
 SDC_INPUTS     := $(sort $(wildcard $(dir $(SDC_FILE))*.sdc)) SDC_FILE=$(SDC_FILE)
 RUN_ROAD        = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
@@ -238,7 +238,7 @@ FINAL_SPEF     := $(RC_BUILD)/8_final.nom.spef $(RC_BUILD)/8_final.slow.spef $(R
 RC_TABLE       ?= $(FLOW_DIR)/layer_rc_fitted.tcl
 STAGE_TABLES   ?= $(FLOW_BUILD)/tech/layer_rc.tcl $(wildcard $(FLOW_DIR)/layer_rc_fitted.tcl)
 CHECKPOINTS    := 1_synth 4_place 5_cts 6_grt
-RC_SCRIPTS     := scripts/rc/common.tcl
+RC_SCRIPTS     := scripts/rc/common.tcl flow/extraction.tcl
 SIGNOFF_OUT    ?= $(SIGNOFF_BUILD)/vpd
 SIGNOFF_SPEF   ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
 
@@ -307,6 +307,22 @@ rc-cases: $(FLOW_BUILD)/4_place.odb $(FINAL_DB)
 	$(call rc_case,implementation_no_tree,DATABASE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/implementation_report.tcl,^FAIL  tree .*holds no clock tree)
 
 # ------------------------------------------------------------------------------
+#  Kit Liberty
+# ------------------------------------------------------------------------------
+
+# Sign-off reads the ORFS platform's Liberty (standard cells 0.1.3), and the
+# kit holds a later characterization (0.1.4), 2 to 5% slower. Sign-off's slack
+# check is run again with the kit's standard-cell and SRAM Liberty at every
+# corner and in both modes, on its own extraction of the same database.
+KIT_OUT        ?= $(SIGNOFF_BUILD)/kit
+KIT_LIBERTY    := -D cell_liberty='$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib' \
+                  -D sram_liberty='$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib'
+
+.PHONY: kit-liberty
+kit-liberty:
+	$(SIGNOFF) run signoff/vpd.toml -D build=$(FLOW_BUILD) $(KIT_LIBERTY) --only slack --out $(KIT_OUT)
+
+# ------------------------------------------------------------------------------
 #  Full sign-off
 # ------------------------------------------------------------------------------
 
@@ -317,7 +333,7 @@ rc-cases: $(FLOW_BUILD)/4_place.odb $(FINAL_DB)
 # passes with nothing open.
 SIGNOFF_STEPS  := $(SIGNOFF_BUILD)/steps
 SIGNOFF_CASES  := $(SIGNOFF_BUILD)/cases
-OWN_CHECKS     := check-scan check-four-state rc-correlation stage-margins implementation-report
+OWN_CHECKS     := kit-liberty check-scan check-four-state rc-correlation stage-margins implementation-report
 TCLSH          ?= tclsh
 
 .PHONY: signoff-summary-case
@@ -330,6 +346,7 @@ endef
 signoff: gds views
 	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
 	$(call signoff_step,signoff,$(SIGNOFF) run signoff/vpd.toml --out $(SIGNOFF_OUT))
+	$(call signoff_step,kit-liberty,$(MAKE) kit-liberty)
 	$(call signoff_step,check-scan,$(MAKE) check-scan SCAN_DB=$(FLOW_BUILD)/8_final.odb)
 	$(call signoff_step,check-four-state,$(MAKE) check-four-state)
 	$(call signoff_step,rc-correlation,$(MAKE) rc-correlation)

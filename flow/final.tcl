@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/extraction.tcl
 set ::clock_tree_built 1
 load_checkpoint $::build/7_1_eco.odb {slow fast}
 
@@ -29,10 +30,10 @@ write_verilog -remove_cells $::fill_cells $::build/8_final.v
 #  Extracted timing
 # ------------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $::kit_root/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $::build/8_final.spef
+# Each corner is timed on its own RC, as in sign-off.
+extract_nominal $::build/8_final.nom.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $::build/8_final.spef
+    read_corner_spef $::build/8_final.nom.spef $corner $::build/8_final.$corner.spef
 }
 
 report_paths 8_final

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/extraction.tcl
 set ::clock_tree_built 1
 set view     $::env(VIEW)
 set top      $::env(TOP)
@@ -209,60 +210,12 @@ if {$view in $corners} {
     read_libraries [list $corner]
     read_db $database
 
-    # The flow's set_layer_rc leaves the fitted via resistances in the
-    # database. Each cut takes the technology LEF's value again, as sign-off
-    # extracts with it.
-    set tech  [ord::get_db_tech]
-    set layer ""
-    set type  ""
-    set cuts  {}
-    set handle [open $::tech_lef]
-    foreach line [split [read $handle] "\n"] {
-        set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
-        switch -- [lindex $words 0] {
-            LAYER {
-                if {[llength $words] == 2} {
-                    set layer [lindex $words 1]
-                    set type ""
-                }
-            }
-            TYPE {
-                set type [lindex $words 1]
-            }
-            RESISTANCE {
-                if {$layer ne "" && $type eq "CUT" && [$tech findLayer $layer] ne "NULL"} {
-                    [$tech findLayer $layer] setResistance [lindex $words 1]
-                    lappend cuts $layer
-                }
-            }
-            END {
-                if {[lindex $words 1] eq $layer} {
-                    set layer ""
-                }
-            }
-        }
-    }
-    close $handle
-    if {[llength $cuts] < 4} {
-        error "only [llength $cuts] cut resistances found in $::tech_lef"
-    }
-
-    # Extraction
-    define_process_corner -ext_model_index 0 nominal
-    extract_parasitics -ext_model_file $::kit_root/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    # Extraction as in sign-off
     set nominal $views/${top}_$corner.nominal.spef
-    write_spef $nominal
-
-    # The kit's rules are nominal. Sign-off's corner rules lie about 12% to
-    # either side in capacitance, so each corner copy changes only the unit.
-    set scale [dict get {slow 1.12 typ 1.00 fast 0.88} $corner]
-    set spef  $views/${top}_$corner.spef
-    exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $nominal > $spef
+    set spef    $views/${top}_$corner.spef
+    extract_nominal $nominal
+    read_corner_spef $nominal $corner $spef
     file delete $nominal
-    if {[catch {exec grep -m1 -x "\\*C_UNIT $scale PF" $spef}]} {
-        error "$spef has no capacitance unit line of $scale PF"
-    }
-    read_spef $spef
 
     # write_timing_model counts a clock port's driving cell into every arc,
     # and a data port's into that port's checks, while the chip times its own

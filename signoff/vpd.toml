@@ -5,9 +5,13 @@
 include = "signoff/vpd.limits.toml"
 design  = "design.json"
 
-# The flow's build folder; another run is judged with -D build=FOLDER
+# The flow's build folder; another run is judged with -D build=FOLDER. The
+# Liberty folders are the ORFS platform's, and make kit-liberty times the
+# same database with the kit's own.
 [vars]
-build = "build/flow"
+build        = "build/flow"
+cell_liberty = "$FLOW_HOME/platforms/ihp-sg13g2/lib"
+sram_liberty = "$FLOW_HOME/platforms/ihp-sg13g2/lib"
 
 [files]
 synth = "$build/1_synth.v"
@@ -20,6 +24,22 @@ gds   = "$build/8_final.gds"
 start  = "$build/7_route.odb"
 keep   = ["logic", "placement", "ports", "pins", "pin_order", "outline"]
 reason = "the eco stage splits wide leaf clock nets on the routed database"
+
+# ------------------------------------------------------------------------------
+#  Corners
+# ------------------------------------------------------------------------------
+
+[[corner]]
+name = "slow_1p08V_125C"
+lib  = "$cell_liberty/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib  = "$cell_liberty/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib  = "$cell_liberty/sg13g2_stdcell_fast_1p32V_m40C.lib"
 
 # ------------------------------------------------------------------------------
 #  Modes
@@ -84,6 +104,7 @@ reason = "in shift the raw resets reach every register and the clock gates are h
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib  = { slow = "$sram_liberty/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$sram_liberty/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$sram_liberty/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # ------------------------------------------------------------------------------
 #  Scan

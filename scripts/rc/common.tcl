@@ -127,9 +127,7 @@ proc share_within_tolerance {errors tolerance} {
 #  Timing sessions
 # ------------------------------------------------------------------------------
 
-# Sign-off extracts with the kit's nominal rules and scales every capacitance
-# by this factor, so R is the same at every corner.
-set ::rc_spread {slow 1.12 typ 1.00 fast 0.88}
+source [file join [file dirname [info script]] .. .. flow extraction.tcl]
 
 proc load_corner {corner} {
     define_corners $corner
@@ -435,27 +433,6 @@ proc long_nets {nets min_length_um} {
 }
 
 # Resistance of each cut layer in the technology LEF, in ohm.
-proc lef_cut_resistances {} {
-    set cuts [dict create]
-    set layer ""
-    set handle [open $::tech_lef]
-    foreach line [split [read $handle] "\n"] {
-        set words [regexp -all -inline {\S+} [regsub {#.*} $line ""]]
-        if {[lindex $words 0] eq "LAYER" && [llength $words] == 2} {
-            set layer [lindex $words 1]
-            set type ""
-        } elseif {$layer ne "" && [lindex $words 0] eq "END" && [lindex $words 1] eq $layer} {
-            set layer ""
-        } elseif {$layer ne "" && [lindex $words 0] eq "TYPE"} {
-            set type [lindex $words 1]
-        } elseif {$layer ne "" && $type eq "CUT" && [lindex $words 0] eq "RESISTANCE"} {
-            dict set cuts $layer [lindex $words 1]
-        }
-    }
-    close $handle
-    return $cuts
-}
-
 # ------------------------------------------------------------------------------
 #  RC tables
 # ------------------------------------------------------------------------------
