@@ -362,7 +362,7 @@ signoff-summary-case:
 	    > $(SIGNOFF_CASES)/signoff_open.log 2>&1; then \
 	    echo "signoff_summary passed tests/cases/signoff_open (SIGNOFF OPEN)"; exit 1; fi
 	@grep -q '^signoff  .* OPEN  *SIGNOFF OPEN in tests/cases/signoff_open/report.json' $(SIGNOFF_CASES)/signoff_open.log && \
-	 grep -q 'not signed off, 1 of 6 steps short of PASS' $(SIGNOFF_CASES)/signoff_open.log || \
+	 grep -q 'not signed off, 1 of 7 steps short of PASS' $(SIGNOFF_CASES)/signoff_open.log || \
 	    { echo "signoff_summary failed tests/cases/signoff_open for another reason"; cat $(SIGNOFF_CASES)/signoff_open.log; exit 1; }
 	@echo "signoff_summary rejects tests/cases/signoff_open (SIGNOFF OPEN)"
 
