@@ -35,7 +35,7 @@ STAMPS         := $(FLOW_BUILD)/stamps
 LOGS           := $(FLOW_BUILD)/logs
 STAMP          := $(PYTHON) $(FLOW_DIR)/stamp.py
 RTL            := $(sort $(wildcard $(RTL_DIR)/*.sv))
-COMMON         := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extraction.tcl $(FLOW_DIR)/stage_margins.txt $(FLOW_BUILD)/tech/tech.tcl $(FLOW_BUILD)/tech/layer_rc.tcl \
+COMMON         := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extraction.tcl $(FLOW_BUILD)/tech/tech.tcl $(FLOW_BUILD)/tech/layer_rc.tcl \
                   $(wildcard $(FLOW_DIR)/layer_rc_fitted.tcl)
 SDC_INPUTS     := $(sort $(wildcard $(dir $(SDC_FILE))*.sdc)) SDC_FILE=$(SDC_FILE)
 RUN_ROAD        = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
@@ -88,13 +88,18 @@ $(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth
 # stage_rule NAME, SCRIPT, CHECKPOINT, PREVIOUS, EXTRA INPUTS
 define stage_rule
 $(STAMPS)/$(1): $(4)
-$(STAMPS)/$(1): STAMP_INPUTS = $(FLOW_DIR)/$(2).tcl $(COMMON) $(SDC_INPUTS) $(4) $(5) NUM_CORES=$(NUM_CORES)
+$(STAMPS)/$(1): STAMP_INPUTS = $(FLOW_DIR)/$(2).tcl $(COMMON) $(SDC_INPUTS) $(4) $(5) NUM_CORES=$(NUM_CORES) \
+                REPAIR_MARGIN=$(call repair_margin,$(basename $(3)))
 $(FLOW_BUILD)/$(3): $(STAMPS)/$(1)
 	@rm -rf $(FLOW_BUILD)/scripts/$(1) && mkdir -p $(FLOW_BUILD)/scripts/$(1)
 	@cp $(FLOW_DIR)/*.tcl $(FLOW_BUILD)/scripts/$(1)/
-	FLOW_DIR=$(FLOW_BUILD)/scripts/$(1) \
+	FLOW_DIR=$(FLOW_BUILD)/scripts/$(1) REPAIR_MARGIN=$(call repair_margin,$(basename $(3))) \
 	    $(RUN_ROAD) -log $(LOGS)/$(basename $(3)).log $(FLOW_BUILD)/scripts/$(1)/$(2).tcl
 endef
+
+# The setup margin that a checkpoint repairs to: its margin where positive,
+# else zero (flow/common.tcl). Stages without a margin get none.
+repair_margin = $(shell awk '$$1 == "$(1)" {print ($$2 > 0 ? $$2 : 0)}' $(FLOW_DIR)/stage_margins.txt)
 
 $(eval $(call stage_rule,floorplan,floorplan,2_floorplan.odb,$(FLOW_BUILD)/1_synth.v,))
 $(eval $(call stage_rule,pdn,pdn,3_pdn.odb,$(FLOW_BUILD)/2_floorplan.odb,$(FLOW_DIR)/scan.tcl))

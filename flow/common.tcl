@@ -440,26 +440,67 @@ proc remove_buffer_chains {{shortest 3}} {
     return [llength $names]
 }
 
+# Placement repair buffers a net while its cells stand apart, and legalization
+# can bring them together again. A buffer that then drives one load within
+# reach of its own driver only adds its delay (0.12 to 0.19 ns each on the
+# worst path of run 10), so it is removed, and the next repair buffers the net
+# afresh where it needs it.
+proc iterm_xy {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc remove_idle_buffers {reach_um} {
+    set block [ord::get_db_block]
+    set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+    set names {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master] || [$inst isDoNotTouch]
+            || ![regexp {^(place|rebuffer|split)\d+$} [$inst getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm X] getNet]
+        if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] || [llength [$input getBTerms]]
+            || [llength [$output getITerms]] != 2} {
+            continue
+        }
+        set driver [$input getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set load ""
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set load $iterm
+            }
+        }
+        lassign [iterm_xy $driver] x1 y1
+        lassign [iterm_xy $load] x2 y2
+        if {abs($x1 - $x2) + abs($y1 - $y2) <= $reach} {
+            lappend names [$inst getName]
+        }
+    }
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    puts "idle buffers: [llength $names] single-load buffers within $reach_um um of their driver removed"
+    return [llength $names]
+}
+
 # ------------------------------------------------------------------------------
 #  Stage margins
 # ------------------------------------------------------------------------------
 
-# Setup margin that a checkpoint repairs to, from flow/stage_margins.txt
-proc stage_margin {stage} {
-    set handle [open flow/stage_margins.txt r]
-    set text [read $handle]
-    close $handle
-    foreach line [split $text \n] {
-        if {[lindex $line 0] eq $stage} {
-            return [lindex $line 1]
-        }
-    }
-    error "flow/stage_margins.txt has no margin for $stage"
-}
-
-# A negative margin means that the stage's estimate is more pessimistic than
-# sign-off. Repair still aims at zero, so that a change in that bias between
-# runs is not left unrepaired.
+# A checkpoint repairs to its margin in flow/stage_margins.txt where that is
+# positive and to zero otherwise. A negative margin means that the stage's
+# estimate is more pessimistic than sign-off, and repair still aims at zero, so
+# that a change in that bias between runs is not left unrepaired. Make passes
+# the figure, so that a new negative margin reruns no stage.
 proc repair_margin {stage} {
-    return [expr {max(0.0, [stage_margin $stage])}]
+    if {![info exists ::env(REPAIR_MARGIN)] || ![string is double -strict $::env(REPAIR_MARGIN)]} {
+        error "no repair margin for $stage (REPAIR_MARGIN)"
+    }
+    return $::env(REPAIR_MARGIN)
 }

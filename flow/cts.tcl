@@ -172,9 +172,9 @@ proc load_count {net} {
 
 # Nets of the ungated core_clk tree, found from the port through the tree's
 # buffers only, so that no SRAM lands behind a clock gate.
-proc tree_nets {} {
+proc tree_nets {{start core_clk}} {
     set nets {}
-    set pending [list [[ord::get_db_block] findNet core_clk]]
+    set pending [list [[ord::get_db_block] findNet $start]]
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
@@ -265,6 +265,35 @@ proc gated_registers {net} {
     return $pins
 }
 
+# The tree builder gives the clock gates a tree of their own and delays the
+# register tree to match it. Paths between the two share no clock buffer, so
+# the derates act on their whole insertion delay (0.21 ns on the worst path of
+# run 10), and a gate keeps to taps of its own tree. Taps of the other tree
+# are marked as full.
+proc register_tree_nets {} {
+    foreach iterm [[[ord::get_db_block] findNet core_clk] getITerms] {
+        set output [[$iterm getInst] findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set nets [tree_nets [[$output getNet] getName]]
+        if {[lsearch -exact [lmap net $nets {$net getName}] core_clk_regs] >= 0} {
+            return $nets
+        }
+    }
+    return {}
+}
+
+proc own_tree_taps {taps net} {
+    set tree [expr {[lsearch -exact $::register_tree $net] >= 0}]
+    return [lmap tap $taps {
+        if {([lsearch -exact $::register_tree [lindex $tap 0]] >= 0) == $tree} {set tap} else {lreplace $tap 3 3 0}
+    }]
+}
+
+set ::register_tree [register_tree_nets]
+puts "gated branches: [llength $::register_tree] nets in the register tree"
+
 set register_pins {}
 foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock"] {
     if {![string match */A_CLK [get_full_name $pin]]} {
@@ -295,7 +324,7 @@ foreach inst [$block getInsts] {
     }
     set target [expr {[get_property [sta_pin $inst CLK] arrival_max_rise] - $offset}]
     lassign [pin_center $clock_iterm] x y
-    set best [best_tap $taps $target [expr {$gate_window / 2}] $x $y]
+    set best [best_tap [own_tree_taps $taps [$clock_iterm getNet]] $target [expr {$gate_window / 2}] $x $y]
     if {$best eq ""} {
         continue
     }
@@ -438,6 +467,8 @@ set setup_before [sta::worst_slack_scene [sta::find_scene slow] max]
 #  Timing repair
 # ------------------------------------------------------------------------------
 
+set idle_buffers [remove_idle_buffers 20]
+estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin [repair_margin 5_cts] -max_utilization 70
 if {[remove_buffer_chains]} {
@@ -523,6 +554,7 @@ foreach inst [$block getInsts] {
 report_stage 5_cts [list \
     "setup wns before repair ns" [format %.3f [expr {$setup_before * 1e9}]] \
     "clock tree cells"           $clock_buffers \
+    "idle buffers removed"       $idle_buffers \
     "hold cells added"           $hold_added \
     "hold cells total"           [count_masters $::hold_cells]]
 
