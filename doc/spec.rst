@@ -583,6 +583,29 @@ Each register bank that loads once per ray is clocked through ``clock_gate``, wh
 contains ``sg13g2_slgcp_1``. Its enable is the ray valid delayed to the bank's stage, and
 its test enable is ``scan_en``.
 
+5.8 Clock tree
+--------------
+
+The tree builder treats the 136 clock gates of core_clk as macro sinks. It builds them a
+tree of their own from the port, builds the 1,494 ungated registers a second tree, and
+delays the second tree by about 0.7 ns at the slow corner so that both end at the same
+mean arrival. The gated banks then hang below their gates. A path between the two trees
+shares no clock buffer, so the 5% early and late derates act on the whole insertion delay
+of both ends, about 0.2 ns on a path whose clocks arrive near 2 ns.
+
+After the tree is built, a gate whose registers arrive more than 0.1 ns from the mean of
+all registers is moved to another tap of its own tree, so that paths between gated banks
+keep their common clock path. On run 10 the gate of the worst path's launch bank was moved
+to a tap of the register tree, and the path lost 0.38 ns of clock skew against the bank
+that captures it, of which about 0.21 ns was derate on the two separate trees. The SRAM
+clock pins are hung on taps of either tree (section 8.2).
+
+Placement repair can buffer a net while its cells stand apart, and legalization can bring
+them together again. Before the tree's timing repair, a placement or repair buffer that
+drives one load within 20 um of its own driver is removed, and the repair buffers the net
+afresh where timing needs it. On run 10 three such buffers (0.12 to 0.19 ns each) lay on the
+worst path.
+
 
 6 Floorplan
 ===========
@@ -720,6 +743,13 @@ core_clk   shift  40 ns      0.25 ns             0.05 ns
 ring_clk   func   40 ns      1.0 ns              0.05 ns
 ring_clk   shift  40 ns      1.0 ns              0.05 ns
 =========  =====  =========  ==================  =================
+
+Setup and hold must be met with two characterizations of the kit's corners: the ORFS
+platform's copy of the standard-cell and SRAM Liberty (standard cells revision 0.1.3),
+which sign-off reads, and the kit's own (revision 0.1.4), whose cells are 2 to 5% slower
+and whose SRAM models differ too. The flow times with the kit's. ``make signoff`` runs
+sign-off's slack check a second time with the kit's Liberty at every corner and in both
+modes (``make kit-liberty``), on sign-off's own extraction of the same database.
 
 8.2 SRAM paths
 --------------

@@ -1,11 +1,12 @@
 # ==============================================================================
-#  eco.tcl    wide leaf clock nets split after routing
+#  eco.tcl    clock split and setup repair after routing
 # ==============================================================================
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/extraction.tcl
 set ::clock_tree_built 1
-load_checkpoint $::build/7_route.odb {slow}
+load_checkpoint $::build/7_route.odb {slow fast}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -14,6 +15,18 @@ proc center {iterm} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+
+# ------------------------------------------------------------------------------
+#  Extracted timing
+# ------------------------------------------------------------------------------
+
+# Each corner is timed on its own extracted RC, as in sign-off, from the
+# route stage's extraction.
+foreach corner {slow fast} {
+    read_corner_spef $::build/7_route.nom.spef $corner $::build/7_route.$corner.spef
+}
+set setup_start [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+set hold_start  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
 
 # ------------------------------------------------------------------------------
 #  Wide leaf nets
@@ -88,21 +101,99 @@ foreach entry $split {
 global_connect
 
 # ------------------------------------------------------------------------------
+#  Setup repair
+# ------------------------------------------------------------------------------
+
+# Sizes, pin swaps and new buffers only, so that no cell of the routed block
+# is removed. A resized cell that no longer fits where it stands takes its old
+# size back, so that none moves either.
+set eco_margin 0.15
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+set masters [dict create]
+set places  [dict create]
+set pins    [dict create]
+foreach inst [$block getInsts] {
+    dict set masters $inst [$inst getMaster]
+    dict set places $inst [$inst getLocation]
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins $net [net_pins $net]
+    }
+}
+repair_timing -setup -setup_margin $eco_margin -sequence sizeup,swap,buffer -skip_buffer_removal \
+    -max_utilization 70
+unset_dont_use [get_lib_cells $::hold_cells]
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+set_dont_use [get_lib_cells $::hold_cells]
+set setup_repaired [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+set hold_repaired  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
+
+set resized {}
+foreach inst [$block getInsts] {
+    if {![dict exists $masters $inst]} {
+        if {[lsearch -exact $new_cells $inst] < 0} {
+            lappend new_cells $inst
+        }
+    } elseif {[$inst getMaster] ne [dict get $masters $inst]} {
+        lappend resized $inst
+    }
+}
+
+# ------------------------------------------------------------------------------
 #  Placement and routing of the changed nets
 # ------------------------------------------------------------------------------
 
-# Only the new cells move
+# Only the new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[lsearch -exact $new_cells $inst] < 0 && [lsearch -exact $resized $inst] < 0
+        && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
 detailed_placement
+set restored 0
+foreach inst $resized {
+    if {[$inst getLocation] ne [dict get $places $inst]} {
+        $inst swapMaster [dict get $masters $inst]
+        $inst setLocation {*}[dict get $places $inst]
+        incr restored
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+check_placement -verbose
+
+# Nets whose pins changed, by a new cell or a pin swap, and every net of a
+# resized cell, whose pins lie elsewhere in the new master
+set swapped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $pins $net] || [dict get $pins $net] ne [net_pins $net]} {
+        lappend touched $net
+        incr swapped
+    }
+}
+foreach inst $resized {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend touched $net
+        }
+    }
+}
+puts "eco: [llength $resized] cells resized, $restored of them restored, [llength $new_cells] cells added, $swapped nets with new pins"
 
 foreach net [lsort -unique $touched] {
     set wire [$net getWire]
@@ -130,5 +221,19 @@ puts "eco: $antenna_nets antenna nets left"
 # ------------------------------------------------------------------------------
 #  Checkpoint
 # ------------------------------------------------------------------------------
+
+set handle [open [report_file 7_1_eco.stage.txt] w]
+puts $handle [format "%-32s %.3f" "setup wns slow extracted ns" $setup_start]
+puts $handle [format "%-32s %.3f" "hold wns fast extracted ns" $hold_start]
+puts $handle [format "%-32s %.3f" "setup wns slow repaired ns" $setup_repaired]
+puts $handle [format "%-32s %.3f" "hold wns fast repaired ns" $hold_repaired]
+puts $handle [format "%-32s %d" "clock nets split" $count]
+puts $handle [format "%-32s %d" "cells resized" [expr {[llength $resized] - $restored}]]
+puts $handle [format "%-32s %d" "resized cells restored" $restored]
+puts $handle [format "%-32s %d" "cells added" [llength $new_cells]]
+puts $handle [format "%-32s %d" "nets rerouted" [llength [lsort -unique $touched]]]
+puts $handle [format "%-32s %d" "antenna violations" $antenna_nets]
+close $handle
+puts [exec cat [report_file 7_1_eco.stage.txt]]
 
 write_db $::build/7_1_eco.odb

@@ -55,10 +55,15 @@ global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 15
 # Buffer removal under incremental routing drove an edge's usage below zero
 # (GRT-0229, usage 65535), so only sizing and new buffers are tried here.
-repair_timing -setup -setup_margin [repair_margin 6_grt] -max_utilization 70 -skip_buffer_removal
+#
+# The RC table is fitted to extracted endpoint slack with a mean error of 1 ps
+# and a deviation of 77 ps (run 10), so repair aims at twice that deviation
+# above the stage margin's floor of zero.
+set grt_target [expr {max(0.15, [repair_margin 6_grt])}]
+repair_timing -setup -setup_margin $grt_target -max_utilization 70 -skip_buffer_removal
 if {[remove_buffer_chains]} {
     estimate_parasitics -global_routing
-    repair_timing -setup -setup_margin [repair_margin 6_grt] -max_utilization 70 -skip_buffer_removal -skip_buffering
+    repair_timing -setup -setup_margin $grt_target -max_utilization 70 -skip_buffer_removal -skip_buffering
 }
 unset_dont_use [get_lib_cells $::hold_cells]
 repair_timing -hold -hold_margin 0.1 -max_utilization 70

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/extraction.tcl
 set ::clock_tree_built 1
 load_checkpoint $::build/6_grt.odb {slow fast}
 
@@ -57,3 +58,7 @@ report_stage 7_route [list \
     "detailed route minutes" [format %.1f $route_minutes]]
 
 write_db $::build/7_route.odb
+
+# Extraction for the eco stage's timing. It comes after the checkpoint because
+# it drops the router's patches from the database.
+extract_nominal $::build/7_route.nom.spef
