@@ -36,7 +36,7 @@ LOGS           := $(FLOW_BUILD)/logs
 STAMP          := $(PYTHON) $(FLOW_DIR)/stamp.py
 RTL            := $(sort $(wildcard $(RTL_DIR)/*.sv))
 COMMON         := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/extraction.tcl $(FLOW_BUILD)/tech/tech.tcl $(FLOW_BUILD)/tech/layer_rc.tcl \
-                  $(wildcard $(FLOW_DIR)/layer_rc_fitted.tcl)
+                  $(wildcard $(FLOW_DIR)/layer_rc_fitted.tcl $(FLOW_DIR)/layer_rc_routed.tcl)
 SDC_INPUTS     := $(sort $(wildcard $(dir $(SDC_FILE))*.sdc)) SDC_FILE=$(SDC_FILE)
 RUN_ROAD        = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_CORES)
 
@@ -240,7 +240,7 @@ RC_BUILD       ?= build/rc
 RC_ROAD         = $(OPENROAD) -no_init -no_splash -exit -threads 4
 FINAL_DB       := $(FLOW_BUILD)/8_final.odb
 FINAL_SPEF     := $(RC_BUILD)/8_final.nom.spef $(RC_BUILD)/8_final.slow.spef $(RC_BUILD)/8_final.fast.spef
-RC_TABLE       ?= $(FLOW_DIR)/layer_rc_fitted.tcl
+RC_TABLE       ?= $(FLOW_DIR)/layer_rc_routed.tcl
 STAGE_TABLES   ?= $(FLOW_BUILD)/tech/layer_rc.tcl $(wildcard $(FLOW_DIR)/layer_rc_fitted.tcl)
 CHECKPOINTS    := 1_synth 4_place 5_cts 6_grt
 RC_SCRIPTS     := scripts/rc/common.tcl flow/extraction.tcl
@@ -278,7 +278,8 @@ stage-margin-4_place: $(FLOW_BUILD)/4_place.odb
 stage-margin-5_cts:   $(FLOW_BUILD)/5_cts.odb
 stage-margin-6_grt:   $(FLOW_BUILD)/6_grt.odb
 $(foreach stage,$(CHECKPOINTS),stage-margin-$(stage)):
-	STAGE=$(@:stage-margin-%=%) RC_TABLES="$(STAGE_TABLES)" $(RC_ROAD) scripts/stage_margins.tcl
+	STAGE=$(@:stage-margin-%=%) RC_TABLES="$(STAGE_TABLES) $(if $(filter stage-margin-6_grt,$@),$(FLOW_DIR)/layer_rc_routed.tcl)" \
+	    $(RC_ROAD) scripts/stage_margins.tcl
 
 $(SIGNOFF_OUT)/report.json:
 	@echo "stage-margins: no sign-off report at $@. Run sign-off with --out $(SIGNOFF_OUT), or set SIGNOFF_OUT to its out folder."

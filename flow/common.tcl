@@ -39,6 +39,14 @@ proc read_constraints {} {
     if {[file exists $fitted]} {
         source $fitted
     }
+
+    # From global route on, the table fitted to extracted slack on the global
+    # route's lengths. Its Metal1 and Metal2 resistance stands in for the global
+    # route's layer errors, so placement, whose repair takes its wire limits
+    # from the table, keeps the first fit (run 12).
+    if {[info exists ::routed_estimate]} {
+        source [file join $::env(FLOW_DIR) layer_rc_routed.tcl]
+    }
     set_dont_use [get_lib_cells -quiet $::dont_use]
 }
 

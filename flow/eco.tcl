@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/extraction.tcl
 set ::clock_tree_built 1
+set ::routed_estimate 1
 load_checkpoint $::build/7_route.odb {slow fast}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,6 +28,44 @@ foreach corner {slow fast} {
 }
 set setup_start [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
 set hold_start  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
+
+# ------------------------------------------------------------------------------
+#  Setup repair
+# ------------------------------------------------------------------------------
+
+# Sizes only, so that no cell of the routed block is removed, and a resized
+# cell that no longer fits where it stands takes its old size back, so that
+# none moves either. Pin swaps are left out, because the extracted parasitics
+# of a swapped pin's net no longer fit it (on run 10 a repair of eleven swaps
+# read +0.152 ns and extracted at -0.017 ns), and new buffers, because the
+# buffer move stops on routed nets with RSZ-0074. The repair comes ahead of the
+# clock split, while every net still has its extraction.
+set eco_margin 0.15
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
+set masters [dict create]
+set places  [dict create]
+set pins    [dict create]
+foreach inst [$block getInsts] {
+    dict set masters $inst [$inst getMaster]
+    dict set places $inst [$inst getLocation]
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins $net [net_pins $net]
+    }
+}
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_margin -sequence sizeup -skip_pin_swap -skip_buffer_removal \
+    -max_utilization 70
+unset_dont_use [get_lib_cells $::hold_cells]
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+set_dont_use [get_lib_cells $::hold_cells]
+set setup_repaired [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+set hold_repaired  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
 
 # ------------------------------------------------------------------------------
 #  Wide leaf nets
@@ -66,8 +105,6 @@ puts "eco: [llength $split] leaf nets span over $span um"
 #  Edit
 # ------------------------------------------------------------------------------
 
-remove_fillers
-global_route -start_incremental
 set touched {}
 set new_cells {}
 set count 0
@@ -99,38 +136,6 @@ foreach entry $split {
     incr count
 }
 global_connect
-
-# ------------------------------------------------------------------------------
-#  Setup repair
-# ------------------------------------------------------------------------------
-
-# Sizes, pin swaps and new buffers only, so that no cell of the routed block
-# is removed. A resized cell that no longer fits where it stands takes its old
-# size back, so that none moves either.
-set eco_margin 0.15
-proc net_pins {net} {
-    return [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-
-set masters [dict create]
-set places  [dict create]
-set pins    [dict create]
-foreach inst [$block getInsts] {
-    dict set masters $inst [$inst getMaster]
-    dict set places $inst [$inst getLocation]
-}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        dict set pins $net [net_pins $net]
-    }
-}
-repair_timing -setup -setup_margin $eco_margin -sequence sizeup,swap,buffer -skip_buffer_removal \
-    -max_utilization 70
-unset_dont_use [get_lib_cells $::hold_cells]
-repair_timing -hold -hold_margin 0.05 -max_utilization 70
-set_dont_use [get_lib_cells $::hold_cells]
-set setup_repaired [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
-set hold_repaired  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
 
 set resized {}
 foreach inst [$block getInsts] {

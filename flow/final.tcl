@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/extraction.tcl
 set ::clock_tree_built 1
+set ::routed_estimate 1
 load_checkpoint $::build/7_1_eco.odb {slow fast}
 
 # ------------------------------------------------------------------------------

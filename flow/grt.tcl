@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
+set ::routed_estimate 1
 load_checkpoint $::build/5_cts.odb {slow fast}
 
 # ------------------------------------------------------------------------------

@@ -8,7 +8,7 @@ start rc_breakdown
 set database  [setting DATABASE $::flow_build/8_final.odb]
 set name      [file rootname [file tail $database]]
 set spef      [setting SPEF $::rc_build/$name.slow.spef]
-set table     [setting RC_TABLE flow/layer_rc_fitted.tcl]
+set table     [setting RC_TABLE flow/layer_rc_routed.tcl]
 set report    $::rc_build/breakdown.txt
 
 set min_length_um   $::min_length_um
