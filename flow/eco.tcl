@@ -86,6 +86,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set master [[$iterm getInst] getMaster]
+        if {[$master getName] eq $::antenna_cell} continue
         if {[$master isBlock] || ![$master isSequential]} {set loads {}; break}
         lappend loads [concat [list $iterm] [center $iterm]]
     }
@@ -217,6 +218,34 @@ check_antennas -report_file [report_file 7_1_eco.antenna.txt]
 set antenna_nets [ant::antenna_violation_count]
 for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
     repair_antennas $::antenna_cell -ratio_margin 20
+    detailed_route {*}$route_options
+    check_antennas -report_file [report_file 7_1_eco.antenna.txt]
+    set antenna_nets [ant::antenna_violation_count]
+}
+# A net that diodes do not mend (a long Metal2 run to a scan input on run 13)
+# gets jumpers, and failing that its wires are routed afresh.
+if {$antenna_nets > 0} {
+    if {[catch {repair_antennas $::antenna_cell -jumper_only} message]} {
+        puts "eco: jumper repair failed: $message"
+    }
+    detailed_route {*}$route_options
+    check_antennas -report_file [report_file 7_1_eco.antenna.txt]
+    set antenna_nets [ant::antenna_violation_count]
+}
+if {$antenna_nets > 0} {
+    set handle [open [report_file 7_1_eco.antenna.txt]]
+    set text [read $handle]
+    close $handle
+    foreach {line name} [regexp -all -inline -line {^Net: (\S+)} $text] {
+        set net [$block findNet [string map {\\ ""} $name]]
+        if {$net eq "NULL"} {
+            set net [$block findNet $name]
+        }
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            puts "eco: [$net getName] routed afresh for its antenna ratio"
+        }
+    }
     detailed_route {*}$route_options
     check_antennas -report_file [report_file 7_1_eco.antenna.txt]
     set antenna_nets [ant::antenna_violation_count]
