@@ -256,7 +256,8 @@ header of that file names the database and the SPEF that it was fitted on, and t
 report (``layer_rc_fitted.txt`` in ``RC_BUILD``) gives the route length and share of each
 layer.
 
-Runs 08 and 10 used the table that is committed in ``flow/layer_rc_fitted.tcl``. It was fitted on
+Runs 08, 10 and 13 used the table that is committed in ``flow/layer_rc_fitted.tcl``, and
+from run 13 on it serves placement and the clock tree only (section 3.3). It was fitted on
 run 04's final database, to the flow's own nominal OpenRCX extraction of it, by an earlier
 form of the script that took the global route and had no timing calibration. Its values are
 given in the following table at the nominal corner, with C taken from the file's slow lines
@@ -296,6 +297,46 @@ on every recorded run.
 
 A per-layer table cannot follow the coupling capacitance, whose value per um on Metal5
 spans 0.10 to 0.23 fF from the 10th to the 90th percentile of nets (run 05).
+
+3.3 Global-route table
+----------------------
+
+From global route on, the flow reads a second table, ``flow/layer_rc_routed.tcl``, after the
+first. ``scripts/rc/fit_objective.tcl`` fits it on one routed database against sign-off's
+slow parasitics of the same database. It times the block with ``estimate_parasitics
+-global_routing``, as the flow's global-route repair does, and chooses eight factors on the
+first table (C of each of Metal1 to Metal5, R of Metal1 and Metal2, R of Metal3 to Metal5,
+and via R) by coordinate descent. The objective is the share of stages over 100 um outside
+5% of the extracted delay and of the worst 1,000 endpoints outside 150 ps of the extracted
+slack, each through a smooth step. It fits on the even-ranked nets and endpoints and
+reports the odd ones. The cached extracted figures make each of its 135 evaluations take
+12 to 17 s. The table that it gave on run 10 is given below at the nominal corner.
+
+==========  ================  ================  =========================================
+Layer       R (ohm/um)        C (fF/um)         Factor on the first table (R, C)
+==========  ================  ================  =========================================
+Metal1      1.194             0.0922            1.84, 0.67
+Metal2      1.272             0.0801            1.84, 0.80
+Metal3      0.434             0.1413            1.13, 0.88
+Metal4      0.535             0.1758            1.13, 1.12
+Metal5      0.505             0.1742            1.13, 1.02
+Via1        22.7 ohm a cut                      0.82
+Via2        15.7 ohm a cut                      0.82
+Via3        14.1 ohm a cut                      0.82
+Via4        12.9 ohm a cut                      0.82
+==========  ================  ================  =========================================
+
+The R of Metal1 and Metal2 stands in for the global route's layer assignment and is not a
+physical value. Placement repair takes its wire limits from the table, and on run 12 this
+table in every stage moved the placement repair and left the worst path 0.1 ns short at
+global route, so placement and the tree keep the first table. Global route repairs to
++0.15 ns on it, twice the deviation of its endpoint error.
+
+Three other estimates were judged on run 10 (``runs/11_trials.rst``): global route with
+GCells of 4.8 um instead of 7.2 um (620 endpoints, 51.6% of nets), short nets taken from
+the placement estimate (880 and 52.7%, which ``estimate_parasitics`` cannot give the
+flow's repair, since it takes one source for every net), and a table at the routing
+density that sets the coupling (517 and 53.2%). None meets either target.
 
 
 4 Stage margins

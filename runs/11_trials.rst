@@ -2,9 +2,9 @@
 .. 11_trials.rst    Run 11: trials on run 10's checkpoints
 .. ------------------------------------------------------------------------------
 
-====================================================
+======================================================
 Run 11: Trials on Run 10's Checkpoints for Release 1.2
-====================================================
+======================================================
 
 Run 10 passed sign-off, but with the kit's own Liberty (standard cells 0.1.4) on sign-off's
 parasitics its functional mode read -0.030 ns of setup at the slow corner. Run 11 tried the
@@ -12,8 +12,8 @@ fixes of the clock tree, the RC estimate and the routed block on copies of run 1
 checkpoints before they went into the flow of run 12. Each trial restarted from the
 checkpoint that its change touches, and was judged at the stage that it changes or at
 global route. The trials ran from the working tree under ``/var/cache/s4`` and are not
-reproducible from a commit by themselves. Their changes are in commits 4cf4327, 69a0b0a
-and 57fe13e.
+reproducible from a commit by themselves. Their changes are in commits 4cf4327, 69a0b0a,
+57fe13e and 7f918da.
 
 1 Cause of the kit-Liberty miss
 ===============================
@@ -90,20 +90,19 @@ The earlier fits were per-layer tables chosen against the detailed route's lengt
 sign-off's slow parasitics, with the figures of ``make rc-correlation``. They are given in
 the following table.
 
-=======================================  ==========  ==========  ===========  ==============
-Estimate                                 Nets within Stage error Endpoints    Endpoint gap
-                                         5%          deviation   within       mean / dev
-                                                                 150 ps       (ps)
-=======================================  ==========  ==========  ===========  ==============
-Table in use (run 10)                    54.2%       11.9%       521          -167 / 194
-A: global route at 4.8 um GCells         51.6%       13.5%       620          -115 / 146
-A: placement estimate, all nets          39.8%       17.9%       727          -80 / 165
-A: short nets from placement (merged)    52.7%       11.7%       880          -45 / 91
-B: table fitted to stage delay and slack 47.3%       12.3%       930          -1 / 77
-C: per-layer table at routing density    53.2%       11.8%       517          -257 / 280
-C: per-net density factors (off line)    58.2%       10.8%       527          -153 / 183
-C: per-net extracted C per um (limit)    66.6%       8.7%        521          -157 / 180
-=======================================  ==========  ==========  ===========  ==============
+========================================  =========  =========  =========  ===============
+Estimate                                  Nets       Stage      Endpoints  Endpoint gap,
+                                          within 5%  error dev  in 150 ps  mean / dev (ps)
+========================================  =========  =========  =========  ===============
+Table in use (run 10)                     54.2%      11.9%      521        -167 / 194
+A: global route at 4.8 um GCells          51.6%      13.5%      620        -115 / 146
+A: placement estimate, all nets           39.8%      17.9%      727        -80 / 165
+A: short nets from placement (merged)     52.7%      11.7%      880        -45 / 91
+B: table fitted to stage delay and slack  47.3%      12.3%      930        -1 / 77
+C: per-layer table at routing density     53.2%      11.8%      517        -257 / 280
+C: per-net density factors (off line)     58.2%      10.8%      527        -153 / 183
+C: per-net extracted C per um (limit)     66.6%      8.7%       521        -157 / 180
+========================================  =========  =========  =========  ===============
 
 Attempt A (``scripts/rc/attempt_gcell.tcl``) aimed at the short nets that global route makes
 2.34 times too long. ``global_route`` has no GCell setting and sizes its cells at 15 track
@@ -138,18 +137,29 @@ nets target by more than the table that it replaced.
 4 Routed setup repair
 =====================
 
-The ``eco`` stage now repairs setup on each corner's extraction of the routed block, before
-the clock split is routed. Trial 11f ran it on a copy of run 10's routed database. It first
-failed in detailed routing with DRT-1010 (a non-orthogonal wire on two SRAM input nets),
-because extraction in the same session drops the router's patches from the database. The
-route stage now extracts after writing its checkpoint, and the eco stage reads that SPEF.
-On the second try the repair found four endpoints under +0.15 ns and lifted them to +0.152
-ns with eleven pin swaps, one resize that had to be undone because the larger cell did not
-fit in place, and two hold buffers.
+The ``eco`` stage now also repairs setup on each corner's extraction of the routed block.
+Trial 11f ran it on copies of run 10's routed database, with these results:
+
+- Pin swaps, sizes and buffers after the clock split: the first try stopped in detailed
+  routing with DRT-1010 (a non-orthogonal wire on two SRAM input nets), because extraction
+  in the same session drops the router's patches from the database. The route stage now
+  extracts after writing its checkpoint, and the eco stage reads that SPEF. The second try
+  read +0.152 ns after eleven pin swaps and two hold buffers, but the final stage's
+  extraction gave -0.017 ns, and sign-off's slack check with the kit's Liberty gave
+  -0.016689 ns on the same database. The extracted parasitics of a swapped pin's net no
+  longer fit it, so the repair saw a gain that the layout did not have.
+- Sizes and buffers ahead of the clock split: the buffer move stopped with RSZ-0074 (no
+  tree from the global routes of ``newton.n2.product[33]``).
+- Sizes only ahead of the clock split: one resize, which did not fit in place and was
+  undone, and -0.030 ns at the end against -0.037 ns at the start of the stage.
+
+The stage keeps the sizing repair, which changes nothing that does not fit, and its report
+gives the extracted setup and hold before and after. The closure itself comes from the tree
+and the global-route repair (trials 11c and 11e).
 
 5 Not checked
 =============
 
-The trials were judged on the flow's own estimates and, for 11f, on the flow's repair
-report. None of them went through sign-off. The figures of 11d and 11e came from 4 and 6
+The trials were judged on the flow's own estimates and, for 11f, on the flow's
+extraction. Only the second try of 11f went through sign-off, and only its slack check. The figures of 11d and 11e came from 4 and 6
 threads, and a run at 8 threads can differ in the last repairs.

@@ -47,7 +47,25 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 10     ba50bae  /work/closing    tree         -0.181     -0.6       +0.095                      0.948       10
 10     ba50bae  /work/closing    global       -0.394     -1.6       +0.095     0                0.954       10
 10     ba50bae  /work/closing    final        +0.254     0          +0.092     0         0      0.957       10
+11a    working  /var/cache/s4    tree         -0.160     -0.8       -0.002                      0.944       11
+11b    working  /var/cache/s4    tree         -0.117     -0.7       +0.095                      0.946       11
+11b    working  /var/cache/s4    global       -0.452     -1.4       +0.094     0                0.951       11
+11c    4cf4327  /var/cache/s4    tree         -0.093     -0.4       +0.095                      0.945       11
+11c    4cf4327  /var/cache/s4    global       -0.060     -0.2       +0.100     0                0.950       11
+11e    57fe13e  /var/cache/s4    global       +0.158     0          +0.071     0                0.951       11
+12     57fe13e  /work/closing    tree         -0.378     -1.4       +0.099                      0.945       13
+12     57fe13e  /work/closing    global       -0.103     -0.3                                                13
+13     7f918da  /work/closing    placement    -0.039     -0.24                                  0.823       13
+13     7f918da  /work/closing    tree         -0.093     -0.4       +0.095                      0.945       13
+13     7f918da  /work/closing    global       +0.158     0          +0.071     0                0.951       13
+13     782b516  /work/closing    final        +0.296     0          +0.094     0         0      0.954       13
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
+
+Run 11 tried the fixes of release 1.2 on run 10's checkpoints, from the working tree; its
+global-route rows rest on the table of each trial. Run 12 was stopped in detailed routing.
+Run 13 is the closing run of release 1.2, its eco stage and those after it rebuilt at
+commit 782b516 in the same folder. From run 13 on, the setup figures up to global route
+are the kit's Liberty on the flow's estimates, and the "final" row is sign-off's.
 
 Run 05r is run 05's flow rebuilt on a new machine, with the same figures to the last digit.
 Run 08 was the first closing run, built from a clean checkout, and run 09 the clock ECO
