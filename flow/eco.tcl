@@ -136,6 +136,59 @@ foreach entry $split {
     puts "eco: [$net getName] split, [llength $group] of [llength $loads] sinks to [$sibling getName]"
     incr count
 }
+# A scan input left over the antenna ratio by the route stage gets a buffer of
+# its own beside the net's driver. On run 13, resampler.product[17] reached
+# resampler.late_a[1]/SCD by a 258 um Metal2 run joined to its driver only
+# through Metal3, so the diodes that the router added, joined through Metal4,
+# never counted for that Metal2 piece (ratio 228.7 against 200), and neither
+# jumpers nor a fresh route changed the run. With a driver of its own, the wire
+# to the pin starts at the buffer's output diffusion. Only scan inputs, whose
+# paths are timed in shift mode alone, are taken.
+check_antennas -report_file [report_file 7_1_eco.antenna_start.txt]
+set handle [open [report_file 7_1_eco.antenna_start.txt]]
+set antenna_pins {}
+set pin ""
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && $pin ne "" && [lsearch -exact $antenna_pins $pin] < 0} {
+        lappend antenna_pins $pin
+    }
+}
+close $handle
+set antenna_buffers 0
+foreach pin $antenna_pins {
+    set name $pin
+    set cut [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} [string range $name 0 [expr {$cut - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: antenna pin $pin not found"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {[$iterm getMTerm] ni [list [[$inst getMaster] findMTerm SCD] [[$inst getMaster] findMTerm SDI]]
+        || $driver eq "NULL"} {
+        puts "eco: antenna pin $name is not a scan input with a driver, left to the diodes"
+        continue
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] antenna_buf_$antenna_buffers]
+    set buffer_net [odb::dbNet_create $block antenna_net_$antenna_buffers]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    $iterm disconnect
+    $iterm connect $buffer_net
+    lassign [center $driver] x y
+    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+    lappend touched $net $buffer_net
+    puts "eco: $name buffered by [$buffer getName] beside [[$driver getInst] getName] for its antenna ratio"
+    incr antenna_buffers
+}
+
 global_connect
 
 set resized {}
@@ -266,6 +319,7 @@ puts $handle [format "%-32s %d" "cells resized" [expr {[llength $resized] - $res
 puts $handle [format "%-32s %d" "resized cells restored" $restored]
 puts $handle [format "%-32s %d" "cells added" [llength $new_cells]]
 puts $handle [format "%-32s %d" "nets rerouted" [llength [lsort -unique $touched]]]
+puts $handle [format "%-32s %d" "antenna buffers" $antenna_buffers]
 puts $handle [format "%-32s %d" "antenna violations" $antenna_nets]
 close $handle
 puts [exec cat [report_file 7_1_eco.stage.txt]]
