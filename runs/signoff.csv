@@ -1,17 +1,17 @@
 name,figure,value
 vpd,bench_latency_cycles,45
 vpd,bench_rays_per_kcycle,333
-vpd,cell_area_um2,957005
+vpd,cell_area_um2,953935
 vpd,core_area_um2,3.93317e+06
 vpd,die_area_um2,4.02551e+06
 vpd,die_aspect,1.98223
-vpd,excepted_endpoints,2774
+vpd,excepted_endpoints,2778
 vpd,exceptions,10
-vpd,hold_slack_ns,0.092316
+vpd,hold_slack_ns,0.094207
 vpd,max_delays_ns,48.333
 vpd,period_ns,8.333
-vpd,power_mw,40.0434
-vpd,setup_slack_ns,0.253805
+vpd,power_mw,40.0236
+vpd,setup_slack_ns,0.295506
 vpd,synth_cells,48906
-vpd,timed_endpoints,29572
-vpd,wire_length_um,3.4681e+06
+vpd,timed_endpoints,29574
+vpd,wire_length_um,3.46913e+06
