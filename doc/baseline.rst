@@ -14,10 +14,11 @@ stage margins are measured from a full run against extracted sign-off. The set-u
 restricts what the kit allows. It never adds a cell, a layer or a value that the kit does
 not hold.
 
-Figures that come from a run name that run. Run 10 closes the block. It took the flow of
-commit ba50bae from a clean checkout to GDS, with a whole sign-off run on its final
-database (SIGNOFF PASS). Up to routing it equals run 08 (flow of commit b8096ca), and its
-``eco`` stage splits wide leaf clock nets after routing.
+Figures that come from a run name that run. Run 14 closes the block. It took the flow of
+commit 23a8b0f from a clean checkout to GDS, with a whole sign-off run on its final
+database (SIGNOFF PASS). Its flow differs from that of run 10 (commit ba50bae, release 1.1)
+in the clock tree, the global-route estimate (section 3.3), the routed extraction and the
+``eco`` stage (``runs/13_closing.rst``, ``runs/14_release.rst``).
 
 
 1 Technology set-up
@@ -330,7 +331,10 @@ The R of Metal1 and Metal2 stands in for the global route's layer assignment and
 physical value. Placement repair takes its wire limits from the table, and on run 12 this
 table in every stage moved the placement repair and left the worst path 0.1 ns short at
 global route, so placement and the tree keep the first table. Global route repairs to
-+0.15 ns on it, twice the deviation of its endpoint error.
++0.15 ns on it, twice the deviation of its endpoint error. On run 14, ``make rc-correlation`` with this
+table against sign-off's slow parasitics gave 47.2% of nets over 100 um within 5% and
+905 of the worst 1,000 setup endpoints within 150 ps (mean gap -3 ps, deviation
+90 ps, largest gap +394 ps), against 930 and 47.3% when it was fitted on run 10.
 
 Three other estimates were judged on run 10 (``runs/11_trials.rst``): global route with
 GCells of 4.8 um instead of 7.2 um (620 endpoints, 51.6% of nets), short nets taken from
@@ -377,6 +381,25 @@ same checkpoints met the margins seeded from run 08, with losses of -0.293, -0.4
 -0.648 ns, and synthesis met +1.00 ns with +1.139 ns. The flow repairs to zero wherever a
 margin is negative, so a change of that bias between runs is still repaired. Another block
 should seed its own margins from a full run of its own.
+
+The global-route table of release 1.2 changed the estimates, so the margins were seeded
+again from run 13's losses, against sign-off's setup WNS of +0.296 ns on its first final
+database, and committed in ``flow/stage_margins.txt``. Run 14, the release run, was held to
+them. The figures are given in the following table, in ns.
+
+==============  ================  ================  ================  ================
+Checkpoint      Run 13 WNS        Run 13 loss       Margin            Run 14 loss
+==============  ================  ================  ================  ================
+synthesis       +1.139            +0.843            +0.95             +0.843
+placement       -0.039            -0.335            -0.23             -0.335
+clock tree      -0.093            -0.389            -0.28             -0.389
+global route    +0.158            -0.138            -0.03             -0.138
+reference WNS   +0.296                                                +0.296
+==============  ================  ================  ================  ================
+
+Run 14's checkpoints and sign-off's WNS equal run 13's, so its losses equal the seeds'
+losses, and every checkpoint meets its margin with 0.1 ns to spare (``make stage-margins``
+on run 14's record). Release 1.1's margins, in the table above, no longer apply.
 
 
 5 Kit settings in the stage scripts

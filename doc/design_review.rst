@@ -85,9 +85,9 @@ table.
      - Serious
      - The 5% gate applies to the trial netlist only. Each checkpoint then carries a
        margin no smaller than its loss, met in the sign-off run.
-     - Stage-margin script on run 10 against sign-off's own WNS (+0.254 ns): every
-       checkpoint meets its margin (synthesis +1.139 against +1.00 ns, placement -0.039
-       against -0.18, tree -0.181 against -0.32, global route -0.394 against -0.53), and
+     - Stage-margin script on run 14 against sign-off's own WNS (+0.296 ns): every
+       checkpoint meets its margin (synthesis +1.139 against +0.95 ns, placement -0.039
+       against -0.23, tree -0.093 against -0.28, global route +0.158 against -0.03), and
        every margin covers the run's loss. Run 08 missed the earlier floor of zero.
    * - DR-8
      - The latency table gave 35 cycles, leaving out phase spreading and the two product
@@ -102,9 +102,10 @@ table.
      - Figures taken from the kit's Liberty, the advance eases input hold, and about 1,300
        hold cells are budgeted.
      - Runs 03 and 04: hold met at both corners after the tree and at sign-off
-       (+0.029 ns), with 525 hold cells. Run 10: hold +0.092 ns at sign-off with 2,043
-       hold cells (743 over the budget), SRAM advance 0.294 to 0.511 ns at slow, input
-       hold at the SRAM pins 0.079 ns or more at fast.
+       (+0.029 ns), with 525 hold cells. Run 14: hold +0.094 ns at sign-off
+       (+0.069 ns with the kit's Liberty) with 2,048 hold cells (748 over the budget), SRAM
+       advance 0.291 to 0.513 ns at slow, input hold at the SRAM pins 0.075 ns or more at
+       fast.
    * - DR-10
      - An asynchronous clear of the registers that drive A_MEN and A_WEN can land in the
        SRAM's setup and hold window and corrupt a word.

@@ -14,15 +14,16 @@ west edge and rays leave on the east edge. The ring, clocks and resets are on th
 edge and the scan pins on the south edge. The function, ports and registers are given in
 the VPD Block Specification and the VPD Block Interface.
 
-Figures that come from a run name that run. Run 10 closes the block. It took the flow of
-commit ba50bae from a clean checkout to GDS and the hand-off views, and a whole sign-off
+Figures that come from a run name that run. Run 14 closes the block. It took the flow of
+commit 23a8b0f from a clean checkout to GDS and the hand-off views, and a whole sign-off
 run followed on its final database (``signoff run signoff/vpd.toml --record``) with the
 verdict SIGNOFF PASS. Its rows come from ``make views`` (``vpd.port_timing.txt``), from
-sign-off's report and from the placement report. Run 10's placement, clock tree and
-routing equal run 08's, and its ``eco`` stage split 71 leaf clock nets after routing.
-Rows marked 3a8e2f0 come from ``make views`` on the final database of the flow run of
-that commit (``build/flow``), except the scan chain lengths, which come from its placement
-report. That run had not been through sign-off when they were taken.
+sign-off's report and from the placement report. Release 1.2 changed the clock tree, so
+the insertion delays and the port timing moved, and rows marked run 10 give release 1.1's
+figures beside them. Run 10 took the flow of commit ba50bae from a clean checkout, with a
+whole sign-off run on its final database. The rows of the insertion-delay and port-timing tables,
+apart from sign-off's, are printed by ``scripts/doc/integration_tables.py`` from the two
+runs' ``vpd.port_timing.txt``.
 
 
 1 Pins
@@ -79,29 +80,29 @@ which the chip adds its own driver and derate.
 ==================================  =============  ======  ======  ======
 Figure (ns)                         Run            slow    typ     fast
 ==================================  =============  ======  ======  ======
-core_clk, model, earliest pin       run 10         1.301   0.856   0.608
-                                    3a8e2f0        1.317   0.866   0.614
-core_clk, model, latest pin         run 10         2.298   1.546   1.109
-                                    3a8e2f0        2.318   1.499   1.067
-core_clk, mean register, pin        run 10         1.939   1.261   0.882
-                                    3a8e2f0        1.926   1.251   0.875
-core_clk, mean register, block      run 10         2.071   1.330   0.919
-                                    3a8e2f0        2.059   1.321   0.912
-core_clk, mean register, sign-off   run 10         2.073   1.331   0.920
-ring_clk, model, earliest pin       run 10         0.792   0.513   0.363
-                                    3a8e2f0        0.866   0.577   0.406
-ring_clk, model, latest pin         run 10         0.857   0.580   0.416
-                                    3a8e2f0        1.047   0.676   0.478
-ring_clk, mean register, pin        run 10         0.823   0.542   0.383
-                                    3a8e2f0        0.956   0.625   0.441
-ring_clk, mean register, block      run 10         0.963   0.612   0.417
-                                    3a8e2f0        1.099   0.698   0.477
-ring_clk, mean register, sign-off   run 10         0.963   0.613   0.417
+core_clk, model, earliest pin       run 14         1.279   0.838   0.594
+                                    run 10         1.301   0.856   0.608
+core_clk, model, latest pin         run 14         2.261   1.518   1.087
+                                    run 10         2.298   1.546   1.109
+core_clk, mean register, pin        run 14         1.921   1.246   0.871
+                                    run 10         1.939   1.261   0.882
+core_clk, mean register, block      run 14         2.054   1.316   0.908
+                                    run 10         2.071   1.330   0.919
+core_clk, mean register, sign-off   run 14         2.055   1.318   0.909
+ring_clk, model, earliest pin       run 14         0.787   0.515   0.363
+                                    run 10         0.792   0.513   0.363
+ring_clk, model, latest pin         run 14         0.867   0.563   0.400
+                                    run 10         0.857   0.580   0.416
+ring_clk, mean register, pin        run 14         0.816   0.535   0.377
+                                    run 10         0.823   0.542   0.383
+ring_clk, mean register, block      run 14         0.965   0.612   0.415
+                                    run 10         0.963   0.612   0.417
+ring_clk, mean register, sign-off   run 14         0.965   0.613   0.416
 ==================================  =============  ======  ======  ======
 
 Inside its own tree the block clocks its SRAMs ahead of the surrounding registers, by 0.45
-to 0.56 ns at the slow corner on run 10 (the tree's own estimates, the same as run 08's),
-and by 0.294 to 0.511 ns with sign-off's parasitics. Nothing of this is seen
+to 0.56 ns at the slow corner on run 14 (the tree's own estimates), and by 0.291 to 0.513 ns with
+sign-off's parasitics (``make implementation-report``). Nothing of this is seen
 at the pins.
 
 
@@ -151,53 +152,53 @@ model within 1 ps for every setup and hold and every late clock-to-output.
 =====================================  =============  ===============  ===============  ===============
 Figure (ns), model / block             Run            slow             typ              fast
 =====================================  =============  ===============  ===============  ===============
-``in_*`` setup                         run 10         -0.208 / -0.158  -0.215 / -0.168  -0.232 / -0.187
-                                       3a8e2f0        -0.591 / -0.550  -0.458 / -0.418  -0.372 / -0.331
-``in_*`` hold                          run 10         1.349 / 1.589    0.905 / 1.040    0.666 / 0.745
-                                       3a8e2f0        1.380 / 1.622    0.923 / 1.061    0.677 / 0.758
-``out_*`` clock-to-output, late        run 10         3.675 / 4.013    2.314 / 2.508    1.561 / 1.676
-                                       3a8e2f0        3.418 / 3.731    2.185 / 2.370    1.484 / 1.600
-``out_*`` clock-to-output, early       run 10         2.906 / 2.821    1.868 / 1.789    1.281 / 1.212
-                                       3a8e2f0        2.741 / 2.671    1.769 / 1.700    1.222 / 1.158
-``ring_in_*`` setup                    run 10         2.708 / 2.791    1.643 / 1.711    1.019 / 1.078
-                                       3a8e2f0        2.889 / 2.994    1.713 / 1.794    1.065 / 1.132
-``ring_in_*`` hold                     run 10         0.172 / 0.348    0.173 / 0.273    0.155 / 0.214
-                                       3a8e2f0        0.361 / 0.570    0.276 / 0.388    0.229 / 0.289
-``ring_out_*`` clock-to-output, late   run 10         1.722 / 1.968    1.069 / 1.202    0.710 / 0.781
-                                       3a8e2f0        2.001 / 2.274    1.251 / 1.403    0.842 / 0.925
-``ring_out_*`` clock-to-output, early  run 10         1.474 / 1.526    0.928 / 0.939    0.628 / 0.617
-                                       3a8e2f0        1.672 / 1.710    1.053 / 1.057    0.717 / 0.700
-``scan_in[6:0]`` setup                 run 10         -0.395 / -0.345  -0.337 / -0.293  -0.282 / -0.245
-                                       3a8e2f0        -0.364 / -0.278  -0.288 / -0.221  -0.245 / -0.192
-``scan_in[6:0]`` hold                  run 10         1.374 / 1.591    0.914 / 1.040    0.657 / 0.736
-                                       3a8e2f0        1.105 / 1.326    0.780 / 0.908    0.586 / 0.666
-``scan_in[7]`` setup                   run 10         0.048 / 0.007    0.018 / 0.010    -0.000 / 0.010
-                                       3a8e2f0        -0.056 / -0.079  -0.072 / -0.072  -0.065 / -0.057
-``scan_in[7]`` hold                    run 10         0.103 / 0.299    0.066 / 0.171    0.065 / 0.120
-                                       3a8e2f0        0.226 / 0.413    0.170 / 0.275    0.139 / 0.204
-``scan_out[6:0]`` late                 run 10         3.349 / 3.666    2.137 / 2.323    1.454 / 1.570
-                                       3a8e2f0        3.351 / 3.676    2.120 / 2.308    1.442 / 1.553
-``scan_out[6:0]`` early                run 10         2.676 / 2.628    1.716 / 1.661    1.181 / 1.128
-                                       3a8e2f0        2.694 / 2.641    1.705 / 1.650    1.160 / 1.107
-``scan_out[7]`` late                   run 10         2.458 / 2.726    1.560 / 1.714    1.044 / 1.138
-                                       3a8e2f0        2.391 / 2.658    1.515 / 1.668    1.012 / 1.105
-``scan_out[7]`` early                  run 10         2.403 / 2.364    1.526 / 1.478    1.030 / 0.983
-                                       3a8e2f0        2.330 / 2.300    1.474 / 1.434    0.994 / 0.953
-``scan_en``, ``test_mode`` setup       run 10         2.056 / 2.183    1.263 / 1.358    0.778 / 0.847
-                                       3a8e2f0        2.539 / 2.842    1.451 / 1.687    0.837 / 0.992
-``scan_en``, ``test_mode`` hold        run 10         1.207 / 1.450    0.821 / 0.962    0.606 / 0.695
-                                       3a8e2f0        1.211 / 1.225    0.796 / 0.831    0.578 / 0.611
+``in_*`` setup                         run 14         -0.475 / -0.433  -0.385 / -0.346  -0.321 / -0.281
+                                       run 10         -0.208 / -0.158  -0.215 / -0.168  -0.232 / -0.187
+``in_*`` hold                          run 14         1.090 / 1.339    0.769 / 0.911    0.587 / 0.670
+                                       run 10         1.349 / 1.589    0.905 / 1.040    0.666 / 0.745
+``out_*`` clock-to-output, late        run 14         3.659 / 3.995    2.299 / 2.494    1.546 / 1.662
+                                       run 10         3.675 / 4.013    2.314 / 2.508    1.561 / 1.676
+``out_*`` clock-to-output, early       run 14         2.890 / 2.802    1.865 / 1.783    1.281 / 1.213
+                                       run 10         2.906 / 2.821    1.868 / 1.789    1.281 / 1.212
+``ring_in_*`` setup                    run 14         2.772 / 2.850    1.631 / 1.692    1.012 / 1.067
+                                       run 10         2.708 / 2.791    1.643 / 1.711    1.019 / 1.078
+``ring_in_*`` hold                     run 14         0.165 / 0.351    0.162 / 0.265    0.142 / 0.204
+                                       run 10         0.172 / 0.348    0.173 / 0.273    0.155 / 0.214
+``ring_out_*`` clock-to-output, late   run 14         1.741 / 1.998    1.078 / 1.220    0.714 / 0.790
+                                       run 10         1.722 / 1.968    1.069 / 1.202    0.710 / 0.781
+``ring_out_*`` clock-to-output, early  run 14         1.477 / 1.543    0.929 / 0.950    0.629 / 0.624
+                                       run 10         1.474 / 1.526    0.928 / 0.939    0.628 / 0.617
+``scan_in[6:0]`` setup                 run 14         -0.379 / -0.324  -0.281 / -0.234  -0.217 / -0.169
+                                       run 10         -0.395 / -0.345  -0.337 / -0.293  -0.282 / -0.245
+``scan_in[6:0]`` hold                  run 14         1.355 / 1.573    0.899 / 1.026    0.645 / 0.725
+                                       run 10         1.374 / 1.591    0.914 / 1.040    0.657 / 0.736
+``scan_in[7]`` setup                   run 14         0.029 / -0.022   0.004 / -0.011   -0.010 / -0.005
+                                       run 10         0.048 / 0.007    0.018 / 0.010    -0.000 / 0.010
+``scan_in[7]`` hold                    run 14         0.122 / 0.327    0.079 / 0.192    0.075 / 0.135
+                                       run 10         0.103 / 0.299    0.066 / 0.171    0.065 / 0.120
+``scan_out[6:0]`` late                 run 14         3.323 / 3.641    2.120 / 2.307    1.441 / 1.558
+                                       run 10         3.349 / 3.666    2.137 / 2.323    1.454 / 1.570
+``scan_out[6:0]`` early                run 14         2.646 / 2.602    1.693 / 1.641    1.164 / 1.113
+                                       run 10         2.676 / 2.628    1.716 / 1.661    1.181 / 1.128
+``scan_out[7]`` late                   run 14         2.360 / 2.632    1.497 / 1.653    1.003 / 1.099
+                                       run 10         2.458 / 2.726    1.560 / 1.714    1.044 / 1.138
+``scan_out[7]`` early                  run 14         2.316 / 2.288    1.471 / 1.432    0.993 / 0.951
+                                       run 10         2.403 / 2.364    1.526 / 1.478    1.030 / 0.983
+``scan_en``, ``test_mode`` setup       run 14         2.151 / 2.266    1.299 / 1.385    0.773 / 0.841
+                                       run 10         2.056 / 2.183    1.263 / 1.358    0.778 / 0.847
+``scan_en``, ``test_mode`` hold        run 14         1.188 / 1.432    0.805 / 0.946    0.593 / 0.681
+                                       run 10         1.207 / 1.450    0.821 / 0.962    0.606 / 0.695
 =====================================  =============  ===============  ===============  ===============
 
 The model holds one clock-to-output table for each output, taken from the late paths. On
-run 10 its early clock-to-output is 13 to 68 ps later than the block's own early paths at
-the same terms, and up to 85 ps later than the block as closed (``out_*`` at the slow
+run 14 its early clock-to-output is 14 to 73 ps later than the block's own early paths at
+the same terms, and up to 88 ps later than the block as closed (``out_*`` at the slow
 corner). The chip's hold checks at the output framer, at the next ring node and at the scan
 receiver therefore take 0.09 ns off the model's clock-to-output.
 
 The model also carries arcs that the block's own timing does not check. Each reset port has
-a setup arc to its own clock (core_rst_n 1.544 ns and ring_rst_n 1.278 ns at the slow
-corner, run 10), while the block bounds the resets with ``set_max_delay`` of one core
+a setup arc to its own clock (core_rst_n 1.530 ns and ring_rst_n 1.298 ns at the slow
+corner, run 14), while the block bounds the resets with ``set_max_delay`` of one core
 period and treats them as asynchronous. ``scan_en`` and ``test_mode`` have arcs to
 ring_clk, which the block bounds in the same way because they are static in each mode. The
 chip bounds these ports as the block does and need not meet those arcs.
@@ -278,12 +279,12 @@ corner). The figures are given in the following table.
 ===================================  ==============  ============================================
 Figure                               Run             Value
 ===================================  ==============  ============================================
-Block drop, worst rail               run 10          0.063% (VSS, 0.761 mV)
-                                     run 04          0.05%
-Share of 3% left to the chip         run 10          2.94%
-                                     run 04          2.95%
-Power of the sustained workload      run 10          40.0 mW
-                                     run 04          39.0 mW
+Block drop, worst rail               run 14          0.069% (VSS, 0.826 mV)
+                                     run 10          0.063% (VSS, 0.761 mV)
+Share of 3% left to the chip         run 14          2.93%
+                                     run 10          2.94%
+Power of the sustained workload      run 14          40.0 mW (clock 19.3 mW)
+                                     run 10          40.0 mW
 ===================================  ==============  ============================================
 
 The block's drop takes the chip's straps as ideal along the whole length of the block's
@@ -304,13 +305,14 @@ The chain lengths are given in the following table.
 =============  ====================================  ==============  ==============
 Run            Source                                Chains 0 to 6   Chain 7
 =============  ====================================  ==============  ==============
+run 14         placement report                      894 to 895      84
 run 10         placement report                      894 to 895      84
 3a8e2f0        ``build/flow`` placement report       894 to 895      88
 run 04         run record                            862 to 895
 =============  ====================================  ==============  ==============
 
-On run 10, ``make check-scan`` traced the same lengths in the final netlist and shifted
-every chain without an error.
+On run 14, ``make check-scan`` on the final database traced the same lengths, 6,347 flops
+in all, and shifted every chain without an error.
 
 6.2 Shift protocol
 ------------------
@@ -401,10 +403,10 @@ not sign-off's. Read together with ``vpd.v`` and ``vpd_func.sdc`` at the slow co
 gave a setup WNS of -0.218 ns on the run of commit 3a8e2f0, which sign-off read as
 +0.012 ns. The difference comes from the Liberty and not from the extraction, because the
 views and the flow time with the kit's Liberty, whose cells are 2 to 5% slower than those
-of the Liberty that sign-off reads (VPD Block Specification, section 8.4). On run 10 the
-kit's Liberty with sign-off's own parasitics reads -0.030 ns, against sign-off's +0.254 ns,
-so a chip that times the views should expect about 0.28 ns less setup slack than sign-off
-found. The views' own WNS was not measured on run 10.
+of the Liberty that sign-off reads (VPD Block Specification, section 8.4). On run 14 the
+kit's Liberty with sign-off's own parasitics reads +0.138 ns, against sign-off's +0.296 ns,
+so a chip that times the views should expect about 0.16 ns less setup slack than sign-off
+found (run 10: -0.030 against +0.254 ns). The views' own WNS was not measured on run 14.
 
 The SPEF's only unannotated drivers are the clock tree's dummy loads, which drive no net.
 The SDC files are resolved copies without comments. The commented sources, with the reason

@@ -816,23 +816,25 @@ full run, and in the sign-off run the WNS of each checkpoint must meet its margi
 The loss of a checkpoint is its setup WNS at the slow corner, timed with the flow's own
 estimate (zero wire after synthesis, placement estimates after placement and the tree,
 global-route estimates after global route), less the WNS that sign-off reports for the
-same database. A margin is the loss measured on run 08 (flow of commit b8096ca, sign-off
-+0.242 ns) plus a guard of 0.1 ns for the change between runs, rounded up to 10 ps, as in
-the following table. The margins are kept in ``flow/stage_margins.txt``.
+same database. A margin is the loss measured on run 13 (flow of commit 7f918da, sign-off
++0.296 ns on its first final database) plus a guard of 0.1 ns for the change between runs,
+rounded up to 10 ps, as in the following table. The margins are kept in
+``flow/stage_margins.txt``. Release 1.1 held margins measured in the same way on run 08,
+before the global-route estimate changed (SG13G2 Flow Baseline, section 4).
 
 ==========  ==========  ===========  ========
 Checkpoint  WNS (ns)    Loss (ns)    Margin
 ==========  ==========  ===========  ========
-1_synth     +1.139      +0.897       +1.00
-4_place     -0.039      -0.281       -0.18
-5_cts       -0.181      -0.423       -0.32
-6_grt       -0.394      -0.636       -0.53
-sign-off    +0.242
+1_synth     +1.139      +0.843       +0.95
+4_place     -0.039      -0.335       -0.23
+5_cts       -0.093      -0.389       -0.28
+6_grt       +0.158      -0.138       -0.03
+sign-off    +0.296
 ==========  ==========  ===========  ========
 
 A negative margin means that the checkpoint's estimate is more pessimistic than sign-off,
-so the checkpoint may end that far below zero and still close. Placement, tree and global
-route nevertheless repair to zero, so that a change of that bias between runs does not go
+so the checkpoint may end that far below zero and still close. Placement and the tree
+nevertheless repair to zero, and global route to +0.15 ns on its own table, so that a change of that bias between runs does not go
 unrepaired. Synthesis, whose mapping does not follow a delay target, must reach its margin
 at zero wire. Every checkpoint of the sign-off run must meet its margin, and the margin must
 be no smaller than that run's own loss. The margins of run 05 used a floor of zero, which
@@ -844,7 +846,9 @@ kit's Liberty (revision 0.1.4), whose cells are 2 to 5% slower than those of the
 that sign-off reads (the ORFS platform's copy, revision 0.1.3). With sign-off's parasitics
 and the kit's Liberty, the final database of run 05 reads -0.218 ns; with sign-off's
 Liberty it reads +0.012 ns, as sign-off does. Global routing adds its own pessimism on short
-nets. The flow keeps the kit's revision, so the difference stays on the safe side.
+nets. The kit's revision is the later characterization and binds: the flow repairs with
+it, and ``make kit-liberty`` times the final database with it on sign-off's own parasitics,
+at every corner and in both modes.
 
 The per-layer R and C used before extraction are fitted to the extraction of this block's routed
 nets. On the final database, 95% of nets longer than 100 um must have an estimated delay

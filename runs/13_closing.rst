@@ -147,3 +147,6 @@ netlist checks and the record), the scan check, the implementation report and
 database and not rebuilt. The logs of the floorplan, grid, placement and tree stages were
 overwritten by the stopped reruns, and trial 11c's tree log stands in for the tree's.
 
+The antenna net was mended at commit 23a8b0f, tried on this run's routed database as run
+13b, and the release run 14 took the flow from a clean checkout through the whole sign-off
+run with ``--record`` (``runs/14_release.rst``).

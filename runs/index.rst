@@ -59,7 +59,17 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 13     7f918da  /work/closing    tree         -0.093     -0.4       +0.095                      0.945       13
 13     7f918da  /work/closing    global       +0.158     0          +0.071     0                0.951       13
 13     782b516  /work/closing    final        +0.296     0          +0.094     0         0      0.954       13
+13b    23a8b0f  /work/closing    final        +0.296     0          +0.094     0         0      0.954       14
+14     23a8b0f  /work/fresh      placement    -0.039     -0.24                                  0.823       14
+14     23a8b0f  /work/fresh      tree         -0.093     -0.4       +0.095                      0.945       14
+14     23a8b0f  /work/fresh      global       +0.158     0          +0.071     0                0.951       14
+14     23a8b0f  /work/fresh      final        +0.296     0          +0.094     0         0      0.954       14
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
+
+Run 13b rebuilt run 13's eco stage and those after it at commit 23a8b0f, which gives a scan
+input over the antenna ratio a buffer of its own. Run 14 is the release run of 1.2, built
+from a clean checkout of that commit; its databases up to detailed routing equal run 13's
+byte for byte. Its "final" row is the whole sign-off run with ``--record``.
 
 Run 11 tried the fixes of release 1.2 on run 10's checkpoints, from the working tree; its
 global-route rows rest on the table of each trial. Run 12 was stopped in detailed routing.

@@ -13,14 +13,12 @@ is implemented flat in IHP SG13G2 with nine 512x64 SRAMs, at 120 MHz at the slow
 ## Targets and results
 
 The RTL was frozen at commit f7b37ca and changed once after that, at commit ec4b18c, for a
-finding of sign-off's RTL-against-netlist check (section 6.1 of `doc/spec.rst`). Run 13 in
-`runs/` is the closing run of release 1.2: the flow of commit 7f918da from a clean
-checkout, with the `eco` stage and those after it rebuilt at commit 782b516, to GDS and the
-hand-off views, and sign-off's checks on that database. Every figure below is run 13's unless a
-row says otherwise. The whole `--record` run on the rebuilt database was not completed, so `runs/signoff.csv`
-is still run 10's. Sign-off's slack, clocks, electrical, frozen and antenna checks and the
-kit-Liberty step were run on it. **The block is not signed off at its targets**: one antenna
-net and the RC correlation targets are open (see Status).
+finding of sign-off's RTL-against-netlist check (section 6.1 of `doc/spec.rst`). Run 14 in
+`runs/` is the release run of 1.2: the flow of commit 23a8b0f from a clean checkout, every
+stage at 8 threads, to GDS and the hand-off views, and the whole sign-off run with
+`--record` on its final database (SIGNOFF PASS, `runs/signoff.csv`). Every figure below is
+run 14's unless a row says otherwise. The RC correlation targets of the specification are
+not met and stay open (see Status).
 
 Timing is given with two characterizations of the kit's corners: the ORFS platform's copy of
 the standard-cell and SRAM Liberty (standard cells 0.1.3), which sign-off reads, and the
@@ -30,42 +28,45 @@ extraction. The kit's is the later characterization and binds.
 | Target | Required | Sign-off's Liberty | Kit's Liberty | State |
 |---|---|---|---|---|
 | core_clk setup, slow corner, 5% derate, 250 ps | WNS >= 0 at 8.333 ns | +0.296 ns | +0.138 ns | closed |
-| Setup, typical and fast corners, func | WNS >= 0 | +2.792 and +3.193 ns | +2.791 and +3.194 ns | closed |
+| Setup, typical and fast corners, func | WNS >= 0 | +2.793 and +3.194 ns | +2.794 and +3.194 ns | closed |
 | Setup, shift mode, slow | WNS >= 0 | +19.214 ns | +19.127 ns | closed |
-| Hold, every corner, both modes | >= 0 | +0.094 ns (fast) | +0.068 ns (fast) | closed |
+| Hold, every corner, both modes | >= 0 | +0.094 ns (fast) | +0.069 ns (fast) | closed |
 
 The other targets are given in the following table.
 
-| Target | Required | Measured (run 13) | Source | State |
+| Target | Required | Measured (run 14) | Source | State |
 |---|---|---|---|---|
 | ring_clk, 25 MHz | met | met | sign-off | closed |
 | Throughput | >= 333 rays per 1,000 cycles | 333 | bench, workload run | closed |
 | Latency | one value, <= 52 cycles | 45 for every ray | bench | closed |
 | Port budgets, drivers, loads | the specification's | sdc, constrained, exceptions pass | sign-off | closed |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over at any corner | sign-off | closed |
-| Clock-pin slew at typical | <= 150 ps | 82 ps worst of 6,347 pins | sign-off | closed |
+| Clock-pin slew at typical | <= 150 ps | 80 ps worst of 6,347 pins | sign-off | closed |
 | Outline | die 4,025,000 to 4,026,000 um2, aspect 1.9 to 2.1 | 2,824.80 x 1,425.06 um, 4,025,509 um2, 1.98 | sign-off goals | closed |
 | Pins, macros, keep-outs, layers, chains | the plan's | all pass | `scripts/check_floorplan.tcl` | closed |
-| Static IR drop | <= 3% per rail | not run on the rebuilt database (run 10: 0.063%) | sign-off | closed |
-| Power, sustained workload | reported | not run on the rebuilt database (run 10: 40.0 mW at typical (clock 19.3) mW) | sign-off | reported |
-| DRC, LVS, antennas | no marker | one antenna net over the ratio (listed); DRC and LVS not run on the rebuilt database | sign-off | open |
+| Static IR drop | <= 3% per rail | 0.069% (VSS, 0.826 mV) | sign-off | closed |
+| Power, sustained workload | reported | 40.0 mW at typical (clock 19.3 mW) | sign-off | reported |
+| DRC, LVS, antennas | no marker | no marker: 862 DRC rules, LVS of 161,893 instances, no antenna net | sign-off | closed |
 | RTL against netlist, equivalence, gate-level bench, crossings | pass | pass | sign-off | closed |
-| ECO after routing | logic, placement, ports and outline kept | 71 cells added, 2 resized in place, none moved or removed, 666 nets rerouted | sign-off frozen | closed |
-| Size | about 32,000 placed cells (limit 64,000) | 49,769 placed, 54,080 routed | flow reports | over plan, within limit |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | 12 of 12, as run 10 (RTL and bench unchanged), as run 10 | sign-off | closed |
-| Scan | 8 chains, 0-6 within 5% | not run on the rebuilt database (run 10: 894 to 895 flops and 84) | `make check-scan` | closed |
-| SRAM clock advance | 0.25 to 0.55 ns at slow | 0.25 to 0.55 ns on every SRAM (first run 13 database) | `make implementation-report` | closed |
-| Stage margins | each checkpoint meets its margin | all four met against margins seeded from run 13 (table in `runs/13_closing.rst`) | `make stage-margins` | closed |
-| RC correlation, nets over 100 um | 95% within 5% | 47.2% of 8,173 nets | `make rc-correlation` | open |
+| ECO after routing | logic, placement, ports and outline kept | 72 cells added (71 clock buffers, 1 antenna buffer), 2 resized in place, none moved or removed, 666 nets rerouted | sign-off frozen | closed |
+| Size | about 32,000 placed cells (limit 64,000) | 49,769 placed, 54,078 routed | flow reports | over plan, within limit |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | 12 of 12, lines 97.4% and branches 96.8%, 86.7% (26 of 30) and 100% | sign-off | closed |
+| Scan | 8 chains, 0-6 within 5% | 894 to 895 flops and 84, every chain shifted without an error on the final netlist | `make check-scan` | closed |
+| SRAM clock advance | 0.25 to 0.55 ns at slow | 0.291 to 0.513 ns on every SRAM | `make implementation-report` | closed |
+| Stage margins | each checkpoint meets its margin | all four met against margins seeded from run 13 (table in `runs/14_release.rst`) | `make stage-margins` | closed |
+| RC correlation, nets over 100 um | 95% within 5% | 47.2% of 8,175 nets | `make rc-correlation` | open |
 | RC correlation, worst 1,000 endpoints | all within 150 ps | 905 within 150 ps, largest gap +394 ps | `make rc-correlation` | open |
 
 ## Status
 
-Closed on run 13: setup and hold at every corner in both modes with both Liberty
-revisions, every slew, capacitance and fanout limit, the clock-pin slew, the netlist checks
-(RTL against netlist, equivalence, gate-level bench, crossings, structure), the ECO's
-frozen check, the SRAM clock advance and the stage margins. DRC, LVS, IR drop, power,
-placement, grid, routing and the scan check were not run on the rebuilt database.
+Closed on run 14: setup and hold at every corner in both modes with both Liberty
+revisions, every slew, capacitance and fanout limit, the clock-pin slew, DRC, LVS and
+antennas, IR drop, the netlist checks (RTL against netlist, equivalence, gate-level bench,
+crossings, structure), the ECO's frozen check, the scan check, the SRAM clock advance and
+the stage margins. `make signoff` from a clean checkout of the commit that holds run 14's
+`runs/signoff.csv` (eb6d0dc) rebuilt no stage and had passed 28 sign-off checks with none
+failed when this was written; its DRC and own scripts were still running
+(`runs/14_release.rst`).
 
 The kit-Liberty miss of run 10 (-0.030 ns) was closed at its cause (`runs/11_trials.rst`).
 The tree builder gives the clock gates a tree of their own and delays the register tree by
@@ -76,15 +77,11 @@ buffers that drive one load beside their driver are removed before the tree's re
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Antenna. `resampler.product[17]` breaks the Metal2 ratio at the scan input of
-  `resampler.late_a[1]` (228.7 against 200). Three diode rounds, jumpers and a fresh route
-  of the net in the eco stage left it, and each diode lowered nothing.
-
 - RC correlation. Eight estimates of three kinds beside the five earlier per-layer fits
   were judged on run 10 (`runs/11_trials.rst`). The best, a per-layer table fitted to the
   extracted stage delay and endpoint slack on the global route's lengths, went into the
-  flow from global route on, and gives 905 of 1,000 endpoints and 47.2% of nets on run 13 with a
-  mean endpoint gap of -3 ps (deviation 90 ps). No per-layer table moves the nets' deviation below about
+  flow from global route on, and gives 905 of 1,000 endpoints and 47.2% of nets on run 14
+  with a mean endpoint gap of -3 ps (deviation 90 ps). No per-layer table moves the nets' deviation below about
   12%, which comes from the global route's lengths and layer assignment and from the
   coupling (44.5% of the extracted C), which follows the routing density. Closing the nets
   target would take a per-net estimate of length and coupling that the flow's repair can
@@ -93,16 +90,18 @@ Open, each in `signoff/pending` with its figure and cause:
 Listed weaknesses that fail no check: 2,048 hold cells against the specification's
 estimate of about 1,300; 49,769 placed cells against a plan of about 32,000; three
 surviving mutants, each in a state that the design cannot reach (`runs/10_closing.rst`);
+a fourth, a stuck-at on one phase-register bit, that sign-off found equivalent in two runs
+and let survive in run 14's record (86.7%, still above 85%; `runs/14_release.rst`);
 DRC density rules not checked. The eco stage's setup repair is limited to sizes that fit in
-place, and on run 13 it kept 2 of 5 resizes. The global-route table's
+place, and on run 14 it kept 2 of 5 resizes. The global-route table's
 Metal1 and Metal2 resistance (1.84 times the first fit) stands in for the global route's
 layer errors, and is used only from global route on. The buffer-chain step after the
 tree's repair took the worst path from -0.230 to -0.357 ns on run 12.
 
 ## Release
 
-Release 1.2 (`doc/release_1.2.rst`) is the commit that holds run 13's `runs/signoff.csv`.
-It is not cut yet: the whole sign-off run with `--record` and the clean-checkout `make signoff` of run 13 are still to be run. Release 1.1 (`doc/release_1.1.rst`, commit 30176de, run 10) is
+Release 1.2 (`doc/release_1.2.rst`) is commit eb6d0dc, which holds run 14's
+`runs/signoff.csv`. Release 1.1 (`doc/release_1.1.rst`, commit 30176de, run 10) is
 superseded.
 
 ## Using the repository
