@@ -5,6 +5,14 @@
 include = "signoff/vpd.limits.toml"
 design  = "design.json"
 
+# Every tool's time-out is three times the default. The mutant draw proves each
+# surviving mutant equivalent or not under a CPU limit, and on this block the
+# proofs of two mutants (ray_register q[9] stuck at 0, newton.jacobian_01_sum
+# bit 1 stuck at 1) ended in 1.3 to 2.5 s in most runs but stopped without a
+# verdict in one CI run and one record, so that the draw's score moved between
+# 83.3% and 90% on the same RTL and bench.
+patience = 3
+
 # The flow's build folder; another run is judged with -D build=FOLDER. The
 # Liberty folders are the ORFS platform's, and make kit-liberty times the
 # same database with the kit's own.
