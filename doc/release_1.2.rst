@@ -63,8 +63,12 @@ RC correlation          open, 47.2% of nets and 905 of 1,000 endpoints
 
 The figures are those of the whole sign-off run with ``--record`` on run 14's final
 database and of the own scripts on it. ``make signoff`` from a clean checkout of commit
-eb6d0dc, with ``build/`` on run 14's folder, rebuilt no stage; its result is given in
-``runs/14_release.rst``. It exits non-zero for the RC correlation, which is listed below.
+eb6d0dc, with ``build/`` on run 14's folder, rebuilt no stage and gave SIGNOFF PASS (31
+checks, the record compared), with the kit-Liberty step, the scan, four-state, stage-margin
+and implementation checks passing. It exits non-zero for the RC correlation alone, which
+is listed below. Commit 0c5eed5, after the release, raises the sign-off command's
+time-outs (``patience = 3``), because two mutants' equivalence proofs stopped without a
+verdict in one continuous-integration run (``runs/14_release.rst``).
 
 4 Open items
 ============
@@ -79,6 +83,7 @@ following:
 
 Listed weaknesses that do not fail a check: 49,769 placed cells against a plan of about
 32,000 (limit 64,000), 2,048 hold cells against an estimate of about 1,300, three
-mutants that survive in states the design cannot reach, DRC density rules not checked, the
+mutants that survive in states the design cannot reach, two mutants whose proofs need
+more than the default time-out in some runs, DRC density rules not checked, the
 eco stage's setup repair limited to sizes that fit in place, and the global-route table's
 Metal1 and Metal2 resistance, which stands in for the global route's layer errors.

@@ -54,19 +54,20 @@ fa3b782 removed the row.
 Run 14 started from a clean clone of commit 23a8b0f, with ``build/`` a new, empty folder,
 and ran every stage at 8 threads, in 90 minutes to GDS (13:37 to 15:07 UTC): synthesis 1
 minute, placement 3, clock tree 4, global route 10, detailed route 57 with three antenna
-rounds, eco 12, final and GDS 2. Every database up to detailed routing equals run 13's
-byte for byte (``7_route.odb`` included), and the stage reports equal run 13's to the last
-digit. The eco stage then buffered the same scan input as in run 13b and ended with no
+rounds, eco 12, final and GDS 2. The synthesis netlist and the floorplan, grid, placement,
+tree and routed databases equal run 13's byte for byte; the global-route database differs
+in its bytes, and every stage report equals run 13's to the last digit. The eco stage then buffered the same scan input as in run 13b and ended with no
 antenna violation. Its database and those after it differ from run 13b's in their bytes
 (run 13b's eco stage read the same inputs), while every figure of their stage reports and
-of sign-off is the same. The views were built with ``make views``.
+of sign-off's layout and timing checks is the same. The views were built with ``make views``.
 
 The whole sign-off run followed with ``signoff run signoff/vpd.toml --record -j 10 --out
 build/signoff/record`` (64 minutes, DRC alone 61), and wrote
 ``runs/signoff.csv``. Then ``make kit-liberty``, ``make rc-correlation`` and
 ``make stage-margins`` were run on it. The commit that holds the record, eb6d0dc, was
 taken from a clean checkout through ``make signoff`` with ``build/`` on run 14's folder,
-which rebuilt no stage and ran sign-off and every own script again (section 4).
+to rebuild what had changed, which was nothing, and to run sign-off and every own script
+again (section 4).
 
 4 Results
 =========
@@ -142,9 +143,33 @@ while the record of run 13b and the clean-checkout ``make signoff`` found it equ
 verdict on that mutant varies between runs of the sign-off command; why was not found.
 
 ``make signoff`` from a clean checkout of commit eb6d0dc (``/work/release``, ``build/`` on
-run 14's folder) was started at 16:47 UTC. It rebuilt no stage, every stamp matching, and
-went straight to the sign-off run. When this record was written, 28 of its checks had
-passed, none had failed, and DRC and the own scripts were still running.
+run 14's folder) ran from 16:47 to 18:07 UTC. It rebuilt no stage, every stamp matching,
+and its sign-off run gave SIGNOFF PASS with 31 checks passed, the record among them
+(``runs/signoff.csv`` compared), and rebuilt, levels and faults not applicable. Its summary
+is the following:
+
+::
+
+    step                   exit  result   detail
+    signoff                0     PASS     SIGNOFF PASS in build/signoff/vpd/report.json
+    kit-liberty            0     PASS
+    check-scan             0     PASS
+    check-four-state       0     PASS
+    rc-correlation         0     OPEN     open on the pending list: 2
+    stage-margins          0     PASS
+    implementation-report  0     PASS
+    make signoff: not signed off, 1 of 7 steps short of PASS
+
+Its kit-Liberty step (+0.138 ns setup, +0.069 ns hold), stage-margin table and RC
+correlation gave the figures above to the last digit. Its mutant draw caught 27 of 30.
+
+The continuous-integration run of the documentation commit that followed (``.ci/run``
+from a clean clone of commit bada47f) failed on the mutant draw: 25 of 30 (83.3%, at least
+85%), with mutants 16 and 25 left without a verdict. Their proofs, which end in 1.3 to
+2.5 s in other runs, stopped after the bounded check under the sign-off command's CPU
+limit of 20 s a proof. Commit 0c5eed5 sets ``patience = 3`` in ``signoff/vpd.toml``, which
+multiplies every tool's time-out, as the command offers for a large design; a mutant run
+with it gave 27 of 30. The release commit eb6d0dc was signed off without it.
 
 5 Not run
 =========

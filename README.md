@@ -64,9 +64,9 @@ revisions, every slew, capacitance and fanout limit, the clock-pin slew, DRC, LV
 antennas, IR drop, the netlist checks (RTL against netlist, equivalence, gate-level bench,
 crossings, structure), the ECO's frozen check, the scan check, the SRAM clock advance and
 the stage margins. `make signoff` from a clean checkout of the commit that holds run 14's
-`runs/signoff.csv` (eb6d0dc) rebuilt no stage and had passed 28 sign-off checks with none
-failed when this was written; its DRC and own scripts were still running
-(`runs/14_release.rst`).
+`runs/signoff.csv` (eb6d0dc) rebuilt no stage, gave SIGNOFF PASS (31 checks, the record
+compared), and passed every own script but the RC correlation, which is open on the
+pending list (`runs/14_release.rst`).
 
 The kit-Liberty miss of run 10 (-0.030 ns) was closed at its cause (`runs/11_trials.rst`).
 The tree builder gives the clock gates a tree of their own and delays the register tree by
@@ -90,8 +90,9 @@ Open, each in `signoff/pending` with its figure and cause:
 Listed weaknesses that fail no check: 2,048 hold cells against the specification's
 estimate of about 1,300; 49,769 placed cells against a plan of about 32,000; three
 surviving mutants, each in a state that the design cannot reach (`runs/10_closing.rst`);
-a fourth, a stuck-at on one phase-register bit, that sign-off found equivalent in two runs
-and let survive in run 14's record (86.7%, still above 85%; `runs/14_release.rst`);
+two more, whose equivalence proofs ended within the sign-off command's default time-out in
+most runs but not in run 14's record (86.7%) and one CI run (83.3%, below 85%), so the
+configuration now sets `patience = 3` (`runs/14_release.rst`);
 DRC density rules not checked. The eco stage's setup repair is limited to sizes that fit in
 place, and on run 14 it kept 2 of 5 resizes. The global-route table's
 Metal1 and Metal2 resistance (1.84 times the first fit) stands in for the global route's
