@@ -254,8 +254,15 @@ foreach inst $resized {
 }
 puts "eco: [llength $resized] cells resized, $restored of them restored, [llength $new_cells] cells added, $swapped nets with new pins"
 
-foreach net [lsort -unique $touched] {
-    set wire [$net getWire]
+# Wires are freed in net id order, because the router reuses freed wire records
+# last first, and lsort on object handles follows heap addresses that change
+# from run to run, so the database's bytes changed with them.
+set rerouted [dict create]
+foreach net $touched {
+    dict set rerouted [$net getId] $net
+}
+foreach id [lsort -integer [dict keys $rerouted]] {
+    set wire [[dict get $rerouted $id] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
