@@ -1,0 +1,394 @@
+# ==============================================================================
+#  views_timing.tcl    port timing of the hand-off views against sign-off
+# ==============================================================================
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc stop {item detail} {
+    puts [format "%-5s %-12s %s" FAIL $item $detail]
+    exit 1
+}
+
+set flow_build  [setting FLOW_BUILD build/flow]
+set views       [setting VIEWS $flow_build/views]
+set signoff_out [setting SIGNOFF_OUT build/signoff/vpd]
+set results     [setting VIEWS_TIMING build/views_timing]
+set top         [setting TOP vpd]
+set corners     {slow typ fast}
+
+# ------------------------------------------------------------------------------
+#  Sessions
+# ------------------------------------------------------------------------------
+
+# Run from tclsh, the script starts the OpenROAD sessions and then writes the
+# comparison. Every session holds one corner only, because with several
+# loaded the fast view takes slow delays. For each corner one session times
+# the views, and one measures the clock at sign-off's reference registers.
+if {[info commands ::read_liberty] eq ""} {
+    file mkdir $results
+    foreach corner $corners {
+        foreach session {views signoff} {
+            set ::env(VIEWS_CORNER)  $corner
+            set ::env(VIEWS_SESSION) $session
+            set log $results/views_timing_${session}_$corner.log
+            if {[catch {exec [setting OPENROAD openroad] -no_init -no_splash -exit -threads [setting THREADS 2] \
+                    -log $log [info script] >@ stdout 2>@ stderr}]} {
+                stop session "the $session session of $corner failed (log $log)"
+            }
+        }
+    }
+    set compare [file join [file dirname [info script]] doc views_compare.py]
+    if {[catch {exec [setting PYTHON python3] $compare $views $signoff_out $results >@ stdout 2>@ stderr}]} {
+        stop compare "$compare failed"
+    }
+    exit 0
+}
+
+set corner [setting VIEWS_CORNER ""]
+if {$corner ni $corners} {
+    stop corner "VIEWS_CORNER is '$corner', not one of $corners"
+}
+set record [lindex [glob -nocomplain $signoff_out/timing/func/${corner}_*/sta.tsv] 0]
+if {$record eq ""} {
+    stop signoff "no $corner corner in $signoff_out/timing/func"
+}
+file mkdir $results
+
+# ------------------------------------------------------------------------------
+#  Sign-off's reference arrivals
+# ------------------------------------------------------------------------------
+
+# Sign-off records only the midpoint of early and late arrival at the
+# register that its port budgets refer to, while setup checks count from the
+# late arrival and hold checks from the early one. Both are measured here
+# with sign-off's own Liberty, database, parasitics and constraints of the
+# corner, as its timing script names them, and the midpoint must come out as
+# recorded.
+set session [setting VIEWS_SESSION views]
+if {$session ni {views signoff}} {
+    stop session "VIEWS_SESSION is '$session', not views or signoff"
+}
+if {$session eq "signoff"} {
+
+    # Sign-off's own files of the corner
+    set folder [file dirname $record]
+    set handle [open $folder/sta.tcl]
+    set script [read $handle]
+    close $handle
+    if {![regexp {\nset ::so::libs \[list ([^\]]+)\]} $script -> libraries]
+        || ![regexp {\nset ::so::odb "([^"]+)"} $script -> database]
+        || ![regexp {\nset ::so::spef "([^"]*)"} $script -> parasitics]} {
+        stop signoff "$folder/sta.tcl names no Liberty, database or parasitics"
+    }
+    foreach path [concat $libraries [list $database $parasitics $folder/effective.sdc]] {
+        if {![file exists $path]} {
+            stop signoff "no $path"
+        }
+    }
+
+    foreach library $libraries {
+        read_liberty $library
+    }
+    read_db $database
+
+    # Sign-off wrote its constraints in ns and fF.
+    set_cmd_units -time ns -capacitance fF
+    read_sdc $folder/effective.sdc
+    set_operating_conditions -analysis_type on_chip_variation
+    sta::set_recovery_removal_checks_enabled 1
+    sta::set_gated_clk_checks_enabled 1
+    sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $parasitics] 1]
+    read_spef $parasitics
+    sta::set_path_divider /
+
+    # Early and late arrival at each reference register
+    source /opt/signoff/sdc.tcl
+    sta::worst_slack_cmd max
+    set rows {}
+    set handle [open $record]
+    foreach line [split [read $handle] "\n"] {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] ne "reference"} {
+            continue
+        }
+        if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 3]]} {
+            stop signoff "unparsed line in $record: $line"
+        }
+        lassign $fields kind clock name recorded
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            stop signoff "$record refers to $name, which is not in $database"
+        }
+        set vertex [lindex [$pin vertices] 0]
+        set times {}
+        foreach side {min max} {
+            dict for {key time} [::clock_arrival::edges $vertex rise $side] {
+                if {[lindex $key 0] eq $clock && [lindex $key 2] eq "rise"} {
+                    lappend times [sta::time_sta_ui $time]
+                }
+            }
+        }
+        if {[llength $times] != 2} {
+            stop signoff "no early and late $clock arrival at $name"
+        }
+        lassign $times early late
+        set middle [expr {($early + $late) / 2}]
+        if {abs($middle - $recorded) > 0.0005} {
+            stop signoff [format "%s arrival at %s is %.4f ns here and %.4f ns in %s" $clock $name $middle $recorded $record]
+        }
+        lappend rows [format "reference %-9s %s %.4f %.4f %.4f" $clock $name $early $late $recorded]
+    }
+    close $handle
+    if {[llength $rows] != 2} {
+        stop signoff "$record names [llength $rows] reference registers, not one for each clock"
+    }
+
+    set path $results/views_reference_$corner.txt
+    set handle [open $path w]
+    puts $handle "# $corner corner: early, late and recorded mean arrival at sign-off's reference registers; ns"
+    puts $handle [join $rows "\n"]
+    puts $handle "end"
+    close $handle
+    puts "views_timing: $corner reference arrivals in $path"
+    exit 0
+}
+
+# ------------------------------------------------------------------------------
+#  Views of one corner
+# ------------------------------------------------------------------------------
+
+if {![file exists $flow_build/tech/tech.tcl]} {
+    stop tech "no $flow_build/tech/tech.tcl"
+}
+source $flow_build/tech/tech.tcl
+
+set netlist     $views/$top.v
+set parasitics  $views/${top}_$corner.spef
+set constraints $views/${top}_func.sdc
+set model       $views/${top}_$corner.lib
+foreach path [list $netlist $parasitics $constraints $model $::cell_lib($corner) $::sram_lib($corner)] {
+    if {![file exists $path]} {
+        stop views "no $path"
+    }
+}
+
+# Views with the kit Liberty
+read_lef $::tech_lef
+read_lef $::cell_lef
+read_lef $::sram_lef
+read_liberty $::cell_lib($corner)
+read_liberty $::sram_lib($corner)
+read_verilog $netlist
+link_design $top
+
+# The SDC is read with its driving cells held back, and its derates recorded,
+# so that the ports can be timed as the model is written and then in full.
+set ::drivers {}
+set ::derates {}
+rename ::set_driving_cell  ::views_set_driving_cell
+rename ::set_timing_derate ::views_set_timing_derate
+proc ::set_driving_cell {args} {
+    lappend ::drivers $args
+}
+proc ::set_timing_derate {args} {
+    lappend ::derates $args
+    ::views_set_timing_derate {*}$args
+}
+read_sdc $constraints
+rename ::set_driving_cell  {}
+rename ::set_timing_derate {}
+rename ::views_set_driving_cell  ::set_driving_cell
+rename ::views_set_timing_derate ::set_timing_derate
+if {$::drivers eq {} || $::derates eq {}} {
+    stop views "$constraints sets no driving cell or no derate"
+}
+
+set_operating_conditions -analysis_type on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+read_spef $parasitics
+
+# The tree's dummy loads drive no net, so only drivers with loads count.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set text [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $text]} {
+    stop views "the annotation report of $parasitics has no count"
+}
+foreach line [lrange [split $text "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+        continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && [$pin net] ne "NULL"
+        && [llength [get_pins -quiet -of_objects [$pin net] -filter "direction == input"]] > 0} {
+        stop views "$name drives loads without parasitics in $parasitics"
+    }
+}
+
+# ------------------------------------------------------------------------------
+#  Port figures
+# ------------------------------------------------------------------------------
+
+# Ports of each interface
+set interfaces {
+    in_*       {in_*}
+    out_*      {out_*}
+    ring_in_*  {ring_in_*}
+    ring_out_* {ring_out_*}
+    scan_*     {scan_in* scan_out*}
+}
+set ::ports {}
+dict for {interface patterns} $interfaces {
+    foreach port [get_ports $patterns] {
+        dict set ::ports [get_full_name $port] [list $interface $port [get_property $port direction]]
+    }
+}
+
+# A port's figure in the model's terms: setup and hold count from the clock
+# edge at the clock pin, clock-to-output is the arrival at the output pin.
+# Inputs count from the external arrival, so a port driver's own delay is
+# in the figure.
+proc figure {end check} {
+    set arrival [$end data_arrival_time]
+    if {$check in {late early}} {
+        return [sta::time_sta_ui $arrival]
+    }
+    set start   [get_property [lindex [get_property $end points] 0] arrival]
+    set delay   [expr {[sta::time_sta_ui $arrival] - $start}]
+    set latency [sta::time_sta_ui [$end target_clk_delay]]
+    set margin  [sta::time_sta_ui [$end margin]]
+    if {$check eq "setup"} {
+        return [expr {$delay - $latency + $margin}]
+    }
+    return [expr {$latency + $margin - $delay}]
+}
+
+proc worse {check old new} {
+    if {$old eq ""} {
+        return $new
+    }
+    return [expr {$check eq "early" ? min($old, $new) : max($old, $new)}]
+}
+
+# Worst figure of every port and check over all its paths, as port ->
+# {clock {check value}}. Both clocks of a path must be the port's own, since
+# sign-off's slacks are turned into figures with the port's own budget.
+proc port_figures {} {
+    set figures [dict create]
+    dict for {name entry} $::ports {
+        lassign $entry interface port direction
+        foreach {check side} {setup max hold min late max early min} {
+            if {($direction eq "input") != ($check in {setup hold})} {
+                continue
+            }
+            if {$direction eq "input"} {
+                set ends [find_timing_paths -from $port -path_delay $side -group_path_count 100000 -endpoint_path_count 1]
+            } else {
+                set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            }
+            set value ""
+            foreach end $ends {
+                if {![$end is_check] && ![$end is_output_delay]} {
+                    continue
+                }
+                set launch  [sta::get_full_name [get_property $end startpoint_clock]]
+                set capture [sta::get_full_name [$end target_clk]]
+                if {$launch ne $capture} {
+                    stop paths "$name has a $side path from $launch to $capture"
+                }
+                set value [worse $check $value [figure $end $check]]
+            }
+            if {$value eq ""} {
+                stop paths "$name has no $check path"
+            }
+            dict set figures $name clock $capture
+            dict set figures $name $check $value
+        }
+    }
+    return $figures
+}
+
+# The same figures over the paths that sign-off lists: the worst path to
+# every endpoint, so that an input counts only where it starts that path.
+proc listed_figures {} {
+    set figures [dict create]
+    foreach side {max min} {
+        foreach end [find_timing_paths -path_delay $side -group_path_count 10000000] {
+            set start [get_full_name [get_property $end startpoint]]
+            set finish [get_full_name [$end pin]]
+            if {[dict exists $::ports $start] && [$end is_check]} {
+                set check [expr {$side eq "max" ? "setup" : "hold"}]
+                set name $start
+            } elseif {[dict exists $::ports $finish] && [$end is_output_delay]} {
+                set check [expr {$side eq "max" ? "late" : "early"}]
+                set name $finish
+            } else {
+                continue
+            }
+            set old [expr {[dict exists $figures $name $check] ? [dict get $figures $name $check] : ""}]
+            dict set figures $name $check [worse $check $old [figure $end $check]]
+        }
+    }
+    return $figures
+}
+
+# As the model is written: no derate and no port drivers
+unset_timing_derate
+set plain [port_figures]
+
+# Derates only
+foreach derate $::derates {
+    set_timing_derate {*}$derate
+}
+set derated [port_figures]
+
+# The views in full. A driver set after the parasitics is timed wrongly until
+# they are read again.
+foreach driver $::drivers {
+    set_driving_cell {*}$driver
+}
+read_spef $parasitics
+set block  [port_figures]
+set listed [listed_figures]
+
+# ------------------------------------------------------------------------------
+#  Results
+# ------------------------------------------------------------------------------
+
+# Output loads, then every port and check
+set path $results/views_timing_$corner.txt
+set handle [open $path w]
+puts $handle "# $corner corner: kit Liberty, $netlist, $parasitics, $constraints; ns and pF"
+puts $handle "# port rows: plain (no derate, no driver), derated, block (the SDC in full), listed (paths that sign-off lists)"
+dict for {name entry} $::ports {
+    lassign $entry interface port direction
+    if {$direction eq "output"} {
+        puts $handle [format "load %s %.4f" $name [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]]
+    }
+}
+dict for {name entry} $::ports {
+    lassign $entry interface port direction
+    set checks [expr {$direction eq "input" ? {setup hold} : {late early}}]
+    foreach check $checks {
+        set row [list port $interface $name [dict get $block $name clock] $check]
+        foreach figures [list $plain $derated $block] {
+            lappend row [format %.4f [dict get $figures $name $check]]
+        }
+        if {[dict exists $listed $name $check]} {
+            lappend row [format %.4f [dict get $listed $name $check]]
+        } else {
+            lappend row -
+        }
+        puts $handle [join $row " "]
+    }
+}
+puts $handle "end"
+close $handle
+puts "views_timing: $corner figures of [dict size $::ports] ports in $path"
