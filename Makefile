@@ -291,6 +291,18 @@ stage-margins: $(SIGNOFF_OUT)/report.json $(foreach stage,$(CHECKPOINTS),stage-m
 implementation-report: $(SIGNOFF_OUT)/report.json
 	DATABASE=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) $(RC_ROAD) scripts/implementation_report.tcl
 
+# The clock power by part of the tree, on sign-off's workload activity and
+# typical parasitics, against sign-off's own clock figure.
+.PHONY: clock-power hold-cells views-timing
+clock-power: $(SIGNOFF_OUT)/report.json
+	DATABASE=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) $(RC_ROAD) scripts/clock_power.tcl
+
+hold-cells: $(SIGNOFF_OUT)/report.json
+	DATABASE=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) $(RC_ROAD) scripts/hold_cells_report.tcl
+
+views-timing: $(SIGNOFF_OUT)/report.json
+	SIGNOFF_OUT=$(SIGNOFF_OUT) $(TCLSH) scripts/views_timing.tcl
+
 # Each script must reject its bad input, and for the stated reason.
 RC_CASES       := $(RC_BUILD)/cases
 
@@ -339,7 +351,8 @@ kit-liberty:
 # passes with nothing open.
 SIGNOFF_STEPS  := $(SIGNOFF_BUILD)/steps
 SIGNOFF_CASES  := $(SIGNOFF_BUILD)/cases
-OWN_CHECKS     := kit-liberty check-scan check-four-state rc-correlation stage-margins implementation-report
+OWN_CHECKS     := kit-liberty check-scan check-four-state rc-correlation stage-margins implementation-report \
+                  clock-power hold-cells
 TCLSH          ?= tclsh
 
 .PHONY: signoff-summary-case
@@ -358,6 +371,8 @@ signoff: gds views
 	$(call signoff_step,rc-correlation,$(MAKE) rc-correlation)
 	$(call signoff_step,stage-margins,$(MAKE) stage-margins)
 	$(call signoff_step,implementation-report,$(MAKE) implementation-report)
+	$(call signoff_step,clock-power,$(MAKE) clock-power)
+	$(call signoff_step,hold-cells,$(MAKE) hold-cells)
 	@$(TCLSH) scripts/signoff_summary.tcl $(SIGNOFF_OUT) $(SIGNOFF_STEPS) $(OWN_CHECKS)
 
 # The summary must refuse a pass whose verdict is SIGNOFF OPEN, even with
@@ -368,7 +383,7 @@ signoff-summary-case:
 	    > $(SIGNOFF_CASES)/signoff_open.log 2>&1; then \
 	    echo "signoff_summary passed tests/cases/signoff_open (SIGNOFF OPEN)"; exit 1; fi
 	@grep -q '^signoff  .* OPEN  *SIGNOFF OPEN in tests/cases/signoff_open/report.json' $(SIGNOFF_CASES)/signoff_open.log && \
-	 grep -q 'not signed off, 1 of 7 steps short of PASS' $(SIGNOFF_CASES)/signoff_open.log || \
+	 grep -q 'not signed off, 1 of 9 steps short of PASS' $(SIGNOFF_CASES)/signoff_open.log || \
 	    { echo "signoff_summary failed tests/cases/signoff_open for another reason"; cat $(SIGNOFF_CASES)/signoff_open.log; exit 1; }
 	@echo "signoff_summary rejects tests/cases/signoff_open (SIGNOFF OPEN)"
 

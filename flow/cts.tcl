@@ -45,13 +45,19 @@ foreach inst [$block getInsts] {
 # Clusters of eight keep the kit's fanout limit of 8 on the clock nets too.
 # Buffers 200 um apart on the trunks gave 0.5 ns less insertion delay than
 # 100 um, at the same spread, and so less of the 5% derate.
+#
+# Dummy loads are left out, and the sink buffers are the weakest that the
+# capacitance limit allows, because the tree's own cells took 19.3 of run 14's
+# 40.0 mW.
 clock_tree_synthesis \
     -buf_list $::clock_cells \
     -root_buf sg13g2_buf_16 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 200
+    -sink_clustering_max_diameter 100 \
+    -distance_between_buffers 200 \
+    -dont_use_dummy_load \
+    -sink_buffer_max_cap_derate 1.0
 
 # ------------------------------------------------------------------------------
 #  Short trees
@@ -107,6 +113,84 @@ proc split_clock_fanout {limit} {
 }
 
 split_clock_fanout 8
+
+# ------------------------------------------------------------------------------
+#  Gated banks
+# ------------------------------------------------------------------------------
+
+# The tree builder gives a gated bank an H-tree of its own, whose leaves hold
+# four registers where a bank is spread (1,431 buffers for 4,803 registers on
+# run 14). Each bank is rebuilt by place: groups of up to eight registers
+# behind a leaf buffer at their centre, groups of up to eight such buffers
+# behind the next level, up to one root buffer on the gate.
+proc clock_cells_below {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [lsearch -exact $::clock_cells [[$inst getMaster] getName]] >= 0} {
+            lappend cells $inst {*}[clock_cells_below [[$inst findITerm X] getNet]]
+        }
+    }
+    return $cells
+}
+
+proc rebuild_bank {gate} {
+    set root_net [[$gate findITerm GCLK] getNet]
+    set cells [clock_cells_below $root_net]
+    set sinks {}
+    foreach net [concat [list $root_net] [lmap cell $cells {[$cell findITerm X] getNet}]] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [lsearch -exact $cells [$iterm getInst]] < 0} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
+    foreach cell $cells {
+        set net [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+    }
+    set loads [lmap iterm $sinks {concat [list $iterm] [pin_center $iterm]}]
+    set level 0
+    while {$level == 0 || [llength $loads] > 1} {
+        set cell [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+        foreach group [split_by_place $loads 8] {
+            set pins [lmap item $group {sta_pin [[lindex $item 0] getInst] [[[lindex $item 0] getMTerm] getName]}]
+            set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+            insert_buffer -net [$root_net getName] -load_pins $pins -buffer_cell $cell \
+                -location [list $x $y] -buffer_name clkbank -net_name clkbank_net
+        }
+        set loads {}
+        foreach iterm [$root_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend loads [concat [list $iterm] [pin_center $iterm]]
+            }
+        }
+        incr level
+    }
+    return [list [llength $cells] $level]
+}
+
+set removed 0
+set rebuilt 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL" || [llength [$gclk getITerms]] < 2} {
+        continue
+    }
+    lassign [rebuild_bank $inst] cells levels
+    incr removed $cells
+    incr rebuilt
+}
+puts "gated banks: $rebuilt rebuilt, $removed tree buffers replaced"
 
 # Leaf buffers stand where the H-tree's branch points fall, and legalization
 # near the SRAM halos moves some further still: on run 06, 209 of 1,095 leaf
@@ -210,7 +294,7 @@ proc clock_taps {} {
 
 # The tap nearest in place among those within the window of the target
 # arrival, and failing that the tap nearest in arrival.
-proc best_tap {taps target window x y} {
+proc best_tap {taps target window x y {reach 1e9}} {
     set best ""
     set best_cost 1e30
     for {set index 0} {$index < [llength $taps]} {incr index} {
@@ -220,6 +304,9 @@ proc best_tap {taps target window x y} {
         }
         lassign $place tap_x tap_y
         set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$distance > $reach} {
+            continue
+        }
         set cost [expr {1e4 * max(0.0, abs($arrival - $target) - $window) + $distance}]
         if {$cost < $best_cost} {
             set best_cost $cost
@@ -238,14 +325,9 @@ proc mean_arrival {pins property} {
 }
 
 # ------------------------------------------------------------------------------
-#  Gated branches
+#  Balance
 # ------------------------------------------------------------------------------
 
-# The tree builder balances a clock gate as one sink and then builds its branch,
-# so a branch that spreads wide arrives late and a compact one early: run 05
-# read 0.74 ns of register skew at slow, set by a handful of gates. A gate
-# whose registers stand more than the window off the mean moves to a tap that
-# brings them back to it.
 proc gated_registers {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -265,11 +347,48 @@ proc gated_registers {net} {
     return $pins
 }
 
+# Each clock gate and each leaf buffer of the ungated tree, with the input pin
+# that is moved and the register clock pins that it serves.
+proc leaf_drivers {tree} {
+    set drivers {}
+    foreach net $tree {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master eq $::gate_cell} {
+                set pins [gated_registers [[$inst findITerm GCLK] getNet]]
+            } elseif {[lsearch -exact $::clock_cells $master] >= 0} {
+                set output [[$inst findITerm X] getNet]
+                set pins {}
+                foreach load [$output getITerms] {
+                    if {[$load isOutputSignal]} {
+                        continue
+                    }
+                    set load_master [[$load getInst] getMaster]
+                    if {[$load_master isBlock] || ![$load_master isSequential] || [$load_master getName] eq $::gate_cell} {
+                        set pins {}
+                        break
+                    }
+                    lappend pins [sta_pin [$load getInst] [[$load getMTerm] getName]]
+                }
+            } else {
+                continue
+            }
+            if {[llength $pins]} {
+                lappend drivers [list $iterm $pins]
+            }
+        }
+    }
+    return $drivers
+}
+
 # The tree builder gives the clock gates a tree of their own and delays the
-# register tree to match it. Paths between the two share no clock buffer, so
-# the derates act on their whole insertion delay (0.21 ns on the worst path of
-# run 10), and a gate keeps to taps of its own tree. Taps of the other tree
-# are marked as full.
+# register tree to match it. A gate keeps to taps of its own tree and a leaf
+# buffer of the register tree to taps of that tree, so that paths between
+# gated banks keep their common clock path.
 proc register_tree_nets {} {
     foreach iterm [[[ord::get_db_block] findNet core_clk] getITerms] {
         set output [[$iterm getInst] findITerm X]
@@ -281,69 +400,129 @@ proc register_tree_nets {} {
             return $nets
         }
     }
-    return {}
+    error "no register tree found below core_clk"
 }
 
-proc own_tree_taps {taps net} {
-    set tree [expr {[lsearch -exact $::register_tree $net] >= 0}]
+# Taps for the balance drive only tree cells and gates, so that no leaf
+# buffer can end up below another.
+proc internal_taps {taps} {
     return [lmap tap $taps {
-        if {([lsearch -exact $::register_tree [lindex $tap 0]] >= 0) == $tree} {set tap} else {lreplace $tap 3 3 0}
+        set internal 1
+        foreach iterm [[lindex $tap 0] getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isOutputSignal] && [lsearch -exact $::clock_cells [$master getName]] < 0 \
+                    && [$master getName] ne $::gate_cell} {
+                set internal 0
+                break
+            }
+        }
+        if {$internal} {set tap} else {lreplace $tap 3 3 0}
     }]
 }
 
-set ::register_tree [register_tree_nets]
-puts "gated branches: [llength $::register_tree] nets in the register tree"
+# Tree buffers left without loads are taken out, with any chain above them.
+proc remove_idle_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {[lsearch -exact $::clock_cells [[$inst getMaster] getName]] < 0} {
+                continue
+            }
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL" && [load_count $output] > 0} {
+                continue
+            }
+            if {$output ne "NULL" && [llength [$output getBTerms]] == 0} {
+                [$inst findITerm X] disconnect
+                odb::dbNet_destroy $output
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
 
-set register_pins {}
-foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock"] {
-    if {![string match */A_CLK [get_full_name $pin]]} {
-        lappend register_pins $pin
+# The tree builder balances a gate as one sink before its bank is rebuilt, and
+# leaf clusters differ in load and wire, so banks and leaves of the register
+# tree spread over 0.5 ns at the slow corner. Each gate, and each leaf buffer
+# of the register tree whose registers stand off their common mean, is
+# moved to the tap that brings its registers to the target: the nearest tap
+# within the window, looked for within 150 um first and then further, so that
+# new wire on the trunks stays short, and failing that the one nearest in
+# arrival. Every tap keeps the fanout limit of 8.
+set ::gate_cell    sg13g2_slgcp_1
+set ::balance_window 0.04
+set ::balance_reach  {150 300 600}
+proc balance_leaves {rounds} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+        estimate_parasitics -placement
+        set tree [tree_nets]
+        set ungated {}
+        foreach driver [leaf_drivers $tree] {
+            if {[[[[lindex $driver 0] getInst] getMaster] getName] ne $::gate_cell} {
+                lappend ungated {*}[lindex $driver 1]
+            }
+        }
+        set target [mean_arrival $ungated arrival_max_rise]
+        set taps [lmap tap [internal_taps [clock_taps]] {lreplace $tap 3 3 [expr {min([lindex $tap 3], 3)}]}]
+        set register_tree [register_tree_nets]
+        set moved 0
+        foreach driver [leaf_drivers $tree] {
+            lassign $driver iterm pins
+            set inst [$iterm getInst]
+            set offset [expr {[mean_arrival $pins arrival_max_rise] - $target}]
+            if {abs($offset) <= $::balance_window} {
+                continue
+            }
+            set input_arrival [get_property [sta_pin $inst [[$iterm getMTerm] getName]] arrival_max_rise]
+            lassign [pin_center $iterm] x y
+            set wanted [expr {$input_arrival - $offset}]
+            set gate [expr {[[$inst getMaster] getName] eq $::gate_cell}]
+            set output [[$inst findITerm [expr {$gate ? "GCLK" : "X"}]] getNet]
+            set own_taps [lmap tap $taps {
+                if {[lindex $tap 0] ne $output && ([lsearch -exact $register_tree [lindex $tap 0]] < 0) == $gate} {
+                    set tap
+                } else {
+                    lreplace $tap 3 3 0
+                }
+            }]
+            foreach reach $::balance_reach {
+                set best [best_tap $own_taps $wanted [expr {$::balance_window / 2}] $x $y $reach]
+                if {$best ne "" && abs([lindex $taps $best 1] - $wanted) <= $::balance_window / 2} {
+                    break
+                }
+            }
+            if {$best eq "" || [lindex $taps $best 0] eq [$iterm getNet]} {
+                continue
+            }
+            set expected [expr {$offset + [lindex $taps $best 1] - $input_arrival}]
+            if {abs($expected) > abs($offset) - $::balance_window / 2} {
+                continue
+            }
+            set old [lsearch -exact -index 0 $taps [$iterm getNet]]
+            $iterm disconnect
+            $iterm connect [lindex $taps $best 0]
+            lset taps $best 3 [expr {[lindex $taps $best 3] - 1}]
+            if {$old >= 0} {
+                lset taps $old 3 [expr {[lindex $taps $old 3] + 1}]
+            }
+            incr moved
+        }
+        set idle [remove_idle_clock_buffers]
+        puts [format "balance, round %d: target %.3f ns, %d leaf drivers moved, %d idle buffers removed" \
+            $round $target $moved $idle]
+        if {!$moved} {
+            break
+        }
     }
 }
-set register_mean [mean_arrival $register_pins arrival_max_rise]
-set gate_window   0.1
-set gate_cell     sg13g2_slgcp_1
-set taps          [clock_taps]
-set tree          [tree_nets]
-set moved         {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $gate_cell} {
-        continue
-    }
-    set clock_iterm [$inst findITerm CLK]
-    if {[lsearch -exact $tree [$clock_iterm getNet]] < 0} {
-        continue
-    }
-    set pins [gated_registers [[$inst findITerm GCLK] getNet]]
-    if {![llength $pins]} {
-        continue
-    }
-    set offset [expr {[mean_arrival $pins arrival_max_rise] - $register_mean}]
-    if {abs($offset) <= $gate_window} {
-        continue
-    }
-    set target [expr {[get_property [sta_pin $inst CLK] arrival_max_rise] - $offset}]
-    lassign [pin_center $clock_iterm] x y
-    set best [best_tap [own_tree_taps $taps [$clock_iterm getNet]] $target [expr {$gate_window / 2}] $x $y]
-    if {$best eq ""} {
-        continue
-    }
-    lassign [lindex $taps $best] net arrival place spare
-    if {$net eq [$clock_iterm getNet]} {
-        continue
-    }
-    set old [$clock_iterm getNet]
-    $clock_iterm disconnect
-    $clock_iterm connect $net
-    lset taps $best 3 [expr {$spare - 1}]
-    set index [lsearch -exact -index 0 $taps $old]
-    if {$index >= 0} {
-        lset taps $index 3 [expr {[lindex $taps $index 3] + 1}]
-    }
-    lappend moved [format "%-60s %7.3f %7.3f" [$inst getName] $offset [expr {$arrival - $target}]]
-}
-puts "gated branches: [llength $moved] gates moved to another tap (gate, offset ns, tap error ns)"
-puts [join $moved \n]
+
+balance_leaves 8
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -422,35 +601,95 @@ foreach iterm $sram_pins {
 # The macro's clock pin and its wire slow the tap that takes it, so each
 # advance is measured again, and a tap that missed by more than the window is
 # exchanged for one that makes up the difference, for up to three rounds.
-for {set round 1} {$round <= 3} {incr round} {
-    estimate_parasitics -placement
-    set taps [clock_taps]
-    set moved_srams 0
-    foreach iterm $sram_pins {
-        set inst [$iterm getInst]
-        set advance [expr {[mean_arrival $sram_neighbours($inst) arrival_max_rise] \
-            - [get_property [sta_pin $inst A_CLK] arrival_max_rise]}]
-        set miss [expr {$advance - $sram_advance}]
-        if {abs($miss) <= $window} {
-            continue
+proc retap_srams {} {
+    global sram_pins sram_neighbours sram_advance window
+    for {set round 1} {$round <= 3} {incr round} {
+        estimate_parasitics -placement
+        set taps [clock_taps]
+        set moved_srams 0
+        foreach iterm $sram_pins {
+            set inst [$iterm getInst]
+            set advance [expr {[mean_arrival $sram_neighbours($inst) arrival_max_rise] \
+                - [get_property [sta_pin $inst A_CLK] arrival_max_rise]}]
+            set miss [expr {$advance - $sram_advance}]
+            if {abs($miss) <= $window} {
+                continue
+            }
+            set current [lsearch -exact -index 0 $taps [$iterm getNet]]
+            lassign [pin_center $iterm] x y
+            set best [best_tap $taps [expr {[lindex $taps $current 1] + $miss}] $window $x $y]
+            if {$best eq "" || $best == $current} {
+                continue
+            }
+            $iterm disconnect
+            $iterm connect [lindex $taps $best 0]
+            lset taps $best 3 [expr {[lindex $taps $best 3] - 1}]
+            lset taps $current 3 [expr {[lindex $taps $current 3] + 1}]
+            incr moved_srams
         }
-        set current [lsearch -exact -index 0 $taps [$iterm getNet]]
-        lassign [pin_center $iterm] x y
-        set best [best_tap $taps [expr {[lindex $taps $current 1] + $miss}] $window $x $y]
-        if {$best eq "" || $best == $current} {
-            continue
+        puts "SRAM taps, round $round: $moved_srams moved"
+        if {!$moved_srams} {
+            break
         }
-        $iterm disconnect
-        $iterm connect [lindex $taps $best 0]
-        lset taps $best 3 [expr {[lindex $taps $best 3] - 1}]
-        lset taps $current 3 [expr {[lindex $taps $current 3] + 1}]
-        incr moved_srams
     }
-    puts "SRAM taps, round $round: $moved_srams moved"
-    if {!$moved_srams} {
+}
+
+retap_srams
+
+# The SRAM clock pins and their wires slow the taps that took them, so the
+# leaves are balanced again around them.
+balance_leaves 4
+estimate_parasitics -placement
+
+# What the taps leave is trimmed by size: the leaf buffer, or a gate's root
+# buffer, of a group still outside the window steps down a size when early and
+# up when late.
+set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+for {set round 1} {$round <= 3} {incr round} {
+    set tree [tree_nets]
+    set ungated {}
+    foreach driver [leaf_drivers $tree] {
+        if {[[[[lindex $driver 0] getInst] getMaster] getName] ne $::gate_cell} {
+            lappend ungated {*}[lindex $driver 1]
+        }
+    }
+    set target [mean_arrival $ungated arrival_max_rise]
+    set resized 0
+    foreach driver [leaf_drivers $tree] {
+        lassign $driver iterm pins
+        set inst [$iterm getInst]
+        set offset [expr {[mean_arrival $pins arrival_max_rise] - $target}]
+        if {abs($offset) <= $::balance_window} {
+            continue
+        }
+        if {[[$inst getMaster] getName] eq $::gate_cell} {
+            set loads [[[$inst findITerm GCLK] getNet] getITerms]
+            set inst ""
+            foreach load $loads {
+                if {![$load isOutputSignal]} {
+                    set inst [$load getInst]
+                }
+            }
+        }
+        set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+        set step [expr {$offset < 0 ? $index - 1 : $index + 1}]
+        if {$index < 0 || $step < 0 || $step >= [llength $sizes]} {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $step]]
+        incr resized
+    }
+    estimate_parasitics -placement
+    puts [format "balance by size, round %d: target %.3f ns, %d buffers resized" $round $target $resized]
+    if {!$resized} {
         break
     }
 }
+detailed_placement
+
+# The second balance moves registers on the SRAMs' pins too.
+retap_srams
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 #  Constraints after the tree

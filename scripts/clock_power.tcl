@@ -19,6 +19,7 @@ set listing     $::rc_build/clock_power_$name.tsv
 
 set gate_cells  {sg13g2_lgcp_1 sg13g2_slgcp_1}
 set tolerance   0.001
+set clock_limit 15.0
 
 set parts {
     trunk      "trunk and delay cells"
@@ -658,5 +659,7 @@ if {$mode eq "final"} {
     result signoff [expr {abs($difference) <= $tolerance * $signoff_clock}] [format \
         "%.4f mW against sign-off's clock power of %.4f mW (%+.4f mW, %+.3f%%, at most %.1f%%)" \
         [expr {$parts_total * 1e3}] $signoff_clock $difference [expr {100.0 * $difference / $signoff_clock}] [expr {100 * $tolerance}]]
+    result clock_power [expr {$signoff_clock <= $clock_limit}] [format \
+        "sign-off's workload clock power %.2f mW (at most %.1f mW)" $signoff_clock $clock_limit]
 }
 verdict

@@ -14,6 +14,8 @@ set report     $::rc_build/implementation_$name.txt
 set advance_low     0.25
 set advance_high    0.55
 set hold_budget     1300
+set skew_limit      0.25
+set tree_budget     1400
 
 # ------------------------------------------------------------------------------
 #  Design
@@ -297,6 +299,24 @@ foreach inst [$block getInsts] {
 set hold_total [tcl::mathop::+ 0 {*}[dict values $hold_counts]]
 
 # ------------------------------------------------------------------------------
+#  Clock tree cells
+# ------------------------------------------------------------------------------
+
+# The tree builder, the bank rebuild, the fanout split and the ECO's clones
+# name their cells clk* or delaybuf*.
+set tree_counts [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(clk[a-z]+|delaybuf)} $name -> kind]} {
+        dict incr tree_counts $kind
+    }
+}
+set tree_total [tcl::mathop::+ 0 {*}[dict values $tree_counts]]
+if {$tree_total == 0} {
+    stop tree "no clock tree cell (clk*, delaybuf*) in $database"
+}
+
+# ------------------------------------------------------------------------------
 #  Report
 # ------------------------------------------------------------------------------
 
@@ -337,6 +357,12 @@ dict for {master count} $hold_counts {
 }
 puts $handle [format "%-34s %12d" "named by hold repair" $hold_named]
 puts $handle [format "%-34s %12d" total $hold_total]
+puts $handle ""
+puts $handle "Clock tree cells"
+dict for {kind count} $tree_counts {
+    puts $handle [format "%-34s %12d" $kind $count]
+}
+puts $handle [format "%-34s %12d" total $tree_total]
 close $handle
 puts [exec cat $report]
 
@@ -348,5 +374,8 @@ foreach row $clock_rows {
 result sram_advance [expr {$late_srams eq {}}] [expr {$late_srams eq {} \
     ? [format "every SRAM clock leads its registers by %.2f to %.2f ns at slow" $advance_low $advance_high] \
     : "outside $advance_low to $advance_high ns at slow: [join $late_srams {, }]"}]
-result hold_cells 1 [format "%d hold cells, %d of them named by hold repair (%d budgeted)" $hold_total $hold_named $hold_budget]
+set core_skew [lindex [lsearch -inline -index 1 [lsearch -all -inline -index 0 $clock_rows core_clk] slow] 6]
+result clock_skew [expr {$core_skew <= $skew_limit}] [format "core_clk skew %.3f ns at slow over all registers (at most %.2f)" $core_skew $skew_limit]
+result tree_cells [expr {$tree_total <= $tree_budget}] [format "%d clock tree cells (at most %d)" $tree_total $tree_budget]
+result hold_cells [expr {$hold_total <= $hold_budget}] [format "%d hold cells, %d of them named by hold repair (at most %d)" $hold_total $hold_named $hold_budget]
 verdict
