@@ -718,9 +718,15 @@ if {[remove_buffer_chains]} {
 
 # The delay cells are kept from every other repair, so they are freed only
 # here.
+#
+# Hold is repaired to 0.05 ns. On run 14, repaired to 0.1 ns here and at
+# global route, the fast-corner hold WNS read 0.071 ns at global route,
+# 0.055 ns on the ECO stage's extraction and 0.094 ns at sign-off, so about
+# 0.05 ns of the margin was never needed, and the ECO stage repairs hold again
+# on extracted parasitics.
 set hold_before [count_masters $::hold_cells]
 unset_dont_use [get_lib_cells $::hold_cells]
-repair_timing -hold -hold_margin 0.1 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
 set_dont_use [get_lib_cells $::hold_cells]
 set hold_added [expr {[count_masters $::hold_cells] - $hold_before}]
 

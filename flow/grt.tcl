@@ -66,8 +66,9 @@ if {[remove_buffer_chains]} {
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $grt_target -max_utilization 70 -skip_buffer_removal -skip_buffering
 }
+# Hold takes the tree stage's margin of 0.05 ns.
 unset_dont_use [get_lib_cells $::hold_cells]
-repair_timing -hold -hold_margin 0.1 -max_utilization 70
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
 set_dont_use [get_lib_cells $::hold_cells]
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 6_grt.congestion_repair.rpt]
