@@ -67,19 +67,19 @@ clock_tree_synthesis \
 # tree builder drops the inner levels of its H-tree and one root buffer drives
 # every leaf buffer (32 on ring_node.snapshot_clk). Such loads are split by
 # place into groups of eight, each behind a new buffer at its centre.
-proc split_by_place {items limit} {
-    if {[llength $items] <= $limit} {
-        return [list $items]
-    }
+proc split_by_place {items limit {span 1e9}} {
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= 1 || ([llength $items] <= $limit && max($width, $height) <= $span)} {
+        return [list $items]
+    }
     set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
-    set groups [expr {int(ceil([llength $items] / double($limit)))}]
+    set groups [expr {max(2, int(ceil([llength $items] / double($limit))))}]
     set half [expr {int(ceil($groups / 2.0)) * [llength $items] / $groups}]
-    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [split_by_place [lrange $sorted $half end] $limit]]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+        [split_by_place [lrange $sorted $half end] $limit $span]]
 }
 
 proc split_clock_fanout {limit} {
@@ -121,8 +121,11 @@ split_clock_fanout 8
 # The tree builder gives a gated bank an H-tree of its own, whose leaves hold
 # four registers where a bank is spread (1,431 buffers for 4,803 registers on
 # run 14). Each bank is rebuilt by place: groups of up to eight registers
-# behind a leaf buffer at their centre, groups of up to eight such buffers
-# behind the next level, up to one root buffer on the gate.
+# within 80 um behind a leaf buffer at their centre, groups of up to eight
+# such buffers behind the next level, up to one root buffer beside the gate,
+# so that the weak gate drives no long wire. Without the span a leaf group
+# could straddle an SRAM, and its wires, routed round the macro, put a bank
+# 0.3 ns late at global route (run 15).
 proc clock_cells_below {net} {
     set cells {}
     foreach iterm [$net getITerms] {
@@ -158,10 +161,14 @@ proc rebuild_bank {gate} {
     set level 0
     while {$level == 0 || [llength $loads] > 1} {
         set cell [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
-        foreach group [split_by_place $loads 8] {
+        set groups [split_by_place $loads 8 [expr {$level == 0 ? 80 : 1e9}]]
+        foreach group $groups {
             set pins [lmap item $group {sta_pin [[lindex $item 0] getInst] [[[lindex $item 0] getMTerm] getName]}]
             set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
             set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+            if {$level > 0 && [llength $groups] == 1} {
+                lassign [pin_center [$gate findITerm GCLK]] x y
+            }
             insert_buffer -net [$root_net getName] -load_pins $pins -buffer_cell $cell \
                 -location [list $x $y] -buffer_name clkbank -net_name clkbank_net
         }
