@@ -35,8 +35,8 @@ Throughput          one ray per slot, 40 M rays/s at CPR = 3 and 60 M rays/s at 
                     against 33 M rays/s for a sector at 8,000 views/s
 Latency             L = 45 core cycles at CPR = 3 and 41 at CPR = 2, the same for all rays
 Memories            nine 512x64 single-port SRAMs, four for views and five for coefficients
-Size                about 32,000 placed cells planned, 47,057 placed at CPR = 3
-                    (section 9)
+Size                about 50,000 placed cells planned (first planned at 32,000),
+                    49,769 placed at CPR = 3 (section 9)
 Modes               ``func``, and ``shift`` (scan shift with both clocks at 25 MHz)
 ==================  ==========================================================================
 
@@ -586,19 +586,30 @@ its test enable is ``scan_en``.
 5.8 Clock tree
 --------------
 
-The tree builder treats the 136 clock gates of core_clk as macro sinks. It builds them a
-tree of their own from the port, builds the 1,494 ungated registers a second tree, and
-delays the second tree by about 0.7 ns at the slow corner so that both end at the same
-mean arrival. The gated banks then hang below their gates. A path between the two trees
-shares no clock buffer, so the 5% early and late derates act on the whole insertion delay
-of both ends, about 0.2 ns on a path whose clocks arrive near 2 ns.
+The tree builder treats the 136 clock gates of core_clk as sinks that carry their banks'
+insertion delay. It builds the gates a tree of their own from the port, builds the 1,494
+ungated registers a second tree, and delays the second tree with buffers so that both end
+near the same mean arrival. Its sink buffers are the weakest that the capacitance limit
+allows, and it adds no dummy loads, because the tree's own cells, nearly all
+``sg13g2_buf_16`` at the full clock rate, took 19.3 of release 1.2's 40.0 mW.
 
-After the tree is built, a gate whose registers arrive more than 0.1 ns from the mean of
-all registers is moved to another tap of its own tree, so that paths between gated banks
-keep their common clock path. On run 10 the gate of the worst path's launch bank was moved
-to a tap of the register tree, and the path lost 0.38 ns of clock skew against the bank
-that captures it, of which about 0.21 ns was derate on the two separate trees. The SRAM
-clock pins are hung on taps of either tree (section 8.2).
+Each gated bank is then rebuilt by place. Groups of up to eight registers are placed
+behind an ``sg13g2_buf_8`` at their centre, groups of up to eight such buffers behind an
+``sg13g2_buf_16``, and so on up to one root buffer on the gate. The builder's own tree for
+a bank held 4.4 registers a leaf, because a bank's registers spread over a median of
+246 um by 53 um and its clusters were limited to 60 um.
+
+The banks and the leaves of the register tree are then balanced to the mean arrival of
+the ungated registers at the slow corner. Each gate, and each leaf buffer of the register
+tree, whose registers stand more than 0.04 ns off that mean is moved to the tap of its own
+tree that brings them back, looked for within 150 um, then 300 um and 600 um. A tap takes
+at most three new loads and keeps the fanout limit of 8, and tree buffers left without
+loads are removed. A group still off the mean then steps its leaf or root buffer one size
+down when early or up when late. A path between the two trees shares no clock buffer, so
+the 5% early and late derates act on the whole insertion delay of both ends. Each tree
+keeps its taps to itself, so that paths between gated banks keep their common clock path.
+The SRAM clock pins are hung on taps of either tree (section 8.2), and the leaves are
+balanced again around them.
 
 Placement repair can buffer a net while its cells stand apart, and legalization can bring
 them together again. Before the tree's timing repair, a placement or repair buffer that
@@ -859,35 +870,33 @@ extracted slack within 150 ps.
 9 Size
 ======
 
-The size is estimated from the units and then counted at the first synthesis with
-CPR = 3. The estimate is given in the following table.
+The size was first estimated from the units at about 34,000 placed cells, against a plan
+of about 32,000. The first synthesis (run 01) showed that the estimate had missed two
+items. Each of the 19 multipliers needs 1,200 to 1,500 cells, because the kit has no
+full-adder cell, and the solver holds about 4,400 pipeline registers. The plan is
+therefore taken from the counts of the frozen RTL at CPR = 3, given in the following
+table (run 15, whose synthesis and placement equal run 14's).
 
 ===========================================================  ===============
 Item                                                         Cells
 ===========================================================  ===============
-stream_in                                                    400
-view_buffer                                                  1,500
-resampler                                                    1,300
-calib_store                                                  1,800
-seed                                                         7,000
-newton                                                       17,000
-stream_out                                                   700
-ring_node                                                    1,800
-buffers on clock, reset and scan-enable nets (fanout of 8)   about 1,300
-hold cells at the SRAM inputs                                about 1,300
-Placed estimate                                              about 34,000
+Cells at synthesis                                           48,915
+of which tie cells (7,008), merged at placement into         886
+Buffers of placement repair, ports and SRAM read data        6,976
+Placed cells                                                 49,769
+Clock tree (release 1.3)                                     about 1,200
+Hold cells (specification estimate, section 8.2)             about 1,300
+Planned placed and routed cells                              about 52,300
 ===========================================================  ===============
 
-The placed count is estimated from the synthesized count by adding the buffers that the
-kit's fanout limit of 8 needs on the clock, reset and scan-enable nets, and the hold cells
-of section 8.2. CPR = 2 needs six more multipliers (25 against 19). The value of CPR whose
-placed count is nearer 32,000 is kept, and the counts at synthesis and placement are
-recorded in the run table. The specification's limit on placed cells is 64,000.
+The planned size of the block is about 50,000 placed cells. The specification's limit on
+placed cells stays at 64,000. CPR = 2 needs six more multipliers (25 against 19), and CPR = 3
+is kept, being the smaller.
 
 The counts of the full-size RTL are given in the following table (runs 01 and 03 in
 ``runs/``). Every multiplier needs 1,200 to 1,500 cells, because the kit has no full-adder
-cell, and the solver holds about 4,400 pipeline registers, so the block is about 47% larger
-than planned. CPR = 3 is kept, being the nearer to 32,000.
+cell, and the solver holds about 4,400 pipeline registers, so the block came out about 47%
+larger than first planned.
 
 ===========================================================  ===============  ===============
 Count                                                        CPR = 3          CPR = 2

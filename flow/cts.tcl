@@ -121,7 +121,7 @@ split_clock_fanout 8
 # The tree builder gives a gated bank an H-tree of its own, whose leaves hold
 # four registers where a bank is spread (1,431 buffers for 4,803 registers on
 # run 14). Each bank is rebuilt by place: groups of up to eight registers
-# within 80 um behind a leaf buffer at their centre, groups of up to eight
+# within 150 um behind a leaf buffer at their centre, groups of up to eight
 # such buffers behind the next level, up to one root buffer beside the gate,
 # so that the weak gate drives no long wire. Without the span a leaf group
 # could straddle an SRAM, and its wires, routed round the macro, put a bank
@@ -161,7 +161,7 @@ proc rebuild_bank {gate} {
     set level 0
     while {$level == 0 || [llength $loads] > 1} {
         set cell [expr {$level == 0 ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
-        set groups [split_by_place $loads 8 [expr {$level == 0 ? 80 : 1e9}]]
+        set groups [split_by_place $loads 8 [expr {$level == 0 ? 150 : 1e9}]]
         foreach group $groups {
             set pins [lmap item $group {sta_pin [[lindex $item 0] getInst] [[[lindex $item 0] getMTerm] getName]}]
             set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
