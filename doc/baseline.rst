@@ -14,11 +14,13 @@ stage margins are measured from a full run against extracted sign-off. The set-u
 restricts what the kit allows. It never adds a cell, a layer or a value that the kit does
 not hold.
 
-Figures that come from a run name that run. Run 14 closes the block. It took the flow of
-commit 23a8b0f from a clean checkout to GDS, with a whole sign-off run on its final
-database (SIGNOFF PASS). Its flow differs from that of run 10 (commit ba50bae, release 1.1)
-in the clock tree, the global-route estimate (section 3.3), the routed extraction and the
-``eco`` stage (``runs/13_closing.rst``, ``runs/14_release.rst``).
+Figures that come from a run name that run. Run 16 is the release run of 1.3. It took the
+flow of commit 0528af8 from a clean checkout to GDS, with a whole sign-off run on its final
+database. Its flow differs from that of run 14 (commit 23a8b0f, release 1.2) in the clock
+tree (section 6) and the hold repair margin (section 5), and run 14's differs from run 10's
+(commit ba50bae, release 1.1) in the clock tree, the global-route estimate (section 3.3),
+the routed extraction and the ``eco`` stage (``runs/13_closing.rst``,
+``runs/14_release.rst``, ``runs/15_clock_tree.rst``).
 
 
 1 Technology set-up
@@ -420,8 +422,9 @@ Global route adjustment        0.80, 0.65, 0.50, 0.15 and 0.15 on Metal1 to Meta
                                crowded Metal2 slows detailed routing most
 Fanout limit                   8 from the kit's Liberty, on clock nets too, so the tree
                                clusters eight sinks
-Hold repair margin             0.1 ns, because 0.05 ns left 8 ps at the fast corner after
-                               extraction (record of run 05)
+Hold repair margin             0.05 ns at the tree and global route and again on the ECO
+                               stage's extraction, because 0.1 ns put hold cells on
+                               endpoints that never needed them (``runs/15_clock_tree.rst``)
 Derates                        5% early and late on cells and nets
 Fill                           plain filler only, because the decap cells break rule M1.b
 SRAM grid                      Metal5 straps across each SRAM's Metal4 supply pins, joined
@@ -433,7 +436,47 @@ Antennas                       ``sg13g2_antennanp`` by ``repair_antennas`` at gl
 =============================  ==============================================================
 
 
-6 Use by another block
+6 Clock tree
+============
+
+The tree stage (``flow/cts.tcl``) builds on OpenROAD's tree builder and changes what lies
+below and around its trees. Its settings are given in the following table.
+
+================================  ==========================================================
+Setting                           Value and reason
+================================  ==========================================================
+Sink clusters                     eight sinks within 100 um, for the kit's fanout limit of 8
+Buffer distance                   200 um on the trunks, which gave 0.5 ns less insertion
+                                  delay than 100 um at the same spread (run 06)
+Sink buffers                      the weakest that the capacitance limit allows
+                                  (``-sink_buffer_max_cap_derate 1.0``), because internal
+                                  power of ``sg13g2_buf_16`` at the full rate was two thirds
+                                  of the clock power (run 14)
+Dummy loads                       none (``-dont_use_dummy_load``)
+Clock gates                       sinks with their banks' insertion delay, so the builder
+                                  gives them a tree of their own and delays the register
+                                  tree to match
+Gated banks                       rebuilt by place after the builder: up to eight
+                                  registers within 150 um behind an ``sg13g2_buf_8``, up to
+                                  eight such buffers behind an ``sg13g2_buf_16``, the root
+                                  beside the gate
+Balance                           gates and leaf buffers moved to taps of their own tree
+                                  within 150, 300 or 600 um, then one size step, to 0.04 ns
+                                  of the ungated registers' mean at slow
+SRAM clock pins                   taken off before the tree, hung on taps 0.5 ns ahead of
+                                  their registers' mean, the leaves balanced again after
+================================  ==========================================================
+
+Another block takes the stage as it is. The fanout limit, the gate cell's name
+(``sg13g2_slgcp_1``), the leaf and root cells, the span of 150 um and the SRAM advance are
+set at the top of their steps. A block without SRAMs drops the SRAM steps, and a block
+without clock gates drops the rebuild and keeps the balance of the register tree's
+leaves. The figures of the tree are checked by ``make implementation-report`` (skew, tree
+cells, hold cells) and ``make clock-power`` (clock power by part, against sign-off's clock
+figure).
+
+
+7 Use by another block
 ======================
 
 Another SG13G2 block takes over the generator and the scripts and regenerates each item

@@ -399,16 +399,18 @@ File                       Content                                              
 
 The kit has no tap cell and the flow places no decap, so filler is the only cell left out of
 the logical netlist. The SPEF is the flow's own extraction with the kit's nominal rules,
-not sign-off's. Read together with ``vpd.v`` and ``vpd_func.sdc`` at the slow corner, it
-gave a setup WNS of -0.218 ns on the run of commit 3a8e2f0, which sign-off read as
-+0.012 ns. The difference comes from the Liberty and not from the extraction, because the
-views and the flow time with the kit's Liberty, whose cells are 2 to 5% slower than those
-of the Liberty that sign-off reads (VPD Block Specification, section 8.4). On run 14 the
-kit's Liberty with sign-off's own parasitics reads +0.138 ns, against sign-off's +0.296 ns,
-so a chip that times the views should expect about 0.16 ns less setup slack than sign-off
-found (run 10: -0.030 against +0.254 ns). The views' own WNS was not measured on run 14.
+not sign-off's. The views' own port timing was measured on run 14 (``make views-timing``,
+``runs/15_clock_tree.rst``, section 9), each corner in a session of its own with the kit's
+Liberty, ``vpd.v``, the view's SPEF and ``vpd_func.sdc``. It lies within 98 ps of
+sign-off's port timing, because the kit's Liberty gives input pins a capacitance range,
+whose upper bound OpenSTA takes on late paths and lower bound on early ones, while the
+Liberty that sign-off reads gives one value. The delay tables of the cells on the port
+paths are the same in both. The Liberty model lies 61 to 308 ps under sign-off, nearly all
+of it the 5% derate and the port drivers, which the chip adds itself. Inside the block the
+kit's Liberty reads less setup slack than sign-off's (run 14: +0.138 against +0.296 ns with
+sign-off's own parasitics), so a chip that times the views flat should expect that much
+less.
 
-The SPEF's only unannotated drivers are the clock tree's dummy loads, which drive no net.
 The SDC files are resolved copies without comments. The commented sources, with the reason
 of every exception, are the mode files in ``constraints/``. The flow's technology set-up,
 cell lists, RC table and stage margins are handed over with the views, as the baseline for

@@ -790,6 +790,14 @@ A_DIN and A_BM up to 1.22 ns and 0.48 ns) is met with one or two delay cells per
 placed just outside the halo. Each SRAM has 140 inputs in use (9 address, 64 data, 64 mask
 and 3 enables), so about 1,300 hold cells are budgeted.
 
+The estimate counts the SRAM inputs alone, and the release 1.2 tree (run 14) showed that
+they take the smaller part. Of its 2,048 hold cells, 375 served SRAM inputs, 1,046 scan
+shift paths, 378 data paths between gated banks and 228 data paths between the gates' tree
+and the register tree, with a mean clock skew of 0.11 to 0.15 ns on the paths between
+branches. Hold cells therefore follow the clock skew between branches and the repair
+margin, and the estimate of 1,300 holds only for a tree whose branches agree to within
+about 0.1 ns. The hold cells of the current tree are given in ``runs/15_clock_tree.rst``.
+
 Each multiplier has two register stages, because a 16 x 16 product takes about 6.8 ns.
 
 8.3 Port budgets

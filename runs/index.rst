@@ -64,7 +64,18 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 14     23a8b0f  /work/fresh      tree         -0.093     -0.4       +0.095                      0.945       14
 14     23a8b0f  /work/fresh      global       +0.158     0          +0.071     0                0.951       14
 14     23a8b0f  /work/fresh      final        +0.296     0          +0.094     0         0      0.954       14
+15     5d960a1  build            tree         -0.033     -0.1       +0.043                      0.869       15
+15     5d960a1  build            global       +0.132     0          -0.092     0                0.875       15
+16     0528af8  build            placement    -0.039     -0.24                                  0.823       15
+16     0528af8  build            tree         -0.018     -0.1       +0.042                      0.877       15
+16     0528af8  build            global       +0.084     0          +0.006     0                0.883       15
+16     0528af8  build            final        +0.195     0          +0.061     0         0      0.885       15
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
+
+Runs 15 and 16 took the clock tree and hold repair of release 1.3 from clean checkouts,
+with ``build/`` a new folder. Run 15 was stopped in detailed routing after its global
+route left hold short. Run 16 is the release run of 1.3; its "final" row is the whole
+sign-off run with ``--record``.
 
 Run 13b rebuilt run 13's eco stage and those after it at commit 23a8b0f, which gives a scan
 input over the antenna ratio a buffer of its own. Run 14 is the release run of 1.2, built
