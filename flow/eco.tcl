@@ -76,7 +76,7 @@ set hold_repaired  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 
 # tree builder's clusters beside calib3 spanned 330 um and gave 163 ps of clock
 # slew at typical.
 set span 150
-set split {}
+set wide {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} continue
@@ -96,11 +96,41 @@ foreach net [$block getNets] {
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {max($width, $height) < $span} continue
-    set upstream [[$inst findITerm A] getNet]
-    if {[llength [$upstream getITerms]] > 8} continue
-    lappend split [list $net $inst $loads [expr {$width >= $height ? 1 : 2}]]
+    lappend wide [list $net $inst $loads [expr {$width >= $height ? 1 : 2}] [expr {max($width, $height)}]]
 }
-puts "eco: [llength $split] leaf nets span over $span um"
+
+# Each sibling is a new load on its leaf's input net, which keeps the fanout
+# limit of 8. Two leaves of one input net can both be wide: on run 16 two such
+# pairs were split and their input nets drove 9 loads at sign-off. The loads
+# planned on each input net are counted as the splits are chosen, widest
+# leaves first.
+proc net_load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+set upstream_loads [dict create]
+set split {}
+set skipped 0
+foreach entry [lsort -real -decreasing -index 4 $wide] {
+    lassign $entry net inst loads axis extent
+    set upstream [[$inst findITerm A] getNet]
+    if {![dict exists $upstream_loads $upstream]} {
+        dict set upstream_loads $upstream [net_load_count $upstream]
+    }
+    if {[dict get $upstream_loads $upstream] >= 8} {
+        puts "eco: [$net getName] spans [format %.0f $extent] um but its input net [$upstream getName] has no spare fanout"
+        incr skipped
+        continue
+    }
+    dict incr upstream_loads $upstream
+    lappend split [lrange $entry 0 3]
+}
+puts "eco: [expr {[llength $split] + $skipped}] leaf nets span over $span um, [llength $split] split, $skipped without spare fanout"
 
 # ------------------------------------------------------------------------------
 #  Edit
