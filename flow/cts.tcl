@@ -463,6 +463,21 @@ proc remove_idle_clock_buffers {} {
 # new wire on the trunks stays short, and failing that the one nearest in
 # arrival. Every tap keeps the fanout limit of 8.
 set ::gate_cell    sg13g2_slgcp_1
+# A tap's arrival is read before the move, and a weak driver slows most under
+# the new load. On run 16 the balance moved 14 small banks and a gate onto a
+# leaf net of the gates' tree driven by an sg13g2_buf_4, one of them 480 um
+# away, and left those banks 0.44 ns late at the tree. With such taps barred
+# to gates, trial t16 on run 14's placement read 0.491 ns of skew and 929 hold
+# cells at the tree, against run 16's 0.742 ns and 1,059. Leaf buffers of the
+# register tree may still take them.
+set ::gate_barred_drivers {sg13g2_buf_4}
+proc tap_master {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    return [[[$driver getInst] getMaster] getName]
+}
 set ::balance_window 0.04
 set ::balance_reach  {150 300 600}
 proc balance_leaves {rounds} {
@@ -492,7 +507,8 @@ proc balance_leaves {rounds} {
             set gate [expr {[[$inst getMaster] getName] eq $::gate_cell}]
             set output [[$inst findITerm [expr {$gate ? "GCLK" : "X"}]] getNet]
             set own_taps [lmap tap $taps {
-                if {[lindex $tap 0] ne $output && ([lsearch -exact $register_tree [lindex $tap 0]] < 0) == $gate} {
+                if {[lindex $tap 0] ne $output && ([lsearch -exact $register_tree [lindex $tap 0]] < 0) == $gate
+                        && !($gate && [tap_master [lindex $tap 0]] in $::gate_barred_drivers)} {
                     set tap
                 } else {
                     lreplace $tap 3 3 0
