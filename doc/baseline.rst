@@ -462,7 +462,9 @@ Gated banks                       rebuilt by place after the builder: up to eigh
                                   beside the gate
 Balance                           gates and leaf buffers moved to taps of their own tree
                                   within 150, 300 or 600 um, then one size step, to 0.04 ns
-                                  of the ungated registers' mean at slow
+                                  of the ungated registers' mean at slow; no gate on a tap
+                                  driven by ``sg13g2_buf_4``, whose delay rises most under
+                                  the new load (run 16)
 SRAM clock pins                   taken off before the tree, hung on taps 0.5 ns ahead of
                                   their registers' mean, the leaves balanced again after
 ================================  ==========================================================

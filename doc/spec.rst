@@ -604,7 +604,10 @@ the ungated registers at the slow corner. Each gate, and each leaf buffer of the
 tree, whose registers stand more than 0.04 ns off that mean is moved to the tap of its own
 tree that brings them back, looked for within 150 um, then 300 um and 600 um. A tap takes
 at most three new loads and keeps the fanout limit of 8, and tree buffers left without
-loads are removed. A group still off the mean then steps its leaf or root buffer one size
+loads are removed. A gate takes no tap driven by an ``sg13g2_buf_4``: the tap's arrival is
+read before the move, and a weak driver slows most under a gate and its wire (on run 16's
+tree a leaf of the gates' tree driven by an ``sg13g2_buf_4`` took 14 banks, one of them
+480 um away, and left them 0.44 ns late). A group still off the mean then steps its leaf or root buffer one size
 down when early or up when late. A path between the two trees shares no clock buffer, so
 the 5% early and late derates act on the whole insertion delay of both ends. Each tree
 keeps its taps to itself, so that paths between gated banks keep their common clock path.
