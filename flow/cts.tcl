@@ -714,6 +714,41 @@ detailed_placement
 retap_srams
 estimate_parasitics -placement
 
+# An SRAM still early after the last retap gets a clock buffer of its own
+# beside its clock pin, which delays it by the buffer's stage. The retaps stop
+# after three rounds, and on run 17 view_h0 was left at an advance of 0.588 ns
+# on these estimates and 0.583 ns at sign-off, above the specification's
+# 0.55 ns. An SRAM early by less than a buffer's delay keeps its tap, since the
+# buffer would take it further off the target than it is.
+set sram_buffer_cell sg13g2_buf_4
+set sram_buffers 0
+foreach iterm $sram_pins {
+    set inst [$iterm getInst]
+    set advance [expr {[mean_arrival $sram_neighbours($inst) arrival_max_rise] \
+        - [get_property [sta_pin $inst A_CLK] arrival_max_rise]}]
+    if {$advance <= $sram_advance + $window} {
+        continue
+    }
+    set tap_net [$iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_buffer_cell] clksram_$sram_buffers]
+    set buffer_net [odb::dbNet_create $block clksram_net_$sram_buffers]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm X] connect $buffer_net
+    $iterm disconnect
+    $iterm connect $buffer_net
+    lassign [pin_center $iterm] x y
+    $buffer setLocation [expr {int($x * [$block getDbUnitsPerMicron])}] [expr {int($y * [$block getDbUnitsPerMicron])}]
+    $buffer setPlacementStatus PLACED
+    puts [format "SRAM clock buffer: %s at an advance of %.3f ns gets %s on %s" \
+        [$inst getName] $advance [$buffer getName] [$tap_net getName]]
+    incr sram_buffers
+}
+if {$sram_buffers} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # ------------------------------------------------------------------------------
 #  Constraints after the tree
 # ------------------------------------------------------------------------------
