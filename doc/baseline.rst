@@ -14,10 +14,12 @@ stage margins are measured from a full run against extracted sign-off. The set-u
 restricts what the kit allows. It never adds a cell, a layer or a value that the kit does
 not hold.
 
-Figures that come from a run name that run. Run 16 is the release run of 1.3. It took the
-flow of commit 0528af8 from a clean checkout to GDS, with a whole sign-off run on its final
+Figures that come from a run name that run. Run 18 is the release run of 1.3. It took the
+flow of commit 7396e95 from a clean checkout to GDS, with a whole sign-off run on its final
 database. Its flow differs from that of run 14 (commit 23a8b0f, release 1.2) in the clock
-tree (section 6) and the hold repair margin (section 5), and run 14's differs from run 10's
+tree (section 6), the hold repair margin (section 5) and the ECO stage's clock split,
+which counts every new load against the fanout limit (``runs/17_release.rst``), and run
+14's differs from run 10's
 (commit ba50bae, release 1.1) in the clock tree, the global-route estimate (section 3.3),
 the routed extraction and the ``eco`` stage (``runs/13_closing.rst``,
 ``runs/14_release.rst``, ``runs/15_clock_tree.rst``).
@@ -403,6 +405,25 @@ Run 14's checkpoints and sign-off's WNS equal run 13's, so its losses equal the 
 losses, and every checkpoint meets its margin with 0.1 ns to spare (``make stage-margins``
 on run 14's record). Release 1.1's margins, in the table above, no longer apply.
 
+The tree of release 1.3 changed the losses again. On run 18, against sign-off's setup WNS
+of +0.192 ns, the tree checkpoint lost -0.222 ns, above run 13's margin of -0.28 ns, which
+the check fails. The margins were seeded again from run 18's losses and committed in
+``flow/stage_margins.txt``. The figures are given in the following table, in ns.
+
+==============  ================  ================  ================  ================
+Checkpoint      Run 18 WNS        Run 18 loss       Run 13 margin     Run 18 margin
+==============  ================  ================  ================  ================
+synthesis       +1.139            +0.947            +0.95             +1.05
+placement       -0.039            -0.231            -0.23             -0.13
+clock tree      -0.030            -0.222            -0.28             -0.12
+global route    +0.060            -0.132            -0.03             -0.03
+reference WNS   +0.192                                                +0.192
+==============  ================  ================  ================  ================
+
+Every checkpoint of run 18 meets its new margin (``make stage-margins`` on run 18's
+record). The physical margins stay negative, so the flow still repairs to zero at those
+checkpoints, and seeding them changed no stage input.
+
 
 5 Kit settings in the stage scripts
 ===================================
@@ -466,7 +487,9 @@ Balance                           gates and leaf buffers moved to taps of their 
                                   driven by ``sg13g2_buf_4``, whose delay rises most under
                                   the new load (run 16)
 SRAM clock pins                   taken off before the tree, hung on taps 0.5 ns ahead of
-                                  their registers' mean, the leaves balanced again after
+                                  their registers' mean, the leaves balanced again after;
+                                  an SRAM still over 0.55 ns ahead after the last retap gets
+                                  an ``sg13g2_buf_4`` of its own at its clock pin (run 17)
 ================================  ==========================================================
 
 Another block takes the stage as it is. The fanout limit, the gate cell's name

@@ -105,10 +105,10 @@ table.
        (+0.029 ns), with 525 hold cells. Run 14: hold +0.094 ns at sign-off
        (+0.069 ns with the kit's Liberty) with 2,048 hold cells (748 over the budget), SRAM
        advance 0.291 to 0.513 ns at slow, input hold at the SRAM pins 0.075 ns or more at
-       fast. Run 16 (release 1.3 tree, hold repaired to 0.05 ns): 1,371 hold cells (71 over
-       the budget, 391 of them at SRAM inputs and 656 on scan shift paths), SRAM advance
-       0.200 to 0.467 ns with calib3 and calib4 under 0.25 ns (listed in
-       ``signoff/pending``), input hold at the SRAM pins 0.054 ns or more at fast.
+       fast. Run 18 (release 1.3 tree, hold repaired to 0.05 ns): hold +0.035 ns at
+       sign-off (+0.010 ns with the kit's Liberty) with 1,252 hold cells (within the
+       budget, 396 of them at SRAM inputs and 657 on scan shift paths), SRAM advance 0.256
+       to 0.463 ns at slow, input hold at the SRAM pins 0.051 ns or more at fast.
    * - DR-10
      - An asynchronous clear of the registers that drive A_MEN and A_WEN can land in the
        SRAM's setup and hold window and corrupt a word.

@@ -14,16 +14,17 @@ west edge and rays leave on the east edge. The ring, clocks and resets are on th
 edge and the scan pins on the south edge. The function, ports and registers are given in
 the VPD Block Specification and the VPD Block Interface.
 
-Figures that come from a run name that run. Run 14 closes the block. It took the flow of
-commit 23a8b0f from a clean checkout to GDS and the hand-off views, and a whole sign-off
+Figures that come from a run name that run. Run 18 closes the block. It took the flow of
+commit 7396e95 from a clean checkout to GDS and the hand-off views, and a whole sign-off
 run followed on its final database (``signoff run signoff/vpd.toml --record``) with the
 verdict SIGNOFF PASS. Its rows come from ``make views`` (``vpd.port_timing.txt``), from
-sign-off's report and from the placement report. Release 1.2 changed the clock tree, so
-the insertion delays and the port timing moved, and rows marked run 10 give release 1.1's
-figures beside them. Run 10 took the flow of commit ba50bae from a clean checkout, with a
-whole sign-off run on its final database. The rows of the insertion-delay and port-timing tables,
-apart from sign-off's, are printed by ``scripts/doc/integration_tables.py`` from the two
-runs' ``vpd.port_timing.txt``.
+sign-off's report and from the placement report. Release 1.3 rebuilt the clock tree, so
+the insertion delays and the port timing moved, and rows marked run 14 give release 1.2's
+figures beside them. Run 14 took the flow of commit 23a8b0f from a clean checkout, with a
+whole sign-off run on its final database. The rows of the insertion-delay and port-timing
+tables, apart from sign-off's, are printed by ``scripts/doc/integration_tables.py`` from
+the runs' ``vpd.port_timing.txt``; run 14's rows were printed from its views before they
+were rebuilt, and are kept from that printing.
 
 
 1 Pins
@@ -80,28 +81,30 @@ which the chip adds its own driver and derate.
 ==================================  =============  ======  ======  ======
 Figure (ns)                         Run            slow    typ     fast
 ==================================  =============  ======  ======  ======
-core_clk, model, earliest pin       run 14         1.279   0.838   0.594
-                                    run 10         1.301   0.856   0.608
-core_clk, model, latest pin         run 14         2.261   1.518   1.087
-                                    run 10         2.298   1.546   1.109
-core_clk, mean register, pin        run 14         1.921   1.246   0.871
-                                    run 10         1.939   1.261   0.882
-core_clk, mean register, block      run 14         2.054   1.316   0.908
-                                    run 10         2.071   1.330   0.919
-core_clk, mean register, sign-off   run 14         2.055   1.318   0.909
-ring_clk, model, earliest pin       run 14         0.787   0.515   0.363
-                                    run 10         0.792   0.513   0.363
-ring_clk, model, latest pin         run 14         0.867   0.563   0.400
-                                    run 10         0.857   0.580   0.416
-ring_clk, mean register, pin        run 14         0.816   0.535   0.377
-                                    run 10         0.823   0.542   0.383
-ring_clk, mean register, block      run 14         0.965   0.612   0.415
-                                    run 10         0.963   0.612   0.417
-ring_clk, mean register, sign-off   run 14         0.965   0.613   0.416
+core_clk, model, earliest pin       run 18         1.458   0.950   0.672
+                                    run 14         1.279   0.838   0.594
+core_clk, model, latest pin         run 18         2.448   1.598   1.132
+                                    run 14         2.261   1.518   1.087
+core_clk, mean register, pin        run 18         2.054   1.328   0.924
+                                    run 14         1.921   1.246   0.871
+core_clk, mean register, block      run 18         2.187   1.397   0.961
+                                    run 14         2.054   1.316   0.908
+core_clk, mean register, sign-off   run 18         2.188   1.398   0.962
+                                    run 14         2.055   1.318   0.909
+ring_clk, model, earliest pin       run 18         0.772   0.513   0.362
+                                    run 14         0.787   0.515   0.363
+ring_clk, model, latest pin         run 18         0.874   0.565   0.400
+                                    run 14         0.867   0.563   0.400
+ring_clk, mean register, pin        run 18         0.818   0.537   0.379
+                                    run 14         0.816   0.535   0.377
+ring_clk, mean register, block      run 18         0.957   0.607   0.413
+                                    run 14         0.965   0.612   0.415
+ring_clk, mean register, sign-off   run 18         0.958   0.608   0.413
+                                    run 14         0.965   0.613   0.416
 ==================================  =============  ======  ======  ======
 
-Inside its own tree the block clocks its SRAMs ahead of the surrounding registers, by 0.45
-to 0.56 ns at the slow corner on run 14 (the tree's own estimates), and by 0.291 to 0.513 ns with
+Inside its own tree the block clocks its SRAMs ahead of the surrounding registers, by 0.40
+to 0.55 ns at the slow corner on run 18 (the tree's own estimates), and by 0.256 to 0.463 ns with
 sign-off's parasitics (``make implementation-report``). Nothing of this is seen
 at the pins.
 
@@ -152,53 +155,53 @@ model within 1 ps for every setup and hold and every late clock-to-output.
 =====================================  =============  ===============  ===============  ===============
 Figure (ns), model / block             Run            slow             typ              fast
 =====================================  =============  ===============  ===============  ===============
-``in_*`` setup                         run 14         -0.475 / -0.433  -0.385 / -0.346  -0.321 / -0.281
-                                       run 10         -0.208 / -0.158  -0.215 / -0.168  -0.232 / -0.187
-``in_*`` hold                          run 14         1.090 / 1.339    0.769 / 0.911    0.587 / 0.670
-                                       run 10         1.349 / 1.589    0.905 / 1.040    0.666 / 0.745
-``out_*`` clock-to-output, late        run 14         3.659 / 3.995    2.299 / 2.494    1.546 / 1.662
-                                       run 10         3.675 / 4.013    2.314 / 2.508    1.561 / 1.676
-``out_*`` clock-to-output, early       run 14         2.890 / 2.802    1.865 / 1.783    1.281 / 1.213
-                                       run 10         2.906 / 2.821    1.868 / 1.789    1.281 / 1.212
-``ring_in_*`` setup                    run 14         2.772 / 2.850    1.631 / 1.692    1.012 / 1.067
-                                       run 10         2.708 / 2.791    1.643 / 1.711    1.019 / 1.078
-``ring_in_*`` hold                     run 14         0.165 / 0.351    0.162 / 0.265    0.142 / 0.204
-                                       run 10         0.172 / 0.348    0.173 / 0.273    0.155 / 0.214
-``ring_out_*`` clock-to-output, late   run 14         1.741 / 1.998    1.078 / 1.220    0.714 / 0.790
-                                       run 10         1.722 / 1.968    1.069 / 1.202    0.710 / 0.781
-``ring_out_*`` clock-to-output, early  run 14         1.477 / 1.543    0.929 / 0.950    0.629 / 0.624
-                                       run 10         1.474 / 1.526    0.928 / 0.939    0.628 / 0.617
-``scan_in[6:0]`` setup                 run 14         -0.379 / -0.324  -0.281 / -0.234  -0.217 / -0.169
-                                       run 10         -0.395 / -0.345  -0.337 / -0.293  -0.282 / -0.245
-``scan_in[6:0]`` hold                  run 14         1.355 / 1.573    0.899 / 1.026    0.645 / 0.725
-                                       run 10         1.374 / 1.591    0.914 / 1.040    0.657 / 0.736
-``scan_in[7]`` setup                   run 14         0.029 / -0.022   0.004 / -0.011   -0.010 / -0.005
-                                       run 10         0.048 / 0.007    0.018 / 0.010    -0.000 / 0.010
-``scan_in[7]`` hold                    run 14         0.122 / 0.327    0.079 / 0.192    0.075 / 0.135
-                                       run 10         0.103 / 0.299    0.066 / 0.171    0.065 / 0.120
-``scan_out[6:0]`` late                 run 14         3.323 / 3.641    2.120 / 2.307    1.441 / 1.558
-                                       run 10         3.349 / 3.666    2.137 / 2.323    1.454 / 1.570
-``scan_out[6:0]`` early                run 14         2.646 / 2.602    1.693 / 1.641    1.164 / 1.113
-                                       run 10         2.676 / 2.628    1.716 / 1.661    1.181 / 1.128
-``scan_out[7]`` late                   run 14         2.360 / 2.632    1.497 / 1.653    1.003 / 1.099
-                                       run 10         2.458 / 2.726    1.560 / 1.714    1.044 / 1.138
-``scan_out[7]`` early                  run 14         2.316 / 2.288    1.471 / 1.432    0.993 / 0.951
-                                       run 10         2.403 / 2.364    1.526 / 1.478    1.030 / 0.983
-``scan_en``, ``test_mode`` setup       run 14         2.151 / 2.266    1.299 / 1.385    0.773 / 0.841
-                                       run 10         2.056 / 2.183    1.263 / 1.358    0.778 / 0.847
-``scan_en``, ``test_mode`` hold        run 14         1.188 / 1.432    0.805 / 0.946    0.593 / 0.681
-                                       run 10         1.207 / 1.450    0.821 / 0.962    0.606 / 0.695
+``in_*`` setup                         run 18         -0.660 / -0.611  -0.505 / -0.458  -0.409 / -0.363
+                                       run 14         -0.475 / -0.433  -0.385 / -0.346  -0.321 / -0.281
+``in_*`` hold                          run 18         1.186 / 1.485    0.835 / 1.008    0.643 / 0.747
+                                       run 14         1.090 / 1.339    0.769 / 0.911    0.587 / 0.670
+``out_*`` clock-to-output, late        run 18         3.767 / 4.099    2.365 / 2.559    1.566 / 1.686
+                                       run 14         3.659 / 3.995    2.299 / 2.494    1.546 / 1.662
+``out_*`` clock-to-output, early       run 18         2.934 / 2.845    1.896 / 1.815    1.307 / 1.234
+                                       run 14         2.890 / 2.802    1.865 / 1.783    1.281 / 1.213
+``ring_in_*`` setup                    run 18         2.262 / 2.324    1.312 / 1.364    0.803 / 0.850
+                                       run 14         2.772 / 2.850    1.631 / 1.692    1.012 / 1.067
+``ring_in_*`` hold                     run 18         0.429 / 0.615    0.285 / 0.383    0.215 / 0.266
+                                       run 14         0.165 / 0.351    0.162 / 0.265    0.142 / 0.204
+``ring_out_*`` clock-to-output, late   run 18         1.741 / 1.988    1.078 / 1.212    0.714 / 0.785
+                                       run 14         1.741 / 1.998    1.078 / 1.220    0.714 / 0.790
+``ring_out_*`` clock-to-output, early  run 18         1.484 / 1.540    0.931 / 0.945    0.628 / 0.618
+                                       run 14         1.477 / 1.543    0.929 / 0.950    0.629 / 0.624
+``scan_in[6:0]`` setup                 run 18         -0.827 / -0.770  -0.560 / -0.519  -0.411 / -0.377
+                                       run 14         -0.379 / -0.324  -0.281 / -0.234  -0.217 / -0.169
+``scan_in[6:0]`` hold                  run 18         1.502 / 1.762    0.959 / 1.108    0.683 / 0.771
+                                       run 14         1.355 / 1.573    0.899 / 1.026    0.645 / 0.725
+``scan_in[7]`` setup                   run 18         0.029 / -0.010   0.008 / 0.001    -0.006 / 0.005
+                                       run 14         0.029 / -0.022   0.004 / -0.011   -0.010 / -0.005
+``scan_in[7]`` hold                    run 18         0.120 / 0.314    0.075 / 0.179    0.070 / 0.125
+                                       run 14         0.122 / 0.327    0.079 / 0.192    0.075 / 0.135
+``scan_out[6:0]`` late                 run 18         3.483 / 3.822    2.204 / 2.399    1.499 / 1.615
+                                       run 14         3.323 / 3.641    2.120 / 2.307    1.441 / 1.558
+``scan_out[6:0]`` early                run 18         2.805 / 2.751    1.785 / 1.726    1.211 / 1.157
+                                       run 14         2.646 / 2.602    1.693 / 1.641    1.164 / 1.113
+``scan_out[7]`` late                   run 18         2.298 / 2.558    1.459 / 1.607    0.978 / 1.069
+                                       run 14         2.360 / 2.632    1.497 / 1.653    1.003 / 1.099
+``scan_out[7]`` early                  run 18         2.258 / 2.228    1.439 / 1.398    0.971 / 0.931
+                                       run 14         2.316 / 2.288    1.471 / 1.432    0.993 / 0.951
+``scan_en``, ``test_mode`` setup       run 18         2.049 / 2.173    1.229 / 1.320    0.711 / 0.776
+                                       run 14         2.151 / 2.266    1.299 / 1.385    0.773 / 0.841
+``scan_en``, ``test_mode`` hold        run 18         1.365 / 1.616    0.911 / 1.057    0.657 / 0.756
+                                       run 14         1.188 / 1.432    0.805 / 0.946    0.593 / 0.681
 =====================================  =============  ===============  ===============  ===============
 
 The model holds one clock-to-output table for each output, taken from the late paths. On
-run 14 its early clock-to-output is 14 to 73 ps later than the block's own early paths at
-the same terms, and up to 88 ps later than the block as closed (``out_*`` at the slow
+run 18 its early clock-to-output is 14 to 72 ps later than the block's own early paths at
+the same terms, and up to 89 ps later than the block as closed (``out_*`` at the slow
 corner). The chip's hold checks at the output framer, at the next ring node and at the scan
 receiver therefore take 0.09 ns off the model's clock-to-output.
 
 The model also carries arcs that the block's own timing does not check. Each reset port has
-a setup arc to its own clock (core_rst_n 1.530 ns and ring_rst_n 1.298 ns at the slow
-corner, run 14), while the block bounds the resets with ``set_max_delay`` of one core
+a setup arc to its own clock (core_rst_n 1.455 ns and ring_rst_n 1.227 ns at the slow
+corner, run 18), while the block bounds the resets with ``set_max_delay`` of one core
 period and treats them as asynchronous. ``scan_en`` and ``test_mode`` have arcs to
 ring_clk, which the block bounds in the same way because they are static in each mode. The
 chip bounds these ports as the block does and need not meet those arcs.
@@ -279,12 +282,12 @@ corner). The figures are given in the following table.
 ===================================  ==============  ============================================
 Figure                               Run             Value
 ===================================  ==============  ============================================
-Block drop, worst rail               run 14          0.069% (VSS, 0.826 mV)
-                                     run 10          0.063% (VSS, 0.761 mV)
-Share of 3% left to the chip         run 14          2.93%
-                                     run 10          2.94%
-Power of the sustained workload      run 14          40.0 mW (clock 19.3 mW)
-                                     run 10          40.0 mW
+Block drop, worst rail               run 18          0.053% (VSS, 0.639 mV)
+                                     run 14          0.069% (VSS, 0.826 mV)
+Share of 3% left to the chip         run 18          2.95%
+                                     run 14          2.93%
+Power of the sustained workload      run 18          31.3 mW (clock 10.8 mW)
+                                     run 14          40.0 mW (clock 19.3 mW)
 ===================================  ==============  ============================================
 
 The block's drop takes the chip's straps as ideal along the whole length of the block's
@@ -305,13 +308,13 @@ The chain lengths are given in the following table.
 =============  ====================================  ==============  ==============
 Run            Source                                Chains 0 to 6   Chain 7
 =============  ====================================  ==============  ==============
+run 18         placement report                      894 to 895      84
 run 14         placement report                      894 to 895      84
-run 10         placement report                      894 to 895      84
 3a8e2f0        ``build/flow`` placement report       894 to 895      88
 run 04         run record                            862 to 895
 =============  ====================================  ==============  ==============
 
-On run 14, ``make check-scan`` on the final database traced the same lengths, 6,347 flops
+On run 18, ``make check-scan`` on the final database traced the same lengths, 6,347 flops
 in all, and shifted every chain without an error.
 
 6.2 Shift protocol
@@ -399,15 +402,15 @@ File                       Content                                              
 
 The kit has no tap cell and the flow places no decap, so filler is the only cell left out of
 the logical netlist. The SPEF is the flow's own extraction with the kit's nominal rules,
-not sign-off's. The views' own port timing was measured on run 14 (``make views-timing``,
-``runs/15_clock_tree.rst``, section 9), each corner in a session of its own with the kit's
-Liberty, ``vpd.v``, the view's SPEF and ``vpd_func.sdc``. It lies within 98 ps of
+not sign-off's. The views' own port timing was measured on run 18 (``make views-timing``,
+``runs/17_release.rst``, section 10), each corner in a session of its own with the kit's
+Liberty, ``vpd.v``, the view's SPEF and ``vpd_func.sdc``. It lies within 100 ps of
 sign-off's port timing, because the kit's Liberty gives input pins a capacitance range,
 whose upper bound OpenSTA takes on late paths and lower bound on early ones, while the
 Liberty that sign-off reads gives one value. The delay tables of the cells on the port
-paths are the same in both. The Liberty model lies 61 to 308 ps under sign-off, nearly all
+paths are the same in both. The Liberty model lies 49 to 313 ps under sign-off, nearly all
 of it the 5% derate and the port drivers, which the chip adds itself. Inside the block the
-kit's Liberty reads less setup slack than sign-off's (run 14: +0.138 against +0.296 ns with
+kit's Liberty reads less setup slack than sign-off's (run 18: +0.141 against +0.192 ns with
 sign-off's own parasitics), so a chip that times the views flat should expect that much
 less.
 

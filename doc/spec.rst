@@ -612,7 +612,9 @@ down when early or up when late. A path between the two trees shares no clock bu
 the 5% early and late derates act on the whole insertion delay of both ends. Each tree
 keeps its taps to itself, so that paths between gated banks keep their common clock path.
 The SRAM clock pins are hung on taps of either tree (section 8.2), and the leaves are
-balanced again around them.
+balanced again around them. An SRAM still more than 0.05 ns early after the last retap
+gets an ``sg13g2_buf_4`` of its own beside its clock pin (on run 18 ``view_h0``, from an
+advance of 0.588 ns to 0.402 ns on the tree's estimates).
 
 Placement repair can buffer a net while its cells stand apart, and legalization can bring
 them together again. Before the tree's timing repair, a placement or repair buffer that
@@ -799,7 +801,12 @@ shift paths, 378 data paths between gated banks and 228 data paths between the g
 and the register tree, with a mean clock skew of 0.11 to 0.15 ns on the paths between
 branches. Hold cells therefore follow the clock skew between branches and the repair
 margin, and the estimate of 1,300 holds only for a tree whose branches agree to within
-about 0.1 ns. The hold cells of the current tree are given in ``runs/15_clock_tree.rst``.
+about 0.1 ns. The release 1.3 tree (run 18, hold repaired to 0.05 ns) holds 1,252 hold
+cells: 396 at SRAM inputs, 657 on scan shift paths, 93 on data paths between the two
+trees, 86 between gated banks, one between ungated registers and 19 at the core_clk
+inputs (``runs/17_release.rst``). The chains are stitched by place, and neighbours in
+place often hang on different branches: of the 466 hold cells whose worst path runs
+between the two trees, 373 lie on scan paths.
 
 Each multiplier has two register stages, because a 16 x 16 product takes about 6.8 ns.
 
@@ -895,9 +902,9 @@ Cells at synthesis                                           48,915
 of which tie cells (7,008), merged at placement into         886
 Buffers of placement repair, ports and SRAM read data        6,976
 Placed cells                                                 49,769
-Clock tree (release 1.3)                                     about 1,200
+Clock tree (release 1.3)                                     about 1,370
 Hold cells (specification estimate, section 8.2)             about 1,300
-Planned placed and routed cells                              about 52,300
+Planned placed and routed cells                              about 52,400
 ===========================================================  ===============
 
 The planned size of the block is about 50,000 placed cells. The specification's limit on

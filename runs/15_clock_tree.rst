@@ -165,7 +165,8 @@ and ``calib_store.hold_third_gate`` onto ``clknet_leaf_2_core_clk``, a leaf net 
 gates' tree driven by an ``sg13g2_buf_4``, one of them 480 um away, and that wire left those
 banks 0.44 ns late: the tap's arrival is read before the move, and a weak driver slows most
 under the new load. Trial t16 barred gates from taps driven by ``sg13g2_buf_4`` and gave
-0.491 ns with 929 hold cells. It ran after run 16 had started and is not in release 1.3.
+0.491 ns with 929 hold cells. It ran after run 16 had started; it is in release 1.3 as
+commit b4c359c, and runs 17 and 18 (``runs/17_release.rst``) repeat its tree stage's figures.
 
 At global route, t13 held 1,958 hold cells (run 14: 2,048) and a setup WNS of +0.140 ns
 (run 14: +0.158), with a clock power estimate of 10.12 mW against 19.05 mW for run 14's

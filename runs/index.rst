@@ -70,12 +70,31 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 16     0528af8  build            tree         -0.018     -0.1       +0.042                      0.877       15
 16     0528af8  build            global       +0.084     0          +0.006     0                0.883       15
 16     0528af8  build            final        +0.195     0          +0.061     0         0      0.885       15
+17     b4c359c  build            placement    -0.039     -0.24                                  0.823       17
+17     b4c359c  build            tree         -0.030     -0.1       +0.049                      0.874       17
+17     b4c359c  build            global       +0.087     0          +0.036     0                0.880       17
+17     b4c359c  build            final        +0.202     0          +0.031     0         0      0.883       17
+17a    43c5f1b  build            tree         -0.018     -0.1       +0.042                      0.877       17
+17a    43c5f1b  build            global       +0.084     0          +0.006     0                0.883       17
+17a    43c5f1b  build            final        +0.095     0          +0.029     0         0      0.885       17
+18     7396e95  build            placement    -0.039     -0.24                                  0.823       17
+18     7396e95  build            tree         -0.030     -0.1       +0.049                      0.874       17
+18     7396e95  build            global       +0.060     0          +0.039     0                0.881       17
+18     7396e95  build            final        +0.192     0          +0.035     0         0      0.883       17
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
+
+Runs 17 and 18 took the fixes made after run 16 from clean checkouts (``runs/17_release.rst``).
+Run 17 took commit 7c5cd75 and was brought to b4c359c before its tree stage; its "final" row
+is a whole sign-off run with ``--record`` (SIGNOFF PASS) whose ``runs/signoff.csv`` was not
+committed. Run 17a was a fall-back at commit 43c5f1b, built from a copy of run 17's folder
+after placement; its "final" row is the flow's own extraction, and no sign-off run was made
+on it. Run 18 is the release run of 1.3, at commit 7396e95 from an empty folder; its "final"
+row is the whole sign-off run with ``--record``.
 
 Runs 15 and 16 took the clock tree and hold repair of release 1.3 from clean checkouts,
 with ``build/`` a new folder. Run 15 was stopped in detailed routing after its global
-route left hold short. Run 16 is the release run of 1.3; its "final" row is the whole
-sign-off run with ``--record``.
+route left hold short. Run 16 was the first release run of 1.3; its "final" row is the
+whole sign-off run with ``--record``, which failed on the fanout of two clock nets.
 
 Run 13b rebuilt run 13's eco stage and those after it at commit 23a8b0f, which gives a scan
 input over the antenna ratio a buffer of its own. Run 14 is the release run of 1.2, built

@@ -1,15 +1,17 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # integration_tables.py : rows of the port-timing and insertion-delay tables
-#                         of doc/integration.rst, from two runs' views
+#                         of doc/integration.rst, from runs' views
 # ----------------------------------------------------------------------------
 #
-# usage: integration_tables.py NEW_RUN NEW_PORT_TIMING OLD_RUN OLD_PORT_TIMING
+# usage: integration_tables.py RUN PORT_TIMING [RUN PORT_TIMING ...]
 #
 # Each PORT_TIMING is the vpd.port_timing.txt of a run's views (make views).
-# The rows are printed in the tables' order, the new run's first; the tables'
-# headers and text in doc/integration.rst are written by hand around them.
-# The script stops on a missing figure, never printing a blank.
+# The rows are printed in the tables' order, the runs in the order given; the
+# tables' headers and text in doc/integration.rst are written by hand around
+# them. A run whose views are no longer at hand is given once, and its rows
+# kept from that printing. The script stops on a missing figure, never
+# printing a blank.
 
 import sys
 
@@ -78,9 +80,10 @@ def figure(table, key, path):
 
 
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: integration_tables.py NEW_RUN NEW_PORT_TIMING OLD_RUN OLD_PORT_TIMING")
-    runs = [(sys.argv[1], load(sys.argv[2]), sys.argv[2]), (sys.argv[3], load(sys.argv[4]), sys.argv[4])]
+    if len(sys.argv) < 3 or len(sys.argv) % 2 != 1:
+        sys.exit("usage: integration_tables.py RUN PORT_TIMING [RUN PORT_TIMING ...]")
+    pairs = sys.argv[1:]
+    runs = [(pairs[i], load(pairs[i + 1]), pairs[i + 1]) for i in range(0, len(pairs), 2)]
     for label, interface, clock, check in PORTS:
         for index, (run, table, path) in enumerate(runs):
             cells = []
