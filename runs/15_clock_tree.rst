@@ -123,26 +123,26 @@ with the flow's scripts changed as stated, at 4 to 8 threads. Skew is the spread
 registers' slow-corner arrival on placement estimates; the trials marked "balance" stopped
 after the balance, before the SRAM taps and repair. Run 14's stage figures are given first.
 
-=====  ===========================================================  =====  ======  =====  ======
-Trial  Change                                                       Cells  Skew    Hold   Setup
-=====  ===========================================================  =====  ======  =====  ======
-14     run 14 (clusters 60 um, dummy loads, strongest buffers)       2,274  0.375   1,776  -0.093
-t1     weakest sink buffers, no dummy loads                         1,997  0.528   1,787  -0.060
-t2     t1, gates as plain sinks (one tree, no delay cells)          1,854  1.068   2,275  -0.205
-t3     t2, clusters 150 um                                          1,742  1.482   3,148  -0.318
-t4     t2, clusters 100 um                                          1,824  1.232   2,765  -0.197
-t5     t2, gates and leaves moved to taps at any distance                -  balance     -       -
-t6     t5, taps within 150 um                                            -  balance     -       -
-t7     t6, banks rebuilt by place                                    1,161  1.600       -       -
-t8     t7, taps up to 1,200 um                                           -  1.531       -       -
-t9     two trees (builder's default), banks rebuilt, gate moves           -  0.624       -       -
-t10    one tree, taps within 300 um, two new loads per tap                -  1.331       -       -
-t11    two trees, banks rebuilt, gates and leaves balanced               -  0.481       -       -
-t13    t11, taps to 600 um, eight rounds, size trim                  1,214  0.495   1,630  -0.032
-t14    t13, second balance after the SRAM taps                      1,213  0.421   1,571  -0.032
-16     t14, leaf span 150 um, root beside the gate, hold to 0.05    1,331  0.742   1,059  -0.018
-t16    16, no gate on a tap driven by ``sg13g2_buf_4``                1,344  0.491     929  -0.030
-=====  ===========================================================  =====  ======  =====  ======
+=====  ===========================================================  =====  =======  =====  ======
+Trial  Change                                                       Cells  Skew     Hold   Setup
+=====  ===========================================================  =====  =======  =====  ======
+14     run 14 (clusters 60 um, dummy loads, strongest buffers)      2,274    0.375  1,776  -0.093
+t1     weakest sink buffers, no dummy loads                         1,997    0.528  1,787  -0.060
+t2     t1, gates as plain sinks (one tree, no delay cells)          1,854    1.068  2,275  -0.205
+t3     t2, clusters 150 um                                          1,742    1.482  3,148  -0.318
+t4     t2, clusters 100 um                                          1,824    1.232  2,765  -0.197
+t5     t2, gates and leaves moved to taps at any distance               -  balance      -       -
+t6     t5, taps within 150 um                                           -  balance      -       -
+t7     t6, banks rebuilt by place                                   1,161    1.600      -       -
+t8     t7, taps up to 1,200 um                                          -    1.531      -       -
+t9     two trees (builder's default), banks rebuilt, gate moves         -    0.624      -       -
+t10    one tree, taps within 300 um, two new loads per tap              -    1.331      -       -
+t11    two trees, banks rebuilt, gates and leaves balanced              -    0.481      -       -
+t13    t11, taps to 600 um, eight rounds, size trim                 1,214    0.495  1,630  -0.032
+t14    t13, second balance after the SRAM taps                      1,213    0.421  1,571  -0.032
+16     t14, leaf span 150 um, root beside the gate, hold to 0.05    1,331    0.742  1,059  -0.018
+t16    16, no gate on a tap driven by ``sg13g2_buf_4``              1,344    0.491    929  -0.030
+=====  ===========================================================  =====  =======  =====  ======
 
 Trials t5 and t6 also lost the clock to some registers: a leaf buffer that drove clock
 gates could be moved onto its own output net. Leaf drivers are since limited to buffers

@@ -41,10 +41,10 @@ The fixes are the following, in the order of their commits:
 Run 17 took commit 7c5cd75 from a clean checkout, with ``build/`` a new, empty folder, ran
 synthesis to placement, and was brought to commit b4c359c (both fixes above) before its
 tree stage; the stages before it read the same inputs. Every stage ran at 8 threads, in
-72 minutes to the views, with run 17a beside it; detailed route took 33 minutes. Its
-synthesis netlist and placement database equal run 16's byte for byte (placement
-sha256 a31c8f97...). Its tree stage gave the figures of trial t16 to the last digit:
-1,344 tree cells, 929 hold cells, a skew of 0.491 ns and a setup WNS of -0.030 ns.
+72 minutes to the views, with run 17a beside it; detailed route took 33 minutes. Its tree
+stage, on its own placement (sha256 a31c8f97...), gave the figures of trial t16, which ran
+on run 14's placement, to the last digit: 1,344 tree cells, 929 hold cells, a skew of
+0.491 ns and a setup WNS of -0.030 ns.
 
 The whole sign-off run with ``--record`` (``signoff run signoff/vpd.toml --record -j 10
 --out build/signoff/record``) gave SIGNOFF PASS with 30 checks: setup +0.202 ns, hold
@@ -85,8 +85,8 @@ final           52,394    +0.141    +0.010
 ==============  ========  ========  =========  ==========  ==========
 
 The tree stage gave ``view_h0`` its clock buffer at an advance of 0.588 ns, which brought
-it to 0.402 ns on the tree's estimates; every other figure of the stage equals run 17's
-but for three hold cells. The ECO stage read a fast hold WNS of -0.046 ns on its
+it to 0.402 ns on the tree's estimates; the stage's other figures equal run 17's but for
+the buffer and three fewer hold cells (926 against 929). The ECO stage read a fast hold WNS of -0.046 ns on its
 extraction and repaired it to +0.050 ns, split 24 of the 41 leaf clock nets that span over
 150 um (17 had no spare fanout on their input nets), and added 63 cells.
 
@@ -115,7 +115,7 @@ fast, +19.661 ns in ``shift``) and hold +0.010 ns at fast, every corner and mode
 each of them. The implementation report read a skew of 0.654 ns at slow and 0.301 ns at
 fast, mean insertion delays of 2.187 and 0.961 ns, 1,369 tree cells and 1,252 hold cells,
 and SRAM advances of 0.256 ns (calib3) to 0.463 ns (view_l1) at slow, with read setup
-slack of 0.150 ns or more with sign-off's Liberty. ``view_h0`` reads 0.411 ns.
+slack of 0.150 ns or more with the kit's Liberty. ``view_h0`` reads 0.411 ns.
 
 5 Skew
 ======
@@ -135,18 +135,16 @@ all (skew)                 0.612       0.654
 =========================  ==========  ==========
 
 The middle 90% of the registers spread over about the target of 0.25 ns, and the skew is
-set by two small groups. Early by 0.20 to 0.27 ns are 38 registers of four small gated
-banks (``newton.determinant_inverse.correction_bank`` and the address gates of
-``calib_store.control[1]``, ``[3]`` and ``[4]``), whose leaves drive four to eight
-registers each. Late by 0.27 to 0.39 ns are 46 registers of seven leaves of the register
+set by two small groups. Early by 0.20 to 0.27 ns are 38 registers on seven leaves of
+four small gated banks (``newton.determinant_inverse.correction_bank`` and the address
+gates of ``calib_store.control[1]``, ``[3]`` and ``[4]``). Late by 0.27 to 0.39 ns are 46 registers of seven leaves of the register
 tree (``clknet_leaf_77`` to ``_81``, ``_93`` and ``_103``), each an ``sg13g2_buf_4``. Six
 of them stand in channel A (y = 1,096 to 1,166 um) and hang on
 ``clkbuf_5_15_0_core_clk_regs`` (leaves 77 to 81, at y = 801 um) and
 ``clkbuf_5_30_0_core_clk_regs`` (leaf 93, at y = 764 um), which the tree builder placed
 south of the middle SRAM row (view_h1 and calib3, y = 851 to 1,042 um), so that each
 leaf's input wire crosses that row and its halos. Leaf 103's registers spread over 143 um.
-Both groups
-stood at the ends of the distribution on the tree's estimates too (2.385 and 2.875 ns
+Both groups stood at the ends of the distribution on the tree's estimates too (2.385 and 2.875 ns
 against a mean of 2.719 ns), so the balance found no tap within reach and window for
 them. About 0.16 ns more is lost from the tree's estimates to extraction. The skew target
 stays listed in ``signoff/pending`` after four attempts (``runs/15_clock_tree.rst``,
@@ -172,8 +170,8 @@ core_clk input ports           20     19         19          -         -      -
 total                       1,371  1,252      2,219
 =========================  ======  =====  =========  =========  ========  =====
 
-Barring gates from weak taps took 78 cells off the data paths between the two trees and
-47 off those between gated banks. The scan shift paths hold more than half of the cells:
+From run 16 to run 18, with the gates barred from weak taps, the cells on data paths
+between the two trees fell by 78 and those between gated banks by 47. The scan shift paths hold more than half of the cells:
 the chains are stitched by place, and of the 466 cells whose worst path runs between the
 two trees, 373 lie on scan paths. The hold-cell target of 1,300 is met.
 
@@ -254,7 +252,7 @@ The physical checkpoints' margins stay negative, so the flow still repairs to ze
 and no stage input changes. Run 17's losses were within 0.017 ns of run 18's.
 
 10 Timing of the hand-off views
-==============================
+===============================
 
 ``make views-timing`` timed run 18's hand-off views at each corner in a session of its own
 (the kit's Liberty, ``vpd.v``, the view's SPEF and ``vpd_func.sdc``), and read the block
@@ -280,9 +278,10 @@ The views' differences lie within 2.1 ps of run 14's (``runs/15_clock_tree.rst``
 section 9) at every interface and corner, the largest at slow on ``scan_*`` now being a
 late ``scan_out[3]`` (+35.6 ps, against -35.7 ps on an early one). The block Liberty's
 moved by up to 35 ps (``ring_in_*`` at slow, -174.6 against -209.4 ps), with the port
-arcs that moved with the tree. The causes are those found on run 14: the kit Liberty's pin capacitance ranges for the views,
-and the 5% derate and the port drivers for the block Liberty (at the slow ``out_*`` port,
--185.0 and -151.3 ps of the -306.4 ps). Only ``func`` was compared.
+arcs that moved with the tree. The causes are those found on run 14: the kit Liberty's pin
+capacitance ranges for the views, and the 5% derate and the port drivers for the block
+Liberty (at the slow ``out_*`` port, -185.0 and -151.3 ps of the -306.4 ps). Only ``func``
+was compared.
 
 11 DRC density
 ==============
