@@ -286,10 +286,10 @@ was compared.
 11 DRC density
 ==============
 
-The kit's density deck (``run_drc.py --density_only``) was run on run 17's GDS, which
-differs from run 18's by one clock buffer and the repair around it. It took 12 minutes.
-The block holds no metal or Activ fill, and every minimum density rule fails; no maximum
-does. The global densities are given in the following table (%).
+The kit's density deck (``run_drc.py --density_only``) was run on the GDS of run 18, and of
+run 17 before it, 11 to 12 minutes each. The block holds no metal or Activ fill, and every
+minimum density rule fails; no maximum does. The global densities of run 18 are given in
+the following table (%); run 17's differ by 0.1 point at most.
 
 ============  =======  =======
 Layer         Density  Minimum
@@ -298,13 +298,13 @@ Activ          29.5     35
 Metal1         25.9     35
 Metal2         16.7     35
 Metal3         20.9     35
-Metal4         18.0     35
+Metal4         18.1     35
 Metal5         12.0     35
 TopMetal1      11.6     25
 TopMetal2      11.7     25
 ============  =======  =======
 
-In 800 um windows the lowest coverage is 23.3% on Metal1 and 12.2%, 16.4%, 10.4% and
+In 800 um windows the lowest coverage is 23.4% on Metal1 and 12.2%, 16.4%, 10.3% and
 7.9% on Metal2 to Metal5, against 25%. Fill is left to the chip's assembly, which fills
 over the block with the rest of the die (``doc/integration.rst``). Sign-off's DRC check
 runs the kit's main and extra rules; its density rules run only with ``density = true``

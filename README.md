@@ -107,7 +107,7 @@ Open, each in `signoff/pending` with its figure and cause:
   follows the routing density (`runs/11_trials.rst`).
 
 Not checked by sign-off: the kit's density rules, which apply after fill. The block holds
-no metal or Activ fill, and the kit's density deck run on its own on run 17's GDS fails
+no metal or Activ fill, and the kit's density deck run on its own on run 18's GDS fails
 every minimum (Activ 29.5% and Metal1 to Metal5 12.0 to 25.9% against 35%, TopMetal1 and
 TopMetal2 11.6% and 11.7% against 25%); the chip's assembly fills over the block
 (`runs/17_release.rst`, section 11).
