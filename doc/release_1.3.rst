@@ -9,8 +9,8 @@ VPD 1.3 Release Note
 1 Contents
 ==========
 
-Release 1.3 of the VPD block is the commit that holds ``runs/signoff.csv`` of run 18
-(``runs/17_release.rst``), the commit that adds that file. It is the RTL of commit ec4b18c,
+Release 1.3 of the VPD block is commit 67c5b33, the commit that adds run 18's
+``runs/signoff.csv`` (``runs/17_release.rst``). It is the RTL of commit ec4b18c,
 unchanged, with the flow of commit 7396e95, taken by run 18 from a clean checkout to GDS and
 the hand-off views, and signed off on its final database with SIGNOFF PASS. It replaces
 release 1.2 (commit eb6d0dc) and contains the same kinds of files: the RTL, the reference
@@ -72,8 +72,10 @@ DRC, LVS, antennas      no marker                  no marker
 The figures are those of the whole sign-off run with ``--record`` on run 18's final
 database, of ``make kit-liberty`` and ``make check-scan``, and of the own scripts run on it
 (implementation report, clock power, hold cells, stage margins, RC correlation).
-``make signoff`` from a clean checkout of the release commit is run after that commit, and
-its result is given in ``runs/17_release.rst``, section 12, once it has run.
+``make signoff`` from a clean checkout of commit 67c5b33 gave SIGNOFF PASS (31 checks, the
+record's 18 figures equal), and every own step passed but the RC correlation and the
+implementation report's skew, both listed; it exits non-zero for those two
+(``runs/17_release.rst``, section 12).
 
 4 Open items
 ============

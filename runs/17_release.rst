@@ -314,6 +314,27 @@ fill.
 12 ``make signoff`` from a clean checkout
 =========================================
 
-``make signoff`` is run from a clean checkout of the commit that adds run 18's
-``runs/signoff.csv``, with ``build/`` linked to run 18's folder, after that commit; its
-result is added here once it has run.
+``make signoff`` was run from a clean checkout of commit 67c5b33, the commit that adds run
+18's ``runs/signoff.csv``, with ``build/`` linked to run 18's folder. Every stage's stamp
+matched its inputs, so nothing was rebuilt, and the run took 48 minutes. Its steps gave the
+following:
+
+=======================  ======  ===========================================================
+Step                     Result  Detail
+=======================  ======  ===========================================================
+signoff                  PASS    SIGNOFF PASS, 31 checks; record 18 of 18 figures equal
+                                 ``runs/signoff.csv``
+kit-liberty              PASS    setup +0.141 ns, hold +0.010 ns
+check-scan               PASS    8 chains of 6,347 flops shifted
+check-four-state         PASS
+rc-correlation           OPEN    45.6% of nets and 891 of 1,000 endpoints, both listed
+stage-margins            PASS    every checkpoint meets the margins seeded from run 18
+implementation-report    OPEN    skew 0.654 ns, listed; tree cells, hold cells and SRAM
+                                 advance pass
+clock-power              PASS    10.81 mW against 15.0 mW
+hold-cells               PASS    1,252 hold cells traced to 2,219 endpoints
+=======================  ======  ===========================================================
+
+The summary ends "not signed off, 2 of 9 steps short of PASS" and ``make signoff`` exits
+non-zero, as it must while the skew and RC correlation targets stay open. Sign-off itself
+passes, and every own step passes but the two listed in ``signoff/pending``.

@@ -81,9 +81,10 @@ hold cells fell from 2,048 to 1,252, and the clock power from 19.3 to 10.8 mW of
 workload's 31.3 mW. The whole sign-off run with `--record` gave SIGNOFF PASS with 30
 checks. Setup and hold pass with the kit's Liberty at every corner and in both modes
 (`make kit-liberty`: setup +0.141 ns, hold +0.010 ns), and the scan chains shift on the
-final netlist (`make check-scan`). `make signoff` from a clean checkout of the commit that
-holds run 18's `runs/signoff.csv` is run after that commit, and its result is given in
-`runs/17_release.rst` once it has run.
+final netlist (`make check-scan`). `make signoff` from a clean checkout of commit 67c5b33,
+which holds run 18's `runs/signoff.csv`, gave SIGNOFF PASS with the record's figures
+equal, and every own step passed but the two open items below; it exits non-zero for
+them, so the block is not signed off at every target of the specification.
 
 Run 16, the first release run of 1.3, failed sign-off on the fanout of two register-tree
 nets, each given a ninth load by the ECO stage's clock split; the split now counts the
@@ -111,6 +112,10 @@ no metal or Activ fill, and the kit's density deck run on its own on run 18's GD
 every minimum (Activ 29.5% and Metal1 to Metal5 12.0 to 25.9% against 35%, TopMetal1 and
 TopMetal2 11.6% and 11.7% against 25%); the chip's assembly fills over the block
 (`runs/17_release.rst`, section 11).
+
+Not done in this release: the hand-off views' timing in `shift` mode (only `func` was
+compared, `runs/17_release.rst`, section 10), and a check that the final and GDS stages
+repeat byte for byte.
 
 Listed weaknesses that fail no check: hold at fast is +0.010 ns with the kit's Liberty
 (+0.035 ns with sign-off's), since hold is repaired to 0.05 ns on the flow's estimates;
