@@ -96,7 +96,8 @@ Open, each in `signoff/pending` with its figure and cause:
 
 - Clock skew: 0.654 ns at slow over all registers against 0.25 ns, after four attempts
   (tree builder settings, one tree balanced by taps, two trees with rebuilt banks
-  balanced by taps and size, no gate on a weak tap). The middle 90% of the registers
+  balanced by taps and size, no gate on a weak tap); the best figures were 0.533 ns
+  extracted (run 14) and 0.421 ns on the tree's estimates (trial t14). The middle 90% of the registers
   spread over 0.262 ns; the ends are 38 registers of four small gated banks 0.20 to
   0.27 ns early and 46 registers of seven register-tree leaves 0.27 to 0.39 ns late, six
   of them in channel A on level-5 buffers that the tree builder placed south of the
