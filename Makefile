@@ -188,13 +188,13 @@ SCAN_RUN       := scripts/scan_shift/run.sh
 FOUR_STATE_RUN := scripts/four_state/run.sh
 FAULTY_RTL     := $(DFT_BUILD)/four_state/out_flags_rtl
 
-.PHONY: check-scan check-scan-cases check-scan-open-chain check-scan-hold-gate
+.PHONY: check-scan check-scan-cases check-scan-open-chain check-scan-hold-gate check-scan-off-chain
 .PHONY: check-four-state check-four-state-case
 
 check-scan: $(SCAN_DB)
 	$(SCAN_RUN) $(SCAN_DB) $(DFT_BUILD)/scan/$(basename $(notdir $(SCAN_DB)))
 
-check-scan-cases: check-scan-open-chain check-scan-hold-gate
+check-scan-cases: check-scan-open-chain check-scan-hold-gate check-scan-off-chain
 
 # The check must reject chain 3 opened at its middle flop.
 check-scan-open-chain: $(SCAN_DB)
@@ -213,6 +213,16 @@ check-scan-hold-gate: $(SCAN_DB)
 	@grep -q '^FAIL  shift  chain [0-7] cycle' $(DFT_BUILD)/scan_hold_gate.log || \
 	    { echo "scan check failed the closed clock gate for another reason"; cat $(DFT_BUILD)/scan_hold_gate.log; exit 1; }
 	@echo "scan check rejects a clock gate closed in shift"
+
+# The check must reject a functional flop left off its chain, which it would
+# otherwise pass over as a spare.
+check-scan-off-chain: $(SCAN_DB)
+	@mkdir -p $(DFT_BUILD)
+	@if $(SCAN_RUN) $(SCAN_DB) $(DFT_BUILD)/scan/off_chain off-chain=2 > $(DFT_BUILD)/scan_off_chain.log 2>&1; then \
+	    echo "scan check passed a netlist with a flop off chain 2"; exit 1; fi
+	@grep -q '^FAIL  trace  .* is on no chain' $(DFT_BUILD)/scan_off_chain.log || \
+	    { echo "scan check failed the flop off chain 2 for another reason"; cat $(DFT_BUILD)/scan_off_chain.log; exit 1; }
+	@echo "scan check rejects a functional flop left off chain 2"
 
 check-four-state: $(RTL)
 	$(FOUR_STATE_RUN) $(RTL_DIR) $(DFT_BUILD)/four_state/rtl
@@ -396,9 +406,10 @@ SIGNOFF        ?= signoff
 PLACED_DB      := $(FLOW_BUILD)/4_place.odb
 FLOORPLAN_DB   := $(FLOW_BUILD)/2_floorplan.odb
 
-.PHONY: ci ci-sources ci-early check-floorplan check-floorplan-case
+.PHONY: ci ci-sources ci-early check-floorplan check-floorplan-case check-floorplan-off-chain
 
-ci: ci-sources signoff-summary-case check-four-state check-four-state-case place ci-early check-floorplan-case check-floorplan check-scan check-scan-cases
+ci: ci-sources signoff-summary-case check-four-state check-four-state-case place ci-early check-floorplan-case \
+    check-floorplan-off-chain check-floorplan check-scan check-scan-cases
 
 ci-sources:
 	$(SIGNOFF) run signoff/vpd.toml --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/sources
@@ -420,3 +431,18 @@ check-floorplan-case:
 	    { echo "check_floorplan failed tests/cases/floorplan_pin_edge.def for another reason"; \
 	      cat $(CI_BUILD)/floorplan_pin_edge.log; exit 1; }
 	@echo "check_floorplan rejects tests/cases/floorplan_pin_edge.def (in_valid on the east edge)"
+
+# The checker must reject a functional flop left off its chain, which it would
+# otherwise pass over as a spare.
+check-floorplan-off-chain: place
+	@mkdir -p $(CI_BUILD)
+	PLACED=$(PLACED_DB) OUT=$(CI_BUILD)/floorplan_off_chain.odb \
+	    $(RUN_ROAD) tests/cases/floorplan_off_chain.tcl > $(CI_BUILD)/floorplan_off_chain_make.log 2>&1 || \
+	    { cat $(CI_BUILD)/floorplan_off_chain_make.log; exit 1; }
+	@if PLACED=$(CI_BUILD)/floorplan_off_chain.odb FLOORPLAN=$(FLOORPLAN_DB) FLOW_DIR=$(FLOW_DIR) \
+	    $(RUN_ROAD) scripts/check_floorplan.tcl > $(CI_BUILD)/floorplan_off_chain.log 2>&1; then \
+	    echo "check_floorplan passed a placed database with a flop off its chain"; exit 1; fi
+	@grep -q '^FAIL  chains .*1 registers on no chain' $(CI_BUILD)/floorplan_off_chain.log || \
+	    { echo "check_floorplan failed the flop off its chain for another reason"; \
+	      cat $(CI_BUILD)/floorplan_off_chain.log; exit 1; }
+	@echo "check_floorplan rejects a functional flop left off its chain"

@@ -16,11 +16,11 @@ proc corner_slack {} {
     return $table
 }
 
-# Instances whose master is in the list.
+# Instances whose master is in the list, spares aside
 proc count_masters {masters} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0} {
+        if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0 && ![string match spare_* [$inst getName]]} {
             incr count
         }
     }

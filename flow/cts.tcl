@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/spares.tcl
 load_checkpoint $::build/4_place.odb {slow fast}
 
 set block [ord::get_db_block]
@@ -36,6 +37,17 @@ foreach inst [$block getInsts] {
         $iterm disconnect
         lappend sram_pins $iterm
     }
+}
+
+# Spare flops likewise, so that each group gets a leaf of its own
+set spare_groups [dict create]
+foreach flop [spare_flops] {
+    set iterm [$flop findITerm CLK]
+    if {[[$iterm getNet] getName] ne "core_clk"} {
+        error "[$flop getName]/CLK is on [[$iterm getNet] getName], not core_clk"
+    }
+    $iterm disconnect
+    dict lappend spare_groups [lindex [split [$flop getName] _] 1] $iterm
 }
 
 # ------------------------------------------------------------------------------
@@ -428,6 +440,7 @@ proc internal_taps {taps} {
 }
 
 # Tree buffers left without loads are taken out, with any chain above them.
+# Spare buffers have no load by design and are passed over by name.
 proc remove_idle_clock_buffers {} {
     set block [ord::get_db_block]
     set removed 0
@@ -435,7 +448,7 @@ proc remove_idle_clock_buffers {} {
     while {$found} {
         set found 0
         foreach inst [$block getInsts] {
-            if {[lsearch -exact $::clock_cells [[$inst getMaster] getName]] < 0} {
+            if {[lsearch -exact $::clock_cells [[$inst getMaster] getName]] < 0 || [is_spare $inst]} {
                 continue
             }
             set output [[$inst findITerm X] getNet]
@@ -544,6 +557,51 @@ proc balance_leaves {rounds} {
         }
     }
 }
+
+# ------------------------------------------------------------------------------
+#  Spare flop leaves
+# ------------------------------------------------------------------------------
+
+# Each spare flop group hangs on a leaf buffer of its own, placed at the group
+# and tapped from the register tree where the other leaf buffers take their
+# input, so that the balance below treats it as any other leaf.
+set tree [tree_nets]
+set register_tree [register_tree_nets]
+set inputs {}
+foreach driver [leaf_drivers $tree] {
+    lassign $driver iterm pins
+    if {[[[$iterm getInst] getMaster] getName] ne $::gate_cell} {
+        lappend inputs [sta_pin [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+}
+set leaf_input [mean_arrival $inputs arrival_max_rise]
+set taps [lmap tap [internal_taps [clock_taps]] {
+    if {[lsearch -exact $register_tree [lindex $tap 0]] < 0} {lreplace $tap 3 3 0} else {set tap}
+}]
+set dbu [$block getDbUnitsPerMicron]
+foreach group [lsort [dict keys $spare_groups]] {
+    set pins [dict get $spare_groups $group]
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $pins {lindex [pin_center $iterm] 0}]] / [llength $pins]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $pins {lindex [pin_center $iterm] 1}]] / [llength $pins]}]
+    set best [best_tap $taps $leaf_input $::balance_window $x $y]
+    if {$best eq ""} {
+        error "no register tree tap left for spare flop group $group"
+    }
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkspare_$group]
+    set leaf_net [odb::dbNet_create $block clkspare_net_$group]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [lindex $taps $best 0]
+    [$leaf findITerm X] connect $leaf_net
+    foreach iterm $pins {
+        $iterm connect $leaf_net
+    }
+    lset taps $best 3 [expr {[lindex $taps $best 3] - 1}]
+    $leaf setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $leaf setPlacementStatus PLACED
+}
+puts "spare flops: [dict size $spare_groups] groups on leaves of their own"
+detailed_placement
+estimate_parasitics -placement
 
 balance_leaves 8
 estimate_parasitics -placement
@@ -861,4 +919,6 @@ report_stage 5_cts [list \
     "hold cells added"           $hold_added \
     "hold cells total"           [count_masters $::hold_cells]]
 
+# The spare flops are kept from every later repair once they are clocked
+set_dont_touch [get_cells [lmap flop [spare_flops] {$flop getName}]]
 write_db $::build/5_cts.odb

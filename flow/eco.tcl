@@ -72,7 +72,8 @@ set hold_repaired  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 
 # ------------------------------------------------------------------------------
 
 # A leaf net whose registers span more than 150 um gets a second buffer of the
-# same size on the same input, which takes the far half of the registers. The
+# same size on the same input, which takes the far half of the registers.
+# Leaves of spare flops are left as they are. The
 # tree builder's clusters beside calib3 spanned 330 um and gave 163 ps of clock
 # slew at typical.
 set span 150
@@ -87,7 +88,10 @@ foreach net [$block getNets] {
         if {[$iterm isOutputSignal]} continue
         set master [[$iterm getInst] getMaster]
         if {[$master getName] eq $::antenna_cell} continue
-        if {[$master isBlock] || ![$master isSequential]} {set loads {}; break}
+        if {[$master isBlock] || ![$master isSequential] || [string match spare_* [[$iterm getInst] getName]]} {
+            set loads {}
+            break
+        }
         lappend loads [concat [list $iterm] [center $iterm]]
     }
     if {[llength $loads] < 2} continue

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/spares.tcl
 load_checkpoint $::build/3_pdn.odb {slow}
 
 set block [ord::get_db_block]
@@ -82,7 +83,7 @@ proc share_ties {master port limit} {
     set macro_loads {}
     set old {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master} {
+        if {[[$inst getMaster] getName] ne $master || [is_spare $inst]} {
             continue
         }
         set net [[$inst findITerm $port] getNet]
@@ -174,6 +175,25 @@ set_dont_touch [get_cells $read_buffers]
 puts "SRAM read data: [llength $read_buffers] buffers"
 
 # ------------------------------------------------------------------------------
+#  Spare cells
+# ------------------------------------------------------------------------------
+
+# The spares come after share_ties, which rebuilds every tie cell that it
+# finds, and their supplies are connected before they are kept from repair.
+# The flops stay free, because a kept flop on the clock net stops the tree
+# builder, and each stage that could touch them passes over them by name.
+set spares [insert_spares]
+global_connect
+set kept {}
+foreach cell $spares {
+    if {![[$cell getMaster] isSequential]} {
+        lappend kept [$cell getName]
+    }
+}
+set_dont_touch [get_cells $kept]
+set_dont_touch [get_nets ${::spare_prefix}*]
+
+# ------------------------------------------------------------------------------
 #  Electrical repair
 # ------------------------------------------------------------------------------
 
@@ -182,6 +202,9 @@ buffer_ports -inputs -outputs
 repair_design
 
 detailed_placement
+foreach cell $spares {
+    $cell setPlacementStatus FIXED
+}
 optimize_mirroring
 
 # ------------------------------------------------------------------------------

@@ -71,6 +71,29 @@ SCAN = [
     ("sg13g2_dfrbpq_1", "sg13g2_sdfrbpq_1"),
 ]
 
+# Each spare gate group holds these, each kind by count
+SPARE = [
+    ("inv",     "sg13g2_inv_2",         1, "inversion and polarity fixes, and a small driver"),
+    ("nand2",   "sg13g2_nand2_1",       1, "general logic, with the inverter any function"),
+    ("nor2",    "sg13g2_nor2_1",        1, "general logic, with the inverter any function"),
+    ("aoi21",   "sg13g2_a21oi_1",       1, "AND-OR term of an enable or a select in one stage"),
+    ("oai21",   "sg13g2_o21ai_1",       1, "OR-AND term of an enable or a select in one stage"),
+    ("xor2",    "sg13g2_xor2_1",        1, "compare, parity and counter bits"),
+    ("xnor2",   "sg13g2_xnor2_1",       1, "equality compare bits"),
+    ("mux2",    "sg13g2_mux2_1",        1, "a register's hold or load path and data selection"),
+    ("buffer",  "sg13g2_buf_2",         1, "repeater on a moved or lengthened net"),
+    ("drive",   "sg13g2_buf_8",         1, "new branch of the reset or scan-enable tree"),
+    ("delay",   "sg13g2_dlygate4sd3_1", 1, "hold repair of a changed path"),
+    ("antenna", "sg13g2_antennanp",     2, "antenna repair of a changed net"),
+]
+
+# Don't-use cells that a spare group may hold, because a metal-only change can
+# only connect cells that are already placed.
+SPARE_ONLY = [
+    ("sg13g2_dlygate4sd3_1", "hold repair after a metal-only change needs delay cells in the base layers"),
+    ("sg13g2_antennanp",     "antenna repair after a metal-only change needs diodes in the base layers"),
+]
+
 
 def fail(message):
     sys.stderr.write("tech.py: " + message + "\n")
@@ -204,7 +227,20 @@ def main():
             if row[0] in barred:
                 fail(name + " cell " + row[0] + " is also on the don't-use list")
 
+    exceptions = dict(SPARE_ONLY)
+    for kind, master, count, reason in SPARE:
+        if master not in cells:
+            fail("spare cell " + master + " is not in the kit")
+        if master in barred and master not in exceptions:
+            fail("spare cell " + master + " is on the don't-use list without a spare-only exception")
+    for master in exceptions:
+        if master not in barred:
+            fail("spare-only exception " + master + " is not on the don't-use list")
+
     write_list(os.path.join(out, "dont_use.txt"), "Don't-use cells", dont_use)
+    write_list(os.path.join(out, "spare_cells.txt"), "Spare gates of one group",
+               [(master, kind, str(count), reason + (" (spare only: " + exceptions[master] + ")" if master in exceptions else ""))
+                for kind, master, count, reason in SPARE])
     write_list(os.path.join(out, "clock_cells.txt"), "Clock tree cells", clock)
     write_list(os.path.join(out, "hold_cells.txt"), "Hold repair cells", hold)
     write_list(os.path.join(out, "tie_fill_cells.txt"), "Tie, filler and antenna cells", tie_fill)
@@ -240,6 +276,7 @@ def main():
         handle.write("set ::tie_high      {sg13g2_tiehi L_HI}\n")
         handle.write("set ::tie_low       {sg13g2_tielo L_LO}\n")
         handle.write("set ::scan_swap     {%s}\n" % " ".join("%s %s" % pair for pair in scan))
+        handle.write("set ::spare_gates   {%s}\n" % " ".join("{%s %s %d}" % row[:3] for row in SPARE))
         handle.write("set ::site          CoreSite\n")
         handle.write("set ::kit_root      %s\n" % os.path.dirname(KIT))
 

@@ -567,11 +567,17 @@ proc is_first_stage {inst} {
     return [regexp {(^|[./])meta(\[[0-9]+\])?(\$|$)} [string map {\\ ""} [$inst getName]]]
 }
 
+# Spare flops stay off the chains until a change takes one into use
 set flops {}
+set spare_flops {}
 set scan_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL" && [$master findMTerm GCLK] eq "NULL"} {
+        if {[string match spare_* [$inst getName]]} {
+            lappend spare_flops $inst
+            continue
+        }
         lappend flops $inst
         incr scan_flops [is_scan $inst]
     }
@@ -622,6 +628,9 @@ if {$scan_flops == 0} {
                 lappend problems "chain $chain meets [$flop getName] a second time"
                 break
             }
+            if {[lsearch -exact $spare_flops $flop] >= 0} {
+                lappend problems "chain $chain takes spare flop [$flop getName]"
+            }
             dict set on_chain [$flop getId] $chain
             incr length
             set clock [clock_port $flop]
@@ -636,7 +645,10 @@ if {$scan_flops == 0} {
         }
         lappend lengths $length
     }
-    set outside [expr {[llength $flops] - [dict size $on_chain]}]
+    set outside 0
+    foreach inst $flops {
+        incr outside [expr {![dict exists $on_chain [$inst getId]]}]
+    }
     if {$outside > 0} {
         set names {}
         foreach inst $flops {
@@ -656,7 +668,8 @@ if {$scan_flops == 0} {
     }
 }
 result chains [expr {$problems eq ""}] \
-    [expr {$problems eq "" ? "$chain_count chains of [join $lengths /] registers" : [some $problems]}]
+    [expr {$problems eq "" ? "$chain_count chains of [join $lengths /] registers, [llength $spare_flops] spare flops off the chains" \
+        : [some $problems]}]
 
 # ------------------------------------------------------------------------------
 #  Verdict

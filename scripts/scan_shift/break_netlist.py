@@ -22,7 +22,7 @@ def tie_pin(text, master, instance, pin, value):
         raise NetlistError(f"instance {instance} not found in the text")
     end = text.index(");", start.end())
     statement = text[start.start():end]
-    changed, count = re.subn(r"\." + pin + r"\((?:[^()]|\\\S+ )*\)", f".{pin}({value})", statement)
+    changed, count = re.subn(r"\." + pin + r"\((?:[^()]|\\\S+ )*\)", lambda match: f".{pin}({value})", statement)
     if count != 1:
         raise NetlistError(f"pin {pin} of {instance} not found")
     return text[:start.start()] + changed + text[end:]
@@ -36,6 +36,7 @@ def main():
     fault = parser.add_mutually_exclusive_group(required=True)
     fault.add_argument("--open-chain", type=int, metavar="CHAIN")
     fault.add_argument("--hold-gate", action="store_true")
+    fault.add_argument("--off-chain", type=int, metavar="CHAIN")
     arguments = parser.parse_args()
 
     try:
@@ -49,6 +50,18 @@ def main():
             flop = flops[len(flops) // 2]
             text = tie_pin(text, netlist.instances[flop][0], flop, "SCD", "1'b0")
             print(f"chain {arguments.open_chain} opened at {flop}, position {len(flops) // 2} of {len(flops)}")
+
+        # Middle flop of the chain taken off it, its successor fed from its scan input
+        if arguments.off_chain is not None:
+            flops, _ = trace_chain(netlist, arguments.off_chain)
+            position = len(flops) // 2
+            flop, successor = flops[position], flops[position + 1]
+            source = netlist.pin_net(flop, "SCD")
+            if source is None:
+                raise NetlistError(f"scan input of {flop} is on no single net")
+            text = tie_pin(text, netlist.instances[successor][0], successor, "SCD", written_name(source))
+            text = tie_pin(text, netlist.instances[flop][0], flop, "SCD", "1'b0")
+            print(f"chain {arguments.off_chain} bypasses {flop}, position {position} of {len(flops)}")
 
         # Clock gate closed in shift
         if arguments.hold_gate:

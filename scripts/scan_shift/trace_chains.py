@@ -14,6 +14,7 @@ BALANCE_PCT    = 5.0
 
 PASS_THROUGH   = {"sg13g2_buf_": ("A", False), "sg13g2_dlygate": ("A", False), "sg13g2_inv_": ("A", True)}
 CLOCK_GATES    = ("sg13g2_slgcp_", "sg13g2_lgcp_")
+SPARE_PREFIX   = "spare_"
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|/\*.*?\*/|//[^\n]*|\S", re.S)
 DECLARATION = re.compile(r"\b(input|output|inout)\b((?:\s*(?:wire|reg|logic|\[[^\]]*\]))*)\s*"
@@ -301,8 +302,13 @@ def main():
     plain_flops = [name for name, (master, _) in netlist.instances.items()
                    if "CLK" in netlist.cell_pins[master] and "SCD" not in netlist.cell_pins[master]
                    and not master.startswith(CLOCK_GATES)]
+    # Spare flops stay off the chains until a change takes one into use
+    spare_flops = [name for name in scan_flops if name.startswith(SPARE_PREFIX)]
     for flop in scan_flops:
-        if flop not in on_chain:
+        if flop.startswith(SPARE_PREFIX):
+            if flop in on_chain:
+                errors.append(f"spare flop {flop} is on chain {on_chain[flop]}")
+        elif flop not in on_chain:
             errors.append(f"{flop} is on no chain")
     for flop in plain_flops:
         errors.append(f"{flop} ({netlist.instances[flop][0]}) is not a scan flop")
@@ -318,7 +324,8 @@ def main():
             last = flops[-1] if flops else "-"
             handle.write(f"{index:<6} {CHAIN_CLOCKS[index]:<9} {len(flops):>7} {str(inverted).lower():>8}  "
                          f"{first:<48} {last}\n")
-        handle.write(f"scan flops {len(scan_flops)}, on chains {sum(lengths)}\n")
+        handle.write(f"scan flops {len(scan_flops)}, on chains {sum(lengths)}, spare flops off the chains "
+                     f"{len(spare_flops)}\n")
         handle.write(f"core chain spread {spread:.2f}%\n")
     with open(arguments.include, "w") as handle:
         handle.write("// chains traced from " + arguments.netlist + "\n")
@@ -337,7 +344,8 @@ def main():
     if errors:
         print(f"FAIL  trace  {len(errors)} errors in {arguments.netlist}")
         sys.exit(1)
-    print(f"PASS  trace  8 chains, {sum(lengths)} flops, core chain spread {spread:.2f}%")
+    print(f"PASS  trace  8 chains, {sum(lengths)} flops, core chain spread {spread:.2f}%, "
+          f"{len(spare_flops)} spare flops off the chains")
 
 
 if __name__ == "__main__":
