@@ -203,7 +203,7 @@ repair_design
 
 detailed_placement
 foreach cell $spares {
-    $cell setPlacementStatus FIXED
+    $cell setPlacementStatus FIRM
 }
 optimize_mirroring
 

@@ -27,7 +27,7 @@ set block [ord::get_db_block]
 
 set hold_insts {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $::hold_cells} {
+    if {[[$inst getMaster] getName] in $::hold_cells && ![string match spare_* [$inst getName]]} {
         lappend hold_insts $inst
     }
 }

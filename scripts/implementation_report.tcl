@@ -289,7 +289,7 @@ set hold_counts [dict create]
 set hold_named 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master in $::hold_cells} {
+    if {$master in $::hold_cells && ![string match spare_* [$inst getName]]} {
         dict incr hold_counts $master
         if {[string match hold* [$inst getName]]} {
             incr hold_named
