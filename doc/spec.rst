@@ -721,6 +721,117 @@ scan, ``scan_en``, ``test_mode``  south  Metal2 or Metal4  in the gap between ``
 
 Signals are routed on Metal1 to Metal5.
 
+6.5 Spare cells
+---------------
+
+The block carries spare gates and flip-flops in its base layers, so that a functional
+change after release can be made in Metal1 to Metal5 and Via1 to Via4 alone. They are made
+by the placement stage after scan stitching and global placement, legalized with the first
+detailed placement and then fixed (status ``FIRM``, written as ``FIXED`` in DEF). Every
+spare, spare tie cell and spare tie net is named from ``spare_``, and each stage that could
+change them passes over that name.
+
+Each gate group holds the cells of a change of ten to fifty gates, given in the following
+table. The list is ``SPARE`` in ``flow/tech.py``.
+
+=========  ========================  =====  ===================================================
+Kind       Cell                      Count  Reason
+=========  ========================  =====  ===================================================
+inv        ``sg13g2_inv_2``          1      inversion and polarity fixes, and a small driver
+nand2      ``sg13g2_nand2_1``        1      general logic, any function with the inverter
+nor2       ``sg13g2_nor2_1``         1      general logic, any function with the inverter
+aoi21      ``sg13g2_a21oi_1``        1      AND-OR term of an enable or a select in one stage
+oai21      ``sg13g2_o21ai_1``        1      OR-AND term of an enable or a select in one stage
+xor2       ``sg13g2_xor2_1``         1      compare, parity and counter bits
+xnor2      ``sg13g2_xnor2_1``        1      equality compare bits
+mux2       ``sg13g2_mux2_1``         1      hold or load path of a register, data selection
+buffer     ``sg13g2_buf_2``          1      repeater on a moved or lengthened net
+drive      ``sg13g2_buf_8``          1      new branch of the reset or scan-enable tree
+delay      ``sg13g2_dlygate4sd3_1``  1      hold repair of a changed path
+antenna    ``sg13g2_antennanp``      2      antenna repair of a changed net
+=========  ========================  =====  ===================================================
+
+The delay cell and the diode are on the don't-use list, because the flow adds them only for
+hold and antenna repair. A metal-only change can repair hold and antennas only with cells
+that are already placed, so both carry a spare-only exception (``SPARE_ONLY`` in
+``flow/tech.py``), which lets ``flow/spares.tcl`` place them and no repair use them. A
+group's cells stand in three rows about 16 um wide, so each kind lies within about 15 um
+of the group's place.
+
+The spare flip-flops are ``sg13g2_sdfrbpq_1``, the design's scan flop with asynchronous
+reset, in groups of eight, with at least 12 groups. Data, scan data and scan enable are
+tied low and ``RESET_B`` high, and ``Q`` is left open. A group stands in one row of eight in
+the channels and in two rows of four in the gaps. The tree stage takes the spare flops off
+``core_clk`` while the tree is built, gives each group an ``sg13g2_buf_4`` leaf of its own
+(``clkspare_fNN``) at its centre, tapped from the register tree, and balances these leaves
+with the others (section 5.8), so that a flop taken into use is already clocked and
+balanced. The spare flops stay out of the scan chains. ``make check-scan`` and
+``scripts/check_floorplan.tcl`` pass over them by name, print their count and fail on a
+spare that a chain takes. A change that takes a spare flop into use stitches it into a
+chain in metal.
+
+Every input of a spare, the diodes' included, is tied through tie cells of its own group,
+at most eight inputs to a tie cell, placed in the group. A gate group has 23 inputs on
+three ``sg13g2_tielo``, and a flop group 24 inputs on three ``sg13g2_tielo`` and eight
+``RESET_B`` on one ``sg13g2_tiehi``. Freeing one spare's input therefore touches no
+functional net and no other group.
+
+The groups are spread over every region that ``floorplan_regions`` names: both channels and
+the gaps of the north, middle and south rows. In each region the part in which cells can
+stand is the region without the SRAM halos, and the part that a spare may take also
+leaves out a strip of 20 um along the core edge, where the pins and their buffers stand,
+and 8 um more for a group's half width. Gate groups stand on a lattice that leaves no point
+of the cells' part further than 135 um (Manhattan) from a group, which with the 15 um of a
+group's rows keeps every placed cell within 150 um of a spare of every kind. The lattice is
+the smaller of a plain grid and a staggered grid whose end rows lie on the edges and whose
+odd rows are shifted by half a pitch. Flop groups stand on such a lattice of the two
+channels for a reach of 385 um to the nearest flop of a group, and further groups are put
+at gate groups' places, the one that reaches the most cells first, until every cell of
+the global placement lies within 385 um. A cell that global placement left in a halo
+counts at the nearest place outside it. The limits are 150 um to a spare of each gate kind
+and 400 um to a spare flop.
+
+The count is set by the lattice and the floorplan, given in the following table for the
+floorplan of release 1.3 (91 gate groups) and the flop groups of run 19.
+
+============================  ======  =========  ============
+Item                          Groups  Cells      Area um2
+============================  ======  =========  ============
+gate spares                   91      1,183      13,374
+flop spares                   15      120        7,620
+spare tie cells                       333        2,417
+total                                 1,636      23,411
+============================  ======  =========  ============
+
+The spares and their ties take about 2.6% of the final standard-cell area, against a limit
+of 3%, and the spares alone number 1,303, against at least 1,000.
+
+The flow guards the spares at each stage, as given in the following table.
+
+==============================================  ===================================================
+Hazard                                          Guard
+==============================================  ===================================================
+``global_connect`` passes over cells kept        supplies are connected before the gates and ties
+from repair                                      are made ``dont_touch`` (``flow/place.tcl``)
+``share_ties`` rebuilds every tie cell           spares are made after it, and it skips ``spare_*``
+detailed placement at every stage                spares are ``FIRM`` once legalized
+a kept flop on the clock net stops the tree      spare flops stay free until the end of the tree
+builder                                          stage, then are made ``dont_touch``
+``remove_idle_clock_buffers`` deletes any        it skips ``spare_*`` (the drive spare is an
+unloaded ``sg13g2_buf_4/8/16``                   ``sg13g2_buf_8``)
+the ECO stage's clock split                      leaves with spare flops are not split
+timing, hold and design repair                   spares are ``dont_touch`` and ``FIRM``
+hold cell counts by cell                         ``spare_*`` is left out of every count
+==============================================  ===================================================
+
+``make spare-report`` reads the final database and fails if a spare is missing, resized,
+moved, driven by a functional net or loaded on its output, or if the coverage is short.
+
+A metal-only change needs the base database and GDS rebuilt from the release commit, the
+list of spares by kind, name and place from ``make spare-report``, and the layers that the
+change may touch: Metal1 to Metal5 and Via1 to Via4. Standard-cell fillers, the spares'
+places, the power grid and every base layer stay as they are.
+
 
 7 Power grid
 ============
