@@ -325,6 +325,53 @@ rc-cases: $(FLOW_BUILD)/4_place.odb $(FINAL_DB)
 	$(call rc_case,implementation_no_tree,DATABASE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/implementation_report.tcl,^FAIL  tree .*holds no clock tree)
 
 # ------------------------------------------------------------------------------
+#  Repeatability of the final and GDS stages
+# ------------------------------------------------------------------------------
+
+REPEAT_BUILD   ?= build/repeat
+REPEAT_FILES   := 8_final.odb 8_final.def 8_final.v 8_final.gds
+REPEAT_CHECK   := $(PYTHON) scripts/repeat_check.py
+
+.PHONY: repeat-check repeat-check-case
+
+# Each build starts from a copy of the routed database and the technology
+# set-up. The -o options keep the sub-make from rebuilding any stage before
+# final, whose stamps are not in the copy.
+# repeat_build FOLDER
+define repeat_build
+	@test -s $(FLOW_BUILD)/7_1_eco.odb -a -s $(FLOW_BUILD)/tech/tech.tcl -a -s $(FLOW_BUILD)/tech/layer_rc.tcl || \
+	    { echo "repeat: no routed database or technology set-up in $(FLOW_BUILD)"; exit 1; }
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r $(FLOW_BUILD)/tech $(FLOW_BUILD)/7_1_eco.odb $(1)/
+	start=$$(date +%s) && \
+	    $(MAKE) --no-print-directory FLOW_BUILD=$(1) -o $(1)/7_1_eco.odb -o $(1)/tech/tech.tcl -o $(1)/tech/layer_rc.tcl gds && \
+	    echo "repeat: $(1) built in $$(( $$(date +%s) - start )) s"
+endef
+
+# Two builds of final and GDS from one routed database must give the same
+# bytes. The flow's own folder is reported beside them and fails nothing.
+repeat-check:
+	$(call repeat_build,$(REPEAT_BUILD)/first)
+	$(call repeat_build,$(REPEAT_BUILD)/second)
+	$(REPEAT_CHECK) $(REPEAT_BUILD)/first $(REPEAT_BUILD)/second --reference $(FLOW_BUILD) $(REPEAT_FILES) \
+	    | tee $(REPEAT_BUILD)/repeat_check.txt
+
+# The check must reject a DEF with one byte changed.
+repeat-check-case: repeat-check tests/cases/repeat_def_byte.sed
+	@rm -rf $(REPEAT_BUILD)/case && mkdir -p $(REPEAT_BUILD)/case
+	@cp -l $(addprefix $(REPEAT_BUILD)/first/,$(REPEAT_FILES)) $(REPEAT_BUILD)/case/
+	@sed -i -f tests/cases/repeat_def_byte.sed $(REPEAT_BUILD)/case/8_final.def
+	@if cmp -s $(REPEAT_BUILD)/first/8_final.def $(REPEAT_BUILD)/case/8_final.def; then \
+	    echo "tests/cases/repeat_def_byte.sed no longer matches 8_final.def"; exit 1; fi
+	@if $(REPEAT_CHECK) $(REPEAT_BUILD)/first $(REPEAT_BUILD)/case $(REPEAT_FILES) > $(REPEAT_BUILD)/case.log 2>&1; then \
+	    echo "repeat check passed a DEF with one byte changed"; exit 1; fi
+	@grep -q '^8_final.def .* DIFFERS' $(REPEAT_BUILD)/case.log && \
+	 grep -q '^FAIL  repeat  1 of 4 files differ' $(REPEAT_BUILD)/case.log || \
+	    { echo "repeat check failed the changed DEF for another reason"; cat $(REPEAT_BUILD)/case.log; exit 1; }
+	@cat $(REPEAT_BUILD)/case.log
+	@echo "repeat check rejects a DEF with one byte changed"
+
+# ------------------------------------------------------------------------------
 #  Kit Liberty
 # ------------------------------------------------------------------------------
 
