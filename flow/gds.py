@@ -80,8 +80,13 @@ via_cells = sum(1 for cell in result.each_cell() if cell.name.startswith("VIA_")
 if via_cells == 0:
     sys.exit("gds.py: the layout holds no via cells")
 
+# Time stamps are written as zero. The writer would otherwise put the time of
+# writing into the library and every cell, and two builds would differ.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+
 output = os.path.join(build, "8_final.gds")
-result.write(output)
+result.write(output, save_options)
 print("gds.py: wrote %s, %d cells, %d via cells" % (output, result.cells(), via_cells))
 
 # ------------------------------------------------------------------------------
