@@ -81,7 +81,12 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 18     7396e95  build            tree         -0.030     -0.1       +0.049                      0.874       17
 18     7396e95  build            global       +0.060     0          +0.039     0                0.881       17
 18     7396e95  build            final        +0.192     0          +0.035     0         0      0.883       17
+19     460bb1c  build/repeat     final        +0.141     0          +0.010                      0.883       19
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
+
+Run 19 built the final and GDS stages twice from run 18's routed database, to show that
+they repeat byte for byte (``make repeat-check``). Its row is the flow's own extraction with
+the kit's Liberty, and its final database equals run 18's.
 
 Runs 17 and 18 took the fixes made after run 16 from clean checkouts (``runs/17_release.rst``).
 Run 17 took commit 7c5cd75 and was brought to b4c359c before its tree stage; its "final" row

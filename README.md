@@ -115,8 +115,12 @@ TopMetal2 11.6% and 11.7% against 25%); the chip's assembly fills over the block
 (`runs/17_release.rst`, section 11).
 
 Not done in this release: the hand-off views' timing in `shift` mode (only `func` was
-compared, `runs/17_release.rst`, section 10), and a check that the final and GDS stages
-repeat byte for byte.
+compared, `runs/17_release.rst`, section 10).
+
+The final and GDS stages repeat byte for byte from run 18's routed database (run 19,
+`runs/19_repeatability.rst`). The final database, DEF and netlist equal run 18's, and the
+GDS is now written with zero dates, so it differs from run 18's in its date fields only.
+The hand-off views were not built twice.
 
 Listed weaknesses that fail no check: hold at fast is +0.010 ns with the kit's Liberty
 (+0.035 ns with sign-off's), since hold is repaired to 0.05 ns on the flow's estimates;
@@ -148,6 +152,7 @@ the scan shift simulation, each own check also against its failing input.
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages, each restarting from the previous checkpoint in `build/flow` |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC, pin order |
 | `make signoff` | rebuilds everything from a clean checkout to GDS and the views, runs `signoff` and the own scripts, and fails unless the verdict is SIGNOFF PASS and every own script passes |
+| `make repeat-check` | final and GDS stages built twice from the routed database in `build/repeat`, sha256 of database, DEF, netlist and GDS compared (`make repeat-check-case` must reject a changed DEF) |
 | `make kit-liberty` | sign-off's slack check again with the kit's Liberty, every corner and mode (`KIT_OUT`) |
 | `make rc-correlation`, `stage-margins`, `implementation-report`, `clock-power`, `hold-cells`, `views-timing` | own scripts against a sign-off run's parasitics and report (`SIGNOFF_OUT`): RC fit, stage margins, tree and hold figures, clock power by part, hold cells by endpoint class, the hand-off views' port timing |
 
