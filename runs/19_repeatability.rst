@@ -25,9 +25,10 @@ on any difference or on a missing or empty file. The flow's own files are report
 them and fail nothing.
 
 Every stage input of the final stage (scripts, constraints, RC tables, technology set-up,
-``NUM_CORES=8``) had the same digest as in run 18's stamp. One build took 53 to 60 s, of
-which the final stage took about 40 s (filler placement, writing and the flow's own
-extraction) and the GDS stage about 11 s. The whole check took 1 min 47 s.
+``NUM_CORES=8``) had the same digest as in run 18's stamp. The six builds of the check
+took 49 to 60 s each, of which the final stage took about 40 s (filler placement, writing
+and the flow's own extraction) and the GDS stage about 11 s. One check took 1 min 44 s
+to 1 min 54 s.
 
 2 Cause
 =======
