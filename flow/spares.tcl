@@ -203,9 +203,23 @@ proc spare_flop_places {gate_places} {
             [expr {(int(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $bin) + 0.5) * $bin}]]
         dict incr bins $key
     }
+    # A cell that global placement left in a halo or over an SRAM counts at
+    # the nearest place where legalization can put it.
     set open [dict create]
     dict for {point weight} $bins {
         lassign $point px py
+        set nearest 1e9
+        dict for {name pair} $boxes {
+            lassign [lindex $pair 0] x1 y1 x2 y2
+            set cx [expr {min(max($px, $x1), $x2)}]
+            set cy [expr {min(max($py, $y1), $y2)}]
+            set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set moved [list $cx $cy]
+            }
+        }
+        lassign $moved px py
         set reached 0
         foreach place $chosen {
             if {[flop_distance $place $px $py] <= $::spare_flop_reach} {
@@ -214,7 +228,7 @@ proc spare_flop_places {gate_places} {
             }
         }
         if {!$reached} {
-            dict set open $point $weight
+            dict incr open [list $px $py] $weight
         }
     }
 
