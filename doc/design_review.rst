@@ -12,7 +12,9 @@ floorplan, timing budgets across boundaries and corners, the clock and power pla
 design's hazards), recomputed its budgets, and reported only faults they could show.
 The plan was then fixed. The bench runs named below are those of the top-level testbench
 (workload, spacing, scans, core_reset, ring_reset, views, conditioning and ring). Runs of
-the flow that have not happened yet are marked as such.
+the flow that have not happened yet are marked as such. The spare-cell plan of release 1.4
+(DR-15 to DR-19) was reviewed in the same way against the flow of release 1.3 and the
+figures of its run 18.
 
 
 1 Review findings
@@ -145,6 +147,55 @@ table.
      - CPR is chosen on placed counts.
      - Runs 01 and 04: 47,053 cells at synthesis, 47,057 placed at CPR = 3 (the nearer
        to 32,000; CPR = 2 gives 53,598 at synthesis).
+   * - DR-15
+     - Spare flops fail the scan checks either way. On a chain, stitching connects a
+       spare's output and its tied scan enable loads data in shift. Off the chains, both
+       chain checks fail every scan flop on no chain, and a spare with a tied clock stops
+       the stitching.
+     - Serious
+     - Spare flops are made after stitching and stay off the chains. ``trace_chains.py``
+       and ``scripts/check_floorplan.tcl`` pass over them by name, print their count and
+       fail a spare that a chain takes.
+     - ``make check-scan-off-chain`` and ``make check-floorplan-off-chain``, each failing
+       on a functional flop bypassed on its chain; both checks pass on the trial and the
+       release run with 120 spare flops off the chains.
+   * - DR-16
+     - ``dont_touch`` is the wrong guard at three stages. ``global_connect`` passes over
+       kept cells, ``remove_idle_clock_buffers`` deletes every unloaded
+       ``sg13g2_buf_4/8/16``, and ``share_ties`` destroys and regroups every tie cell.
+     - Serious
+     - Supplies are connected first, the spares' own ties are made after ``share_ties``,
+       which also skips ``spare_*``, and the tree's idle-buffer removal and the ECO split
+       skip spares by name.
+     - ``make spare-report`` on the trial's tree database and on the release run's final
+       database.
+   * - DR-17
+     - The 150 um coverage cannot be met in the regions first named. The south gaps hold
+       the scan ports and their buffers 189 um from channel B, and a pin zone read as a
+       whole gap leaves no legal site.
+     - Serious
+     - Gate groups stand in every region that ``floorplan_regions`` names, with a pin strip
+       of 20 um along the core edge.
+     - The spare report's coverage on the release run.
+   * - DR-18
+     - Spare flops scattered on the register tree break the tree and power budgets.
+       Coverage of every kind at 150 um needs 50 to 100 flop sites, each an isolated leaf,
+       against 31 tree cells of headroom; each flop's clock pin costs about 2.6 uW and each
+       leaf buffer about 17 uW.
+     - Serious
+     - Flops in groups of eight on leaves of their own, at least 12 groups, within 400 um of
+       every cell. A tree trial from run 18's placement gives the costs before the release
+       run.
+     - Trial t19 (``runs/19_spares.rst``): 15 flop groups, 1,366 tree cells and 859 hold
+       cells at the tree against run 18's 1,345 and 926.
+   * - DR-19
+     - A metal-only change could repair neither hold nor antennas, because the delay cells
+       and the antenna diode are on the don't-use list and the flow adds them only as new
+       cells.
+     - Minor
+     - Each gate group holds a delay cell and two diodes under a spare-only exception to
+       the don't-use list.
+     - The spare report lists them by group.
 
 
 2 Further cases
