@@ -200,6 +200,37 @@ Every flop of the kit has a reset pin, so a register without reset holds a tie c
 RESET_B. Synthesis gives each constant pin its own tie cell, and placement shares them in
 groups of eight, the kit's fanout limit.
 
+2.5 Spare cells
+---------------
+
+From release 1.4 each gate group of spares holds the cells in the following table, listed
+as ``SPARE`` in ``flow/tech.py`` and written to ``spare_cells.txt``. The spare flops are the
+scan twin of the design's flop, ``sg13g2_sdfrbpq_1``, in groups of eight.
+
+=========================  =======  =====  ==================================================
+Cell                       Kind     Count  Reason
+=========================  =======  =====  ==================================================
+``sg13g2_inv_2``           inv      1      inversion and polarity fixes, and a small driver
+``sg13g2_nand2_1``         nand2    1      general logic
+``sg13g2_nor2_1``          nor2     1      general logic
+``sg13g2_a21oi_1``         aoi21    1      AND-OR term in one stage
+``sg13g2_o21ai_1``         oai21    1      OR-AND term in one stage
+``sg13g2_xor2_1``          xor2     1      compare, parity and counter bits
+``sg13g2_xnor2_1``         xnor2    1      equality compare bits
+``sg13g2_mux2_1``          mux2     1      hold or load path of a register
+``sg13g2_buf_2``           buffer   1      repeater
+``sg13g2_buf_8``           drive    1      new branch of the reset or scan-enable tree
+``sg13g2_dlygate4sd3_1``   delay    1      hold repair (spare only)
+``sg13g2_antennanp``       antenna  2      antenna repair (spare only)
+=========================  =======  =====  ==================================================
+
+The delay cell and the diode stay on the don't-use list. ``SPARE_ONLY`` gives each a
+spare-only exception with its reason, and the generator fails on a spare cell that is on the
+don't-use list without one. The placement, guards and coverage rules are those of the
+VPD specification, section 6.5. The group places follow from the floorplan's regions, so
+another block keeps the reaches (135 um for gate groups, 385 um to a spare flop) and the
+strip and halo widths, and gets its own count.
+
 
 3 Layer RC
 ==========
@@ -541,6 +572,12 @@ following table.
      - ``make stage-margins`` after the block's first full run, with the seed committed as
        ``flow/stage_margins.txt``.
      - No margin below zero or below the loss measured on the block's own run.
+   * - Spare cells
+     - ``flow/spares.tcl`` with the stage scripts, on the block's own ``floorplan_regions``;
+       ``make spare-report`` on its final database.
+     - The naming from ``spare_``, by which every stage passes over the spares, the
+       spare-only exceptions, the supplies before ``dont_touch``, and the flops free until
+       the tree is built.
    * - Kit settings
      - Taken over with the stage scripts.
      - Tracks, fanout limit, fill without decap and the scan swap ahead of the grid,

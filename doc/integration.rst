@@ -418,3 +418,37 @@ The SDC files are resolved copies without comments. The commented sources, with 
 of every exception, are the mode files in ``constraints/``. The flow's technology set-up,
 cell lists, RC table and stage margins are handed over with the views, as the baseline for
 the chip's other SG13G2 blocks. They are described in the SG13G2 Flow Baseline.
+
+
+9 Spare cells and metal-only changes
+====================================
+
+From release 1.4 the block carries 91 groups of spare gates and 15 groups of eight spare
+flip-flops in its base layers, placed and fixed by the placement stage (specification,
+section 6.5). Every spare is named ``spare_gNNN_<kind>`` or ``spare_fNN_flop<k>``, with its
+group's tie cells ``spare_gNNN_tielo<k>``, ``spare_fNN_tielo<k>`` and ``spare_fNN_tiehi0``. The
+leaf buffer of each flop group is ``clkspare_fNN``. ``make spare-report`` lists every spare by
+kind, name and place, its tie-off and the coverage, from the final database.
+
+A functional change after release 1.4 is made in the metal layers alone, as a release of
+its own on this release's database, in outline as follows.
+
+1. Rebuild the final database and GDS from the release commit (``make gds``) and check
+   that ``8_final.odb`` and ``8_final.gds`` have the sha256 that the release record gives
+   (``make repeat-check`` shows that the final and GDS stages repeat byte for byte).
+2. Put any RTL or test change as a patch in ``eco/``, synthesize the patched RTL, and list
+   the changed registers' fan-in cones.
+3. In a script on ``8_final.odb``, pick for each new gate the nearest spare of its kind
+   from the spare report, disconnect its inputs from its group's tie net and connect them
+   and its output to the functional nets. A spare flop is already clocked and balanced on
+   its own leaf; it is taken off its ties, connected, and stitched into a scan chain.
+4. Route the changed nets incrementally (``global_route -start_incremental``, the edits,
+   ``odb::dbWire_destroy`` on each touched net, ``global_route -end_incremental``,
+   ``detailed_route``), with no placement step and no filler removal.
+5. Sign the change off under its own configuration with the same limits and a
+   ``[frozen]`` table that keeps placement, ports, pins and outline, so that only Metal1 to
+   Metal5 and Via1 to Via4 may differ from this release's GDS. Standard-cell fillers, the
+   spares' places, the power grid and every base layer stay as they are.
+
+Hold and antenna misses that the change brings are repaired with the group's delay cell and
+diodes, since no new cell can be placed.

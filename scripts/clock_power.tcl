@@ -631,6 +631,43 @@ dict for {label row} $register_rows {
     puts $handle [format "%-36s %6d %s" $label {*}[lreplace $row 1 1 [mw [lindex $row 1]]]]
 }
 puts $handle ""
+puts $handle "Spare cells' own power, mW"
+set spare_rows [dict create leaves {0 0.0} flops {0 0.0} leakage {0 0.0}]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] && ![string match clkspare_* $name]} {
+        continue
+    }
+    lassign [sta::instance_power [sta::find_instance $name] $scene] internal switching leakage total
+    if {[string match clkspare_* $name]} {
+        set key leaves
+        set value $total
+    } elseif {[[$inst getMaster] isSequential]} {
+        set key flops
+        set value [expr {$internal + $switching}]
+    } else {
+        set key leakage
+        set value 0.0
+    }
+    lassign [dict get $spare_rows $key] number sum
+    dict set spare_rows $key [list [expr {$number + 1}] [expr {$sum + $value}]]
+    if {$key ne "leaves"} {
+        lassign [dict get $spare_rows leakage] number sum
+        dict set spare_rows leakage [list [expr {$number + ($key eq "flops")}] [expr {$sum + $leakage}]]
+    }
+}
+set spare_total 0.0
+foreach {key label} {
+    leaves  "leaf buffers of the spare flops"
+    flops   "spare flops, clock pins and internal"
+    leakage "leakage of every spare and spare tie"
+} {
+    lassign [dict get $spare_rows $key] number sum
+    puts $handle [format "%-36s %6d %s" $label $number [mw $sum]]
+    set spare_total [expr {$spare_total + $sum}]
+}
+puts $handle [format "%-36s %6s %s" total "" [mw $spare_total]]
+puts $handle ""
 puts $handle "Gate output rate against core_clk, from the activity file"
 puts $handle [format "%-36s %6d" gates [llength $ratios]]
 puts $handle [format "%-36s %9.4f" minimum [lindex $ratios 0]]
