@@ -186,7 +186,7 @@ table.
      - Flops in groups of eight on leaves of their own, at least 12 groups, within 400 um of
        every cell. A tree trial from run 18's placement gives the costs before the release
        run.
-     - Trial t19 (``runs/19_spares.rst``): 15 flop groups, 1,366 tree cells and 859 hold
+     - Trial run 20a (``runs/20_release.rst``): 15 flop groups, 1,366 tree cells and 859 hold
        cells at the tree against run 18's 1,345 and 926.
    * - DR-19
      - A metal-only change could repair neither hold nor antennas, because the delay cells

@@ -179,7 +179,8 @@ puts "SRAM read data: [llength $read_buffers] buffers"
 # ------------------------------------------------------------------------------
 
 # The spares come after share_ties, which rebuilds every tie cell that it
-# finds, and their supplies are connected before they are kept from repair.
+# finds. They are placed on sites and fixed at once, and their supplies are
+# connected before they are kept from repair.
 # The flops stay free, because a kept flop on the clock net stops the tree
 # builder, and each stage that could touch them passes over them by name.
 set spares [insert_spares]
@@ -202,9 +203,6 @@ buffer_ports -inputs -outputs
 repair_design
 
 detailed_placement
-foreach cell $spares {
-    $cell setPlacementStatus FIRM
-}
 optimize_mirroring
 
 # ------------------------------------------------------------------------------

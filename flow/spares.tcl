@@ -7,8 +7,7 @@
 set ::spare_prefix      spare_
 set ::spare_halo        40.0
 set ::spare_strip       20.0
-set ::spare_margin      8.0
-set ::spare_gate_reach  135.0
+set ::spare_gate_reach  130.0
 set ::spare_flop_reach  385.0
 set ::spare_flop_groups 12
 set ::spare_flop_size   8
@@ -23,7 +22,7 @@ proc is_spare {inst} {
 
 # The part of each floorplan region in which cells can stand, off the SRAM
 # halos, and the part that a spare may take, also off the pin strip along the
-# core edge and a group's half width inside both: {cover legal} of each region.
+# core edge: {cover legal} of each region.
 proc spare_boxes {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -62,7 +61,7 @@ proc spare_boxes {} {
                 set on_sram [expr {$on_sram || $touch}]
             }
             set cover_inset [expr {$on_sram ? $::spare_halo : 0.0}]
-            set legal_inset [expr {$cover_inset + $::spare_margin + ($on_core ? $::spare_strip : 0.0)}]
+            set legal_inset [expr {$cover_inset + ($on_core ? $::spare_strip : 0.0)}]
             dict set cover $side [expr {$side in {west south} ? $edge + $cover_inset : $edge - $cover_inset}]
             dict set legal $side [expr {$side in {west south} ? $edge + $legal_inset : $edge - $legal_inset}]
         }
@@ -298,12 +297,9 @@ proc spare_ties {group pins tie} {
     return $cells
 }
 
-# Cells side by side in rows from the lower left, the block centred on x and
-# starting at row y
-proc spare_rows {cells x y width} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set row_height [[[lindex $cells 0] getMaster] getHeight]
+# Cells side by side in rows no wider than width, as lists of cells
+proc spare_layout {cells width} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set rows {}
     set current {}
     set used 0
@@ -318,21 +314,83 @@ proc spare_rows {cells x y width} {
         incr used $cell_width
     }
     lappend rows $current
-    set bottom [expr {int($y * $dbu)}]
-    foreach row $rows {
-        set row_width 0
-        foreach cell $row {
-            incr row_width [[$cell getMaster] getWidth]
+    return $rows
+}
+
+proc row_width {row} {
+    return [tcl::mathop::+ {*}[lmap cell $row {[$cell getMaster] getWidth}]]
+}
+
+# The rows' block goes on sites and rows, centred near x y inside the legal
+# box and clear of the spares placed so far, moved a row at a time up or down
+# where they overlap. The cells are fixed at once, so that the logic is
+# legalized around them and every spare stands exactly where it is planned.
+proc spare_place {rows x y legal} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    if {![info exists ::spare_row_orient]} {
+        set ::spare_row_orient [dict create]
+        foreach row [$block getRows] {
+            dict set ::spare_row_orient [lindex [$row getOrigin] 1] [$row getOrient]
         }
-        set left [expr {int($x * $dbu - $row_width / 2)}]
-        foreach cell $row {
-            $cell setLocation $left $bottom
-            $cell setPlacementStatus PLACED
-            incr left [[$cell getMaster] getWidth]
-        }
-        incr bottom $row_height
+        set ::spare_occupied {}
     }
-    return [expr {$bottom / double($dbu)}]
+
+    set width [tcl::mathfunc::max {*}[lmap row $rows {row_width $row}]]
+    set height [expr {[llength $rows] * $row_height}]
+    lassign [lmap value $legal {expr {int(round($value * $dbu))}}] x1 y1 x2 y2
+    set left [expr {int($x * $dbu) - $width / 2}]
+    set left [expr {min(max($left, $x1), $x2 - $width)}]
+    set left [expr {[$core xMin] + int(ceil(($left - [$core xMin]) / double($site_width))) * $site_width}]
+    if {$left + $width > $x2} {
+        set left [expr {$left - $site_width}]
+    }
+    set base [expr {int($y * $dbu) - $height / 2}]
+    set base [expr {min(max($base, $y1), $y2 - $height)}]
+    set base [expr {[$core yMin] + int(ceil(($base - [$core yMin]) / double($row_height))) * $row_height}]
+    if {$base + $height > $y2} {
+        set base [expr {$base - $row_height}]
+    }
+
+    set found 0
+    for {set step 0} {$step < 40 && !$found} {incr step} {
+        set shift [expr {($step % 2 ? 1 : -1) * (($step + 1) / 2) * $row_height}]
+        set bottom [expr {$base + $shift}]
+        if {$bottom < $y1 || $bottom + $height > $y2} {
+            continue
+        }
+        set found 1
+        foreach box $::spare_occupied {
+            lassign $box bx1 by1 bx2 by2
+            if {$left < $bx2 && $left + $width > $bx1 && $bottom < $by2 && $bottom + $height > $by1} {
+                set found 0
+                break
+            }
+        }
+    }
+    if {!$found} {
+        error "spares: no free place for a group of [llength $rows] rows near $x $y"
+    }
+    lappend ::spare_occupied [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
+
+    set row_bottom $bottom
+    foreach row $rows {
+        if {![dict exists $::spare_row_orient $row_bottom]} {
+            error "spares: no row at y [expr {$row_bottom / double($dbu)}]"
+        }
+        set cursor [expr {$left + ($width - [row_width $row]) / 2 / $site_width * $site_width}]
+        foreach cell $row {
+            $cell setOrient [dict get $::spare_row_orient $row_bottom]
+            $cell setLocation $cursor $row_bottom
+            $cell setPlacementStatus FIRM
+            incr cursor [[$cell getMaster] getWidth]
+        }
+        incr row_bottom $row_height
+    }
 }
 
 proc input_pins {inst} {
@@ -353,8 +411,8 @@ proc input_pins {inst} {
 # Gate groups of every kind in ::spare_gates, then flop groups of eight
 # sg13g2_sdfrbpq_1 with data, scan data and scan enable low and the reset
 # inactive, clocked from core_clk until the tree stage gives each group a leaf
-# of its own. Returns the new cells; the caller connects supplies, keeps the
-# gates and ties from repair and fixes all of them once legalized.
+# of its own. Returns the new cells, placed and fixed; the caller connects
+# supplies and keeps the gates and ties from repair.
 proc insert_spares {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -364,8 +422,8 @@ proc insert_spares {} {
     }
     set gate_places [spare_gate_places]
     set flop_places [spare_flop_places $gate_places]
+    set boxes [spare_boxes]
     set cells {}
-    set tops [dict create]
 
     set index 0
     foreach place $gate_places {
@@ -383,8 +441,7 @@ proc insert_spares {} {
             }
         }
         lappend members {*}[spare_ties $group $pins $::tie_low]
-        set height [expr {3 * [[[lindex $members 0] getMaster] getHeight] / double($dbu)}]
-        dict set tops [format "%.1f %.1f" $x $y] [spare_rows $members $x [expr {$y - $height / 2.0}] 16.0]
+        spare_place [spare_layout $members 16.0] $x $y [lindex [dict get $boxes $region] 1]
         lappend cells {*}$members
         incr index
     }
@@ -405,10 +462,8 @@ proc insert_spares {} {
         }
         lappend members {*}[spare_ties $group $low $::tie_low] {*}[spare_ties $group $high $::tie_high]
         lassign $place x y region columns
-        set key [format "%.1f %.1f" $x $y]
         set width [expr {$columns * [[$flop getMaster] getWidth] / double($dbu) + 8.0}]
-        set bottom [expr {[dict exists $tops $key] ? [dict get $tops $key] : $y}]
-        spare_rows $members $x $bottom $width
+        spare_place [spare_layout $members $width] $x $y [lindex [dict get $boxes $region] 1]
         lappend cells {*}$members
         incr index
     }
