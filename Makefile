@@ -313,6 +313,11 @@ hold-cells: $(SIGNOFF_OUT)/report.json
 views-timing: $(SIGNOFF_OUT)/report.json
 	SIGNOFF_OUT=$(SIGNOFF_OUT) $(TCLSH) scripts/views_timing.tcl
 
+# The spare cells of the final database against those of placement
+.PHONY: spare-report spare-report-cases
+spare-report:
+	DATABASE=$(FINAL_DB) REFERENCE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/spare_report.tcl
+
 # Each script must reject its bad input, and for the stated reason.
 RC_CASES       := $(RC_BUILD)/cases
 
@@ -333,6 +338,17 @@ rc-cases: $(FLOW_BUILD)/4_place.odb $(FINAL_DB)
 	$(call rc_case,margins_below_loss,MARGINS=tests/cases/stage_margins_below_loss.txt $(RC_ROAD) scripts/stage_margins_table.tcl,^FAIL  4_place .*margin of -0.500)
 	$(call rc_case,margins_other_run,STAGE_RESULTS=tests/cases/stage_margins_other_run SIGNOFF_OUT=tests/cases/signoff_open $(RC_ROAD) scripts/stage_margins_table.tcl,^FAIL  signoff .*was not made from)
 	$(call rc_case,implementation_no_tree,DATABASE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/implementation_report.tcl,^FAIL  tree .*holds no clock tree)
+
+# Each bad database is written from the final one by its script in tests/cases.
+spare_case      = DATABASE=$(FINAL_DB) OUT=$(RC_CASES)/$(1).odb $(RC_ROAD) tests/cases/$(1).tcl > $(RC_CASES)/$(1)_make.log 2>&1 || \
+                  { cat $(RC_CASES)/$(1)_make.log; exit 1; }
+
+spare-report-cases:
+	@mkdir -p $(RC_CASES)
+	@$(call spare_case,spare_group_removed)
+	$(call rc_case,spare_group_removed,DATABASE=$(RC_CASES)/spare_group_removed.odb REFERENCE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/spare_report.tcl,^FAIL  missing  *[1-9][0-9]* of [0-9]* spares of the reference missing)
+	@$(call spare_case,spare_output_loaded)
+	$(call rc_case,spare_output_loaded,DATABASE=$(RC_CASES)/spare_output_loaded.odb REFERENCE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/spare_report.tcl,^FAIL  outputs .*/Y is loaded on its output)
 
 # ------------------------------------------------------------------------------
 #  Kit Liberty
@@ -362,7 +378,7 @@ kit-liberty:
 SIGNOFF_STEPS  := $(SIGNOFF_BUILD)/steps
 SIGNOFF_CASES  := $(SIGNOFF_BUILD)/cases
 OWN_CHECKS     := kit-liberty check-scan check-four-state rc-correlation stage-margins implementation-report \
-                  clock-power hold-cells
+                  clock-power hold-cells spare-report
 TCLSH          ?= tclsh
 
 .PHONY: signoff-summary-case
@@ -383,6 +399,7 @@ signoff: gds views
 	$(call signoff_step,implementation-report,$(MAKE) implementation-report)
 	$(call signoff_step,clock-power,$(MAKE) clock-power)
 	$(call signoff_step,hold-cells,$(MAKE) hold-cells)
+	$(call signoff_step,spare-report,$(MAKE) spare-report)
 	@$(TCLSH) scripts/signoff_summary.tcl $(SIGNOFF_OUT) $(SIGNOFF_STEPS) $(OWN_CHECKS)
 
 # The summary must refuse a pass whose verdict is SIGNOFF OPEN, even with
@@ -393,7 +410,7 @@ signoff-summary-case:
 	    > $(SIGNOFF_CASES)/signoff_open.log 2>&1; then \
 	    echo "signoff_summary passed tests/cases/signoff_open (SIGNOFF OPEN)"; exit 1; fi
 	@grep -q '^signoff  .* OPEN  *SIGNOFF OPEN in tests/cases/signoff_open/report.json' $(SIGNOFF_CASES)/signoff_open.log && \
-	 grep -q 'not signed off, 1 of 9 steps short of PASS' $(SIGNOFF_CASES)/signoff_open.log || \
+	 grep -q 'not signed off, 1 of 10 steps short of PASS' $(SIGNOFF_CASES)/signoff_open.log || \
 	    { echo "signoff_summary failed tests/cases/signoff_open for another reason"; cat $(SIGNOFF_CASES)/signoff_open.log; exit 1; }
 	@echo "signoff_summary rejects tests/cases/signoff_open (SIGNOFF OPEN)"
 

@@ -75,7 +75,9 @@ proc start {name} {
     if {![file exists $::flow_build/tech/tech.tcl]} {
         stop setup "no $::flow_build/tech/tech.tcl (make tech)"
     }
-    source $::flow_build/tech/tech.tcl
+    if {[catch {source $::flow_build/tech/tech.tcl} message]} {
+        stop setup "cannot read $::flow_build/tech/tech.tcl: $message"
+    }
 }
 
 # ------------------------------------------------------------------------------
