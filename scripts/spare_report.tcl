@@ -68,6 +68,16 @@ load_database $database
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+foreach entry $::spare_gates {
+    lassign $entry kind master count
+    if {[llength $entry] != 3 || ![string is integer -strict $count] || $count < 1} {
+        stop setup "::spare_gates entry '$entry' is not {kind master count}"
+    }
+    if {[[ord::get_db] findMaster $master] eq "NULL"} {
+        stop setup "$database has no master $master for spare kind $kind"
+    }
+}
+
 set reference_db [odb::dbDatabase_create]
 if {[catch {odb::read_db $reference_db $reference} message] || [$reference_db getChip] eq "NULL"} {
     stop reference "cannot read $reference: $message"
@@ -221,7 +231,7 @@ dict for {inst_name spare} $spares {
             if {$net ne "NULL"} {
                 set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
                 if {$others > 0} {
-                    lappend output_faults "[pin_name $iterm] is loaded on its output (net [$net getName] with $others more pins)"
+                    lappend output_faults "[pin_name $iterm] is loaded on its output ([$net getName], [expr {$others == 1 ? "1 other pin" : "$others other pins"}])"
                 }
             }
             continue
@@ -673,11 +683,11 @@ foreach row $group_rows {
 
 puts $handle ""
 puts $handle "Flop groups, centre in um, loads of each tie, clock leaf and its input net"
-puts $handle [format "%-12s %-14s %8s %8s %6s %5s  %-9s %-16s %-14s %-24s %s" group region x y cells ties loads \
+puts $handle [format "%-12s %-14s %8s %8s %6s %5s  %-9s %-16s %-14s %-28s %s" group region x y cells ties loads \
     leaf master "input net" stages]
 foreach row $flop_rows {
     lassign $row group region x y count ties loads leaf master input stages
-    puts $handle [format "%-12s %-14s %8.1f %8.1f %6d %5d  %-9s %-16s %-14s %-24s %s" $group $region $x $y $count $ties \
+    puts $handle [format "%-12s %-14s %8.1f %8.1f %6d %5d  %-9s %-16s %-14s %-28s %s" $group $region $x $y $count $ties \
         $loads $leaf $master $input $stages]
 }
 puts $handle "Stages count the cells from the core_clk port to the leaf input."
