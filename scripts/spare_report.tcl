@@ -88,6 +88,10 @@ if {[catch {floorplan_regions} regions]} {
     stop regions $regions
 }
 
+proc plural {count noun} {
+    return "$count $noun[expr {$count == 1 ? "" : "s"}]"
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
@@ -231,7 +235,7 @@ dict for {inst_name spare} $spares {
             if {$net ne "NULL"} {
                 set others [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
                 if {$others > 0} {
-                    lappend output_faults "[pin_name $iterm] is loaded on its output ([$net getName], [expr {$others == 1 ? "1 other pin" : "$others other pins"}])"
+                    lappend output_faults "[pin_name $iterm] is loaded on its output ([$net getName], [plural $others "other pin"])"
                 }
             }
             continue
@@ -314,7 +318,7 @@ dict for {inst_name spare} $spares {
         lappend tie_faults "$inst_name has $loads loads, over $tie_fanout"
     }
     if {$outside ne {}} {
-        lappend tie_faults "$inst_name has [llength $outside] loads outside its group, such as [lrange $outside 0 2]"
+        lappend tie_faults "$inst_name has [plural [llength $outside] load] outside its group, such as [lrange $outside 0 2]"
     }
 }
 
@@ -356,7 +360,7 @@ foreach group $gate_groups {
         set inst_name ${prefix}${group}_$suffix
         lassign $entry kind master
         if {![dict exists $spares $inst_name]} {
-            lappend composition_faults "$group has no $suffix"
+            lappend composition_faults "${prefix}$group has no $suffix"
         } elseif {[[[lindex [dict get $spares $inst_name] 2] getMaster] getName] ne $master} {
             lappend composition_faults "$inst_name is not $master"
         }
@@ -400,7 +404,7 @@ foreach group $flop_groups {
     for {set copy 0} {$copy < $flop_size} {incr copy} {
         set inst_name ${prefix}${group}_flop$copy
         if {![dict exists $spares $inst_name]} {
-            lappend composition_faults "$group has no flop$copy"
+            lappend composition_faults "${prefix}$group has no flop$copy"
             continue
         }
         set inst [lindex [dict get $spares $inst_name] 2]
@@ -411,7 +415,7 @@ foreach group $flop_groups {
     }
     set count [llength [lsearch -all -index 1 [dict values [dict filter $spares key ${prefix}${group}_*]] flop]]
     if {$count != $flop_size} {
-        lappend composition_faults "$group holds $count flops, not $flop_size"
+        lappend composition_faults "${prefix}$group holds $count flops, not $flop_size"
     }
 
     # clock leaf
@@ -421,9 +425,9 @@ foreach group $flop_groups {
     set stages -
     set net [$block findNet clkspare_net_$group]
     if {![dict exists $leaves $group]} {
-        lappend leaf_faults "$group has no leaf $leaf_name"
+        lappend leaf_faults "${prefix}$group has no leaf $leaf_name"
     } elseif {$net eq "NULL"} {
-        lappend leaf_faults "$group has no net clkspare_net_$group"
+        lappend leaf_faults "${prefix}$group has no net clkspare_net_$group"
     } else {
         set leaf [dict get $leaves $group]
         set leaf_master [[$leaf getMaster] getName]
@@ -458,6 +462,7 @@ foreach group $flop_groups {
     lappend flop_rows [list ${prefix}$group [expr {$region eq "" ? "-" : $region}] $x $y [llength $members] \
         {*}[tie_column $group] $leaf_name $leaf_master $input_name $stages]
 }
+
 # Groups are numbered from zero, so a gap is a group lost
 foreach {letter digits found} [list g 3 $gate_groups f 2 $flop_groups] {
     set index 0
@@ -498,6 +503,7 @@ dict for {inst_name spare} $spares {
     lassign [centre $inst] x y
     set size [dict get $bin_size $kind]
     lappend bins($kind,[expr {int(floor($x / $size))}],[expr {int(floor($y / $size))}]) $x $y
+    set binned($kind) 1
 }
 
 proc ring_spares {kind column row ring} {
@@ -513,6 +519,9 @@ proc ring_spares {kind column row ring} {
 }
 
 proc nearest {kind x y} {
+    if {![info exists ::binned($kind)]} {
+        return Inf
+    }
     set size [dict get $::bin_size $kind]
     set column [expr {int(floor($x / $size))}]
     set row [expr {int(floor($y / $size))}]
@@ -546,7 +555,7 @@ set core [$block getCoreArea]
 set bin_rings [expr {int(ceil(max([$core xMax], [$core yMax]) / double($dbu) / $gate_limit)) + 1}]
 set reach [dict create]
 foreach kind [dict keys $bin_size] {
-    dict set reach $kind [list 0.0 - 0.0 0 0.0]
+    dict set reach $kind [list 0.0 - 0.0 0]
 }
 foreach inst $coverage_cells {
     lassign [centre $inst] x y
@@ -596,7 +605,8 @@ dict for {inst_name entry} $reference_spares {
     if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
         lappend moved "$inst_name ([join $location ,] $orient to [join [$inst getLocation] ,] [$inst getOrient])"
     }
-    if {[$inst getPlacementStatus] ne "FIXED"} {
+    # The database calls the DEF status FIXED by the names FIRM and LOCKED
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
         lappend loose "$inst_name [$inst getPlacementStatus]"
     }
 }
@@ -698,8 +708,13 @@ puts $handle [format "%-10s %6s %9s %8s %7s %9s  %s" kind spares largest mean li
 foreach kind [dict keys $bin_size] {
     lassign [dict get $reach $kind] largest cell sum beyond
     set count [llength [lsearch -all -index 1 [dict values $spares] $kind]]
+    set limit [expr {$kind eq "flop" ? $flop_limit : $gate_limit}]
+    if {$count == 0} {
+        puts $handle [format "%-10s %6d %9s %8s %7.0f %9d  %s" $kind 0 - - $limit $beyond -]
+        continue
+    }
     puts $handle [format "%-10s %6d %9.1f %8.1f %7.0f %9d  %s" $kind $count $largest \
-        [expr {$sum / [llength $coverage_cells]}] [expr {$kind eq "flop" ? $flop_limit : $gate_limit}] $beyond $cell]
+        [expr {$sum / [llength $coverage_cells]}] $limit $beyond $cell]
 }
 
 puts $handle ""
@@ -737,7 +752,7 @@ proc faults {faults} {
 }
 
 result names [expr {$unnamed eq {}}] [expr {$unnamed eq {} ? "every ${prefix}* cell is named as a gate, flop or tie"
-    : "[llength $unnamed] ${prefix}* cells fit no spare name, such as [lrange $unnamed 0 4]"}]
+    : "[plural [llength $unnamed] cell] named ${prefix}* fit no spare name, such as [lrange $unnamed 0 4]"}]
 result composition [expr {$composition_faults eq {}}] [expr {$composition_faults eq {}
     ? "[llength $gate_groups] gate groups of [dict size $gate_names] gates, [llength $flop_groups] flop groups of $flop_size flops"
     : [faults $composition_faults]}]
@@ -750,25 +765,37 @@ result outputs [expr {$output_faults eq {}}] [expr {$output_faults eq {}
     ? "$outputs_checked spare outputs unloaded" : [faults $output_faults]}]
 result ties [expr {$tie_faults eq {}}] [expr {$tie_faults eq {}
     ? "every tie loads 1 to $tie_fanout inputs of its own group" : [faults $tie_faults]}]
-result dont_touch [expr {$free eq {}}] "[llength $free] spare cells and tie nets not dont_touch[expr {$free eq {} ? "" : ", such as [lrange $free 0 2]"}]"
+result dont_touch [expr {$free eq {}}] [expr {$free eq {} ? "every spare cell and tie net is dont_touch"
+    : "[llength $free] spare cells and tie nets not dont_touch, such as [lrange $free 0 2]"}]
 
 set worst_kind ""
+set absent {}
 foreach kind $kinds {
-    if {$worst_kind eq "" || [lindex [dict get $reach $kind] 0] > [lindex [dict get $reach $worst_kind] 0]} {
+    if {![info exists binned($kind)]} {
+        lappend absent $kind
+    } elseif {$worst_kind eq "" || [lindex [dict get $reach $kind] 0] > [lindex [dict get $reach $worst_kind] 0]} {
         set worst_kind $kind
     }
 }
-lassign [dict get $reach $worst_kind] largest cell
-result gate_reach [expr {$largest <= $gate_limit}] \
-    [format "largest %.1f um (%s, at %s), limit %.0f um" $largest $worst_kind $cell $gate_limit]
-lassign [dict get $reach flop] largest cell
-result flop_reach [expr {$largest <= $flop_limit}] [format "largest %.1f um (at %s), limit %.0f um" $largest $cell $flop_limit]
+if {$absent ne {}} {
+    result gate_reach 0 "no spares of the kinds $absent"
+} else {
+    lassign [dict get $reach $worst_kind] largest cell
+    result gate_reach [expr {$largest <= $gate_limit}] \
+        [format "largest %.1f um (%s, at %s), limit %.0f um" $largest $worst_kind $cell $gate_limit]
+}
+if {![info exists binned(flop)]} {
+    result flop_reach 0 "no spare flops"
+} else {
+    lassign [dict get $reach flop] largest cell
+    result flop_reach [expr {$largest <= $flop_limit}] [format "largest %.1f um (at %s), limit %.0f um" $largest $cell $flop_limit]
+}
 
 result missing [expr {$missing eq {}}] "[llength $missing] of [dict size $reference_spares] spares of the reference missing[expr {$missing eq {} ? "" : ", such as [lrange $missing 0 2]"}]"
-result added [expr {$added eq {}}] "[llength $added] spares not in the reference[expr {$added eq {} ? "" : ", such as [lrange $added 0 2]"}]"
-result resized [expr {$resized eq {}}] "[llength $resized] spares resized[expr {$resized eq {} ? "" : ", such as [lindex $resized 0]"}]"
-result moved [expr {$moved eq {}}] "[llength $moved] spares moved or turned[expr {$moved eq {} ? "" : ", such as [lindex $moved 0]"}]"
-result fixed [expr {$loose eq {}}] "[llength $loose] spares not FIXED[expr {$loose eq {} ? "" : ", such as [lindex $loose 0]"}]"
-result keep_out [expr {$in_halo eq {} && $on_edge eq {}}] [format "%d spares within %.0f um of an SRAM, %d within %.0f um of the core edge" \
-    [llength $in_halo] $sram_halo [llength $on_edge] $core_strip]
+result added [expr {$added eq {}}] "[plural [llength $added] spare] not in the reference[expr {$added eq {} ? "" : ", such as [lrange $added 0 2]"}]"
+result resized [expr {$resized eq {}}] "[plural [llength $resized] spare] resized[expr {$resized eq {} ? "" : ", such as [lindex $resized 0]"}]"
+result moved [expr {$moved eq {}}] "[plural [llength $moved] spare] moved or turned[expr {$moved eq {} ? "" : ", such as [lindex $moved 0]"}]"
+result fixed [expr {$loose eq {}}] "[plural [llength $loose] spare] not FIXED[expr {$loose eq {} ? "" : ", such as [lindex $loose 0]"}]"
+result keep_out [expr {$in_halo eq {} && $on_edge eq {}}] [format "%s within %.0f um of an SRAM, %d within %.0f um of the core edge" \
+    [plural [llength $in_halo] spare] $sram_halo [llength $on_edge] $core_strip]
 verdict
