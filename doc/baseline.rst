@@ -228,7 +228,7 @@ The delay cell and the diode stay on the don't-use list. ``SPARE_ONLY`` gives ea
 spare-only exception with its reason, and the generator fails on a spare cell that is on the
 don't-use list without one. The placement, guards and coverage rules are those of the
 VPD specification, section 6.5. The group places follow from the floorplan's regions, so
-another block keeps the reaches (135 um for gate groups, 385 um to a spare flop) and the
+another block keeps the reaches (130 um for gate groups, 385 um to a spare flop) and the
 strip and halo widths, and gets its own count.
 
 

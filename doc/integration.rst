@@ -423,7 +423,7 @@ the chip's other SG13G2 blocks. They are described in the SG13G2 Flow Baseline.
 9 Spare cells and metal-only changes
 ====================================
 
-From release 1.4 the block carries 91 groups of spare gates and 15 groups of eight spare
+From release 1.4 the block carries 96 groups of spare gates and 15 groups of eight spare
 flip-flops in its base layers, placed and fixed by the placement stage (specification,
 section 6.5). Every spare is named ``spare_gNNN_<kind>`` or ``spare_fNN_flop<k>``, with its
 group's tie cells ``spare_gNNN_tielo<k>``, ``spare_fNN_tielo<k>`` and ``spare_fNN_tiehi0``. The

@@ -726,8 +726,10 @@ Signals are routed on Metal1 to Metal5.
 
 The block carries spare gates and flip-flops in its base layers, so that a functional
 change after release can be made in Metal1 to Metal5 and Via1 to Via4 alone. They are made
-by the placement stage after scan stitching and global placement, legalized with the first
-detailed placement and then fixed (status ``FIRM``, written as ``FIXED`` in DEF). Every
+by the placement stage after scan stitching and global placement. Each group is placed on
+sites and rows, clear of the other groups, and fixed at once (status ``FIRM``, written as
+``FIXED`` in DEF), so that the first detailed placement legalizes the logic around it and
+every spare stands where it was planned. Every
 spare, spare tie cell and spare tie net is named from ``spare_``, and each stage that could
 change them passes over that name.
 
@@ -755,7 +757,7 @@ The delay cell and the diode are on the don't-use list, because the flow adds th
 hold and antenna repair. A metal-only change can repair hold and antennas only with cells
 that are already placed, so both carry a spare-only exception (``SPARE_ONLY`` in
 ``flow/tech.py``), which lets ``flow/spares.tcl`` place them and no repair use them. A
-group's cells stand in three rows about 16 um wide, so each kind lies within about 15 um
+group's cells stand in three rows at most 16 um wide, so each kind lies within about 12 um
 of the group's place.
 
 The spare flip-flops are ``sg13g2_sdfrbpq_1``, the design's scan flop with asynchronous
@@ -779,10 +781,11 @@ functional net and no other group.
 The groups are spread over every region that ``floorplan_regions`` names: both channels and
 the gaps of the north, middle and south rows. In each region the part in which cells can
 stand is the region without the SRAM halos, and the part that a spare may take also
-leaves out a strip of 20 um along the core edge, where the pins and their buffers stand,
-and 8 um more for a group's half width. Gate groups stand on a lattice that leaves no point
-of the cells' part further than 135 um (Manhattan) from a group, which with the 15 um of a
-group's rows keeps every placed cell within 150 um of a spare of every kind. The lattice is
+leaves out a strip of 20 um along the core edge, where the pins and their buffers stand. A
+group is kept wholly inside that part. Gate groups stand on a lattice that leaves no point
+of the cells' part further than 130 um (Manhattan) from a group, which leaves about 8 um
+for a group's extent at an edge beyond the 12 um of its rows, so that every placed cell
+lies within 150 um of a spare of every kind. The lattice is
 the smaller of a plain grid and a staggered grid whose end rows lie on the edges and whose
 odd rows are shifted by half a pitch. Flop groups stand on such a lattice of the two
 channels for a reach of 385 um to the nearest flop of a group, and further groups are put
@@ -792,19 +795,19 @@ counts at the nearest place outside it. The limits are 150 um to a spare of each
 and 400 um to a spare flop.
 
 The count is set by the lattice and the floorplan, given in the following table for the
-floorplan of release 1.3 (91 gate groups) and the flop groups of run 19.
+floorplan of release 1.3 (96 gate groups) and the flop groups of run 20.
 
 ============================  ======  =========  ============
 Item                          Groups  Cells      Area um2
 ============================  ======  =========  ============
-gate spares                   91      1,183      13,374
+gate spares                   96      1,248      14,109
 flop spares                   15      120        7,620
-spare tie cells                       333        2,417
-total                                 1,636      23,411
+spare tie cells                       348        2,526
+total                                 1,716      24,255
 ============================  ======  =========  ============
 
-The spares and their ties take about 2.6% of the final standard-cell area, against a limit
-of 3%, and the spares alone number 1,303, against at least 1,000.
+The spares and their ties take about 2.7% of the final standard-cell area, against a limit
+of 3%, and the spares alone number 1,368, against at least 1,000.
 
 The flow guards the spares at each stage, as given in the following table.
 
@@ -814,7 +817,7 @@ Hazard                                          Guard
 ``global_connect`` passes over cells kept        supplies are connected before the gates and ties
 from repair                                      are made ``dont_touch`` (``flow/place.tcl``)
 ``share_ties`` rebuilds every tie cell           spares are made after it, and it skips ``spare_*``
-detailed placement at every stage                spares are ``FIRM`` once legalized
+detailed placement at every stage                spares are ``FIRM`` from the start
 a kept flop on the clock net stops the tree      spare flops stay free until the end of the tree
 builder                                          stage, then are made ``dont_touch``
 ``remove_idle_clock_buffers`` deletes any        it skips ``spare_*`` (the drive spare is an
