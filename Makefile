@@ -135,6 +135,8 @@ views: $(VIEWS)/$(TOP).sha256
 
 # Each session runs views.tcl on the final database for one corner (model,
 # SPEF and port timing), one mode (SDC) or the abstract (LEF, netlists, pins).
+# A corner session also reads its model as the chip does, with
+# model_reading.tcl in sessions of its own.
 # view_rule SESSION, OUTPUTS, EXTRA INPUTS
 define view_rule
 $(STAMPS)/views_$(1): $(FLOW_BUILD)/8_final.odb $(3)
@@ -147,7 +149,8 @@ $(2) &: $(STAMPS)/views_$(1)
 endef
 
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner),\
-    $(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_$(corner).port_timing.txt,)))
+    $(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef $(VIEWS)/$(TOP)_$(corner).port_timing.txt,\
+    $(FLOW_DIR)/model_reading.tcl)))
 $(foreach mode,$(VIEW_MODES),$(eval $(call view_rule,$(mode),$(VIEWS)/$(TOP)_$(mode).sdc,$(VIEW_SPEF))))
 $(eval $(call view_rule,abstract,$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).physical.v $(VIEWS)/$(TOP).pins,))
 

@@ -21,6 +21,18 @@ if {$view ni [concat $corners $modes abstract]} {
 #  Port timing
 # ------------------------------------------------------------------------------
 
+# Ports by interface
+set ::port_interfaces {
+    west     {in_*}
+    ring_in  {ring_in_*}
+    scan_in  {scan_in*}
+    mode     {scan_en test_mode}
+    reset    {core_rst_n ring_rst_n}
+    east     {out_*}
+    ring_out {ring_out_*}
+    scan_out {scan_out*}
+}
+
 # Timing groups of a written model, each a dict of pin, related, type and
 # tables {kind index values}.
 proc model_arcs {path} {
@@ -57,19 +69,6 @@ proc model_arcs {path} {
         lappend arcs $arc
     }
     return $arcs
-}
-
-# Value of a one-dimensional table at x, linear between points and beyond the
-# ends.
-proc table_value {index values x} {
-    if {[llength $values] == 1} {
-        return [lindex $values 0]
-    }
-    set last [expr {[llength $index] - 2}]
-    for {set point 0} {$point < $last && $x > [lindex $index $point+1]} {incr point} {}
-    lassign [lrange $index $point $point+1] x1 x2
-    lassign [lrange $values $point $point+1] y1 y2
-    return [expr {$y1 + ($y2 - $y1) * ($x - $x1) / ($x2 - $x1)}]
 }
 
 # One port's figure in the model's terms, from the block's worst path. Setup
@@ -110,41 +109,80 @@ proc block_figure {port clock check} {
     return [expr {$latency - $delay + $margin}]
 }
 
-# Model and block figures of every port arc, as {interface clock check} ->
-# list of {model block}. Output arcs are read at the SDC's load.
-proc port_figures {arcs interfaces} {
-    set figures [dict create]
-    foreach {interface patterns} $interfaces {
-        foreach port [get_ports $patterns] {
-            set name [get_full_name $port]
-            set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
-            foreach arc $arcs {
-                if {[dict get $arc pin] ne $name} {
-                    continue
-                }
-                switch -- [dict get $arc type] {
-                    setup_rising { set checks {setup} }
-                    hold_rising  { set checks {hold} }
-                    rising_edge  { set checks {max min} }
-                    default      { continue }
-                }
-                set values {}
-                foreach table [dict get $arc tables] {
-                    lassign $table kind index numbers
-                    if {$kind in {rise_constraint fall_constraint cell_rise cell_fall}} {
-                        lappend values [table_value $index $numbers $load]
-                    }
-                }
-                set clock [dict get $arc related]
-                foreach check $checks {
-                    set model [tcl::mathfunc::[expr {$check eq "min" ? "min" : "max"}] {*}$values]
-                    dict lappend figures [list $interface $clock $check] \
-                        [list $model [block_figure $name $clock $check]]
-                }
-            }
+# Figures of a model read as the chip reads it (flow/model_reading.tcl), as
+# {pin clock check} -> ns
+proc model_reading {model abstract constraints path} {
+    set ::env(CORNER)      $::corner
+    set ::env(MODEL)       $model
+    set ::env(ABSTRACT)    $abstract
+    set ::env(CONSTRAINTS) $constraints
+    set ::env(READING)     $path
+    exec [info nameofexecutable] -no_init -no_splash -exit -threads 1 -log [file rootname $path].log \
+        $::env(FLOW_DIR)/model_reading.tcl
+    set figures {}
+    set ended 0
+    set handle [open $path]
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "end"} {
+            set ended 1
+        } elseif {[regexp {^reading (\S+) (\S+) (\S+) (\S+)$} $line -> pin clock check value]} {
+            dict set figures [list $pin $clock $check] $value
+        } elseif {$line ne "" && ![string match "#*" $line]} {
+            error "unparsed line in $path: $line"
         }
     }
+    close $handle
+    if {!$ended || [dict size $figures] < 100} {
+        error "$path holds [dict size $figures] figures and [expr {$ended ? "" : "no "}]end"
+    }
     return $figures
+}
+
+# Adds an offset to the tables of each {pin related check} of a written
+# model, the constraints for setup and hold and the delays for late, and
+# puts a comment block in front of the library.
+proc rewrite_model {path header offsets} {
+    set handle [open $path]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set pin ""
+    set key ""
+    set kind ""
+    set changed 0
+    set kept {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set key ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set related ""
+            set key ""
+        } elseif {[regexp {related_pin : "([^"]+)"} $line -> related]} {
+        } elseif {[regexp {timing_type : (\w+)} $line -> type]} {
+            set checks {setup_rising setup hold_rising hold rising_edge late}
+            set key [expr {[dict exists $checks $type] ? [list $pin $related [dict get $checks $type]] : ""}]
+        } elseif {[regexp {^\s*(\w+)\(\w+\)\s*\{} $line -> kind]} {
+        } elseif {$key ne "" && [dict exists $offsets $key]
+                  && $kind in {rise_constraint fall_constraint cell_rise cell_fall}
+                  && [regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> before numbers after]} {
+            set shifted [lmap number [split [string map {" " ""} $numbers] ","] {
+                format %.5f [expr {$number + [dict get $offsets $key]}]
+            }]
+            set line "$before[join $shifted ", "]$after"
+            incr changed
+        }
+        lappend kept $line
+    }
+    if {$changed != 2 * [dict size $offsets]} {
+        error "$path: $changed tables shifted for [dict size $offsets] arcs"
+    }
+    set handle [open $path w]
+    puts $handle "/*"
+    foreach line $header {
+        puts $handle [string trimright " * $line"]
+    }
+    puts $handle " */"
+    puts -nonewline $handle [join $kept "\n"]
+    close $handle
 }
 
 # Insertion delay of each clock: the model's clock tree paths against the
@@ -187,14 +225,14 @@ proc clock_figures {arcs} {
     return $figures
 }
 
-# Worst of a list, empty entries aside: setup, hold and the clock insertion
-# at their largest, clock-to-output at both ends.
+# Worst of a list, empty entries aside: setup, hold, the late arrival and
+# the latest insertion at their largest, the early ones at their smallest.
 proc worst {check values} {
     set values [lsearch -all -inline -not -exact $values ""]
     if {$values eq {}} {
         return "-"
     }
-    set extreme [expr {$check in {min "insertion min"} ? "min" : "max"}]
+    set extreme [expr {$check in {early "insertion min"} ? "min" : "max"}]
     return [format %.3f [tcl::mathfunc::$extreme {*}$values]]
 }
 
@@ -217,16 +255,15 @@ if {$view in $corners} {
     read_corner_spef $nominal $corner $spef
     file delete $nominal
 
-    # write_timing_model counts a clock port's driving cell into every arc,
-    # and a data port's into that port's checks, while the chip times its own
-    # drivers. The SDC is read with set_driving_cell held back, and the
-    # drivers and derates are recorded for the block's own timing below.
+    # The SDC in full, its driving cells and derates recorded so that they
+    # can be taken off and put back
     set ::drivers {}
     set ::derates {}
     rename ::set_driving_cell  ::views_set_driving_cell
     rename ::set_timing_derate ::views_set_timing_derate
     proc ::set_driving_cell {args} {
         lappend ::drivers $args
+        ::views_set_driving_cell {*}$args
     }
     proc ::set_timing_derate {args} {
         lappend ::derates $args
@@ -248,64 +285,180 @@ if {$view in $corners} {
 
     # A load set after the parasitics is timed wrongly until they are read again.
     read_spef $spef
+
+    # The chip's reading of the model takes the clocks, drivers and loads
+    # from the SDC as written here, and the pins from an abstract.
+    set reading $::build/reading/$corner
+    file mkdir $reading
+    write_sdc -no_timestamp $reading/conditions.sdc
+    write_abstract_lef $reading/$top.lef
+
+    # --------------------------------------------------------------------------
+    #  Input transitions
+    # --------------------------------------------------------------------------
+
+    # write_timing_model counts a driving cell's delay into the arcs of its
+    # port, and a clock port's into every arc, while the chip times its own
+    # drivers. Each input keeps the transition that its driving cell gives and
+    # loses the cell. OpenSTA has no command that removes a driving cell, and
+    # with a null cell the port takes its set_input_transition.
+    set transitions {}
+    foreach port [all_inputs] {
+        foreach edge {rise fall} {
+            foreach side {max min} {
+                dict set transitions [get_full_name $port] $edge $side [get_property $port slew_${side}_$edge]
+            }
+        }
+    }
+    set every_edge [sta::parse_rise_fall_flags {}]
+    set every_side [sta::parse_min_max_all_flags {}]
+    dict for {name edges} $transitions {
+        set port [get_ports $name]
+        sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL $every_edge $every_side
+        dict for {edge sides} $edges {
+            dict for {side slew} $sides {
+                set_input_transition -$edge -$side $slew $port
+            }
+        }
+    }
+    read_spef $spef
+    foreach name {core_clk ring_clk} {
+        set slew [dict get $transitions $name rise max]
+        if {$slew < 0.01 || abs([get_property [get_ports $name] slew_max_rise] - $slew) > 0.0005} {
+            error "$name is not at its driving cell's transition ($slew ns)"
+        }
+    }
+
+    # --------------------------------------------------------------------------
+    #  Timing model
+    # --------------------------------------------------------------------------
+
+    # write_timing_model leaves the derate out.
     set library $views/${top}_$corner.lib
     write_timing_model -library_name ${top}_$corner -cell_name $top $library
+    set arcs [model_arcs $library]
+    if {[llength $arcs] < 50} {
+        error "$library holds only [llength $arcs] timing groups"
+    }
+
+    # Insertion delays at the pin, nominal as the model's clock tree paths are
+    unset_timing_derate
+    set pin_clocks [clock_figures $arcs]
+    foreach derate $::derates {
+        set_timing_derate {*}$derate
+    }
+
+    # The block with its SDC in full is the reference for every arc
+    foreach driver $::drivers {
+        set_driving_cell {*}$driver
+    }
+    read_spef $spef
+    set block_clocks [clock_figures $arcs]
+    set written [model_reading $library $reading/$top.lef $reading/conditions.sdc $reading/written.txt]
+    set block {}
+    dict for {key value} $written {
+        lassign $key pin clock check
+        dict set block $key [block_figure $pin $clock [dict get {setup setup hold hold late max early min} $check]]
+    }
+
+    # The chip's cell-delay derate does not reach a check, and a driver into
+    # a pin capacitance is not a driver into the block's own input net: on
+    # the clock pins, whose nets are mostly wire, the chip's driver reads up
+    # to 0.03 ns slower. Each setup, hold and clock-to-output arc is moved by
+    # what the chip's reading of it misses, the clock-to-output tables at
+    # the nominal scale that the chip derates.
+    set late_derate ""
+    foreach derate $::derates {
+        if {[lsearch -exact $derate -late] >= 0} {
+            set late_derate [lindex [lsearch -all -inline -regexp $derate {^[0-9.]+$}] 0]
+        }
+    }
+    if {$late_derate eq ""} {
+        error "$::env(SDC_FILE) sets no late derate"
+    }
+    set offsets {}
+    dict for {key value} $written {
+        lassign $key pin clock check
+        if {$check eq "early" || [dict get $block $key] eq ""} {
+            continue
+        }
+        set offset [expr {[dict get $block $key] - $value}]
+        dict set offsets $key [expr {$check eq "late" ? $offset / $late_derate : $offset}]
+    }
+
+    # Conditions of the arcs
+    set data_slews {}
+    dict for {name edges} $transitions {
+        if {$name ni {core_clk ring_clk}} {
+            lappend data_slews [dict get $edges rise max] [dict get $edges fall max]
+        }
+    }
+    set header [list \
+        "[file tail $library]    timing model of $top, $corner corner" \
+        "" \
+        "Written from [file tail $database] with [file tail $spef], the block's own extraction," \
+        "and the kit's Liberty of the corner." \
+        "" \
+        [format "%-20s %s" "Drivers" "sg13g2_buf_8 at core_clk and ring_clk, sg13g2_buf_4 at every other input"] \
+        [format "%-20s %s" "Input transition" [format "core_clk %.3f ns, ring_clk %.3f ns, other inputs %.3f to %.3f ns" \
+            [dict get $transitions core_clk rise max] [dict get $transitions ring_clk rise max] \
+            [tcl::mathfunc::min {*}$data_slews] [tcl::mathfunc::max {*}$data_slews]]] \
+        [format "%-20s %s" "Clocks" "propagated, arcs counted from the clock pin"] \
+        [format "%-20s %s" "Setup and hold" "with the block's 5% OCV derate, 0.95 early and 1.05 late"] \
+        [format "%-20s %s" "Clock to output" "nominal, over the load at the output pin, latest path"] \
+        [format "%-20s %s" "Clock tree paths" "nominal, from the clock pin at its transition"] \
+        "" \
+        "The setup, hold and clock-to-output arcs give the block's own timing under its SDC" \
+        "when the chip drives the pins with these cells, times the drivers into the pin" \
+        "capacitances of this model, and derates the delay arcs with its own 5% OCV, as for" \
+        "any cell. The chip sets no check derate on this cell."]
+    rewrite_model $library $header $offsets
+    set arcs [model_arcs $library]
+    set final [model_reading $library $reading/$top.lef $reading/conditions.sdc $reading/final.txt]
 
     # --------------------------------------------------------------------------
     #  Port timing, model against the block
     # --------------------------------------------------------------------------
 
-    set arcs [model_arcs $library]
-    if {[llength $arcs] < 50} {
-        error "$library holds only [llength $arcs] timing groups"
+    set interfaces {}
+    foreach {name patterns} $::port_interfaces {
+        foreach port [get_ports $patterns] {
+            dict set interfaces [get_full_name $port] $name
+        }
     }
-    set interfaces {
-        west     {in_*}
-        ring_in  {ring_in_*}
-        scan_in  {scan_in*}
-        mode     {scan_en test_mode}
-        reset    {core_rst_n ring_rst_n}
-        east     {out_*}
-        ring_out {ring_out_*}
-        scan_out {scan_out*}
+    set groups {}
+    dict for {key value} $final {
+        lassign $key pin clock check
+        dict lappend groups [list [dict get $interfaces $pin] $clock $check] \
+            [list [dict get $written $key] $value [dict get $block $key] \
+                [expr {[dict exists $offsets $key] ? [dict get $offsets $key] : ""}]]
     }
-
-    # First as the model was written, without drivers and derates, then with
-    # the block's own constraints in full.
-    unset_timing_derate
-    set plain [dict merge [port_figures $arcs $interfaces] [clock_figures $arcs]]
-
-    foreach derate $::derates {
-        set_timing_derate {*}$derate
+    dict for {key rows} $pin_clocks {
+        lassign [lindex $rows 0] model pin
+        dict set groups $key [list [list $model $pin [lindex [dict get $block_clocks $key] 0 1] ""]]
     }
-    foreach driver $::drivers {
-        set_driving_cell {*}$driver
-    }
-    read_spef $spef
-    set full [dict merge [port_figures $arcs $interfaces] [clock_figures $arcs]]
 
     set table $views/${top}_$corner.port_timing.txt
     set handle [open $table w]
-    puts $handle "# $database: model, the Liberty model ${top}_CORNER.lib; plain, the block as the model is written; block, with\
-        the drivers and derates of [file tail $::env(SDC_FILE)]; ns"
-    puts $handle [format "%-6s %-9s %-9s %-14s %5s %8s %8s %8s %10s" \
-        corner interface clock check arcs model plain block difference]
-    dict for {key pairs} $plain {
+    puts $handle "# $database: written, the model as write_timing_model gives it, and model, as shipped, both read as\
+        the chip reads them; block, the block under [file tail $::env(SDC_FILE)]; offset, added to the arcs;\
+        clock rows: the model's clock tree path, the block's latency at the pin's transition without derate, and\
+        the block's under the SDC; ns"
+    puts $handle [format "%-6s %-9s %-9s %-14s %5s %8s %8s %8s %10s %8s" \
+        corner interface clock check arcs written model block difference offset]
+    dict for {key rows} $groups {
         lassign $key interface clock check
-        set model [worst $check [lmap pair $pairs {lindex $pair 0}]]
-        set bare  [worst $check [lmap pair $pairs {lindex $pair 1}]]
-        set own   [worst $check [lmap pair [dict get $full $key] {lindex $pair 1}]]
+        set columns {}
+        foreach column {0 1 2 3} {
+            lappend columns [worst $check [lmap row $rows {lindex $row $column}]]
+        }
+        lassign $columns written model block offset
         set difference "-"
-        if {$model ne "-" && $own ne "-"} {
-            set difference [format %.3f [expr {$own - $model}]]
+        if {$interface ne "clocks" && $model ne "-" && $block ne "-"} {
+            set difference [format %.3f [expr {$model - $block}]]
         }
-        switch -- $check {
-            max     { set label "clock-out max" }
-            min     { set label "clock-out min" }
-            default { set label $check }
-        }
-        puts $handle [format "%-6s %-9s %-9s %-14s %5d %8s %8s %8s %10s" $corner $interface $clock $label \
-            [llength $pairs] $model $bare $own $difference]
+        puts $handle [format "%-6s %-9s %-9s %-14s %5d %8s %8s %8s %10s %8s" $corner $interface $clock $check \
+            [llength $rows] $written $model $block $difference $offset]
     }
     close $handle
     puts [exec cat $table]
