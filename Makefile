@@ -306,6 +306,24 @@ hold-cells: $(SIGNOFF_OUT)/report.json
 views-timing: $(SIGNOFF_OUT)/report.json
 	SIGNOFF_OUT=$(SIGNOFF_OUT) $(TCLSH) scripts/views_timing.tcl
 
+# The Liberty check must reject a slow model whose out_valid arc is 0.1 ns
+# late.
+VIEWS_CASES    := build/views_timing_cases
+LATE_MODEL     := $(VIEWS_CASES)/models/$(TOP)_slow.lib
+
+.PHONY: views-timing-case
+views-timing-case: $(SIGNOFF_OUT)/report.json $(VIEWS)/$(TOP)_slow.lib tests/cases/liberty_out_valid_late.awk
+	@rm -rf $(VIEWS_CASES) && mkdir -p $(dir $(LATE_MODEL))
+	@awk -f tests/cases/liberty_out_valid_late.awk $(VIEWS)/$(TOP)_slow.lib > $(LATE_MODEL)
+	@if [ "$$(diff $(VIEWS)/$(TOP)_slow.lib $(LATE_MODEL) | grep -c '^>')" != 2 ]; then \
+	    echo "tests/cases/liberty_out_valid_late.awk no longer shifts the two out_valid tables"; exit 1; fi
+	@if SIGNOFF_OUT=$(SIGNOFF_OUT) MODELS=$(dir $(LATE_MODEL)) VIEWS_TIMING=$(VIEWS_CASES)/results \
+	    VIEWS_CORNERS=slow VIEWS_MODES=func $(TCLSH) scripts/views_timing.tcl > $(VIEWS_CASES)/out_valid_late.log 2>&1; then \
+	    echo "views-timing passed a block Liberty with out_valid 0.1 ns late"; exit 1; fi
+	@grep -q '^FAIL  liberty      func slow out_\* late  *+[0-9.]* ps at out_valid,' $(VIEWS_CASES)/out_valid_late.log || \
+	    { echo "views-timing failed the late out_valid for another reason"; cat $(VIEWS_CASES)/out_valid_late.log; exit 1; }
+	@echo "views-timing rejects a block Liberty with out_valid 0.1 ns late"
+
 # Each script must reject its bad input, and for the stated reason.
 RC_CASES       := $(RC_BUILD)/cases
 

@@ -16,10 +16,12 @@ proc stop {item detail} {
 
 set flow_build  [setting FLOW_BUILD build/flow]
 set views       [setting VIEWS $flow_build/views]
+set models      [setting MODELS $views]
 set signoff_out [setting SIGNOFF_OUT build/signoff/vpd]
 set results     [setting VIEWS_TIMING build/views_timing]
 set top         [setting TOP vpd]
-set corners     {slow typ fast}
+set corners     [setting VIEWS_CORNERS {slow typ fast}]
+set modes       [setting VIEWS_MODES {func shift}]
 
 # ------------------------------------------------------------------------------
 #  Sessions
@@ -27,22 +29,42 @@ set corners     {slow typ fast}
 
 # Run from tclsh, the script starts the OpenROAD sessions and then writes the
 # comparison. Every session holds one corner only, because with several
-# loaded the fast view takes slow delays. For each corner one session times
-# the views, and one measures the clock at sign-off's reference registers.
+# loaded the fast view takes slow delays. For each corner and mode one
+# session times the views and one measures the clock at sign-off's reference
+# registers, and for each corner flow/model_reading.tcl times the block
+# Liberty as the chip reads it.
 if {[info commands ::read_liberty] eq ""} {
     file mkdir $results
+    set reading [file join [file dirname [info script]] .. flow model_reading.tcl]
     foreach corner $corners {
-        foreach session {views signoff} {
-            set ::env(VIEWS_CORNER)  $corner
-            set ::env(VIEWS_SESSION) $session
-            set log $results/views_timing_${session}_$corner.log
-            if {[catch {exec [setting OPENROAD openroad] -no_init -no_splash -exit -threads [setting THREADS 2] \
-                    -log $log [info script] >@ stdout 2>@ stderr}]} {
-                stop session "the $session session of $corner failed (log $log)"
+        foreach mode $modes {
+            foreach session {views signoff} {
+                set ::env(VIEWS_SESSION) $session
+                set ::env(VIEWS_CORNER)  $corner
+                set ::env(VIEWS_MODE)    $mode
+                set log $results/views_timing_${session}_${mode}_$corner.log
+                if {[catch {exec [setting OPENROAD openroad] -no_init -no_splash -exit -threads [setting THREADS 2] \
+                        -log $log [info script] >@ stdout 2>@ stderr}]} {
+                    stop session "the $session session of $corner $mode failed (log $log)"
+                }
             }
+        }
+        set ::env(CORNER)      $corner
+        set ::env(MODEL)       $models/${top}_$corner.lib
+        set ::env(ABSTRACT)    $views/$top.lef
+        set ::env(CONSTRAINTS) $views/${top}_func.sdc
+        set ::env(READING)     $results/views_liberty_$corner.txt
+        set ::env(FLOW_BUILD)  $flow_build
+        set log $results/views_timing_liberty_$corner.log
+        file delete $::env(READING)
+        if {[catch {exec [setting OPENROAD openroad] -no_init -no_splash -exit -threads 1 -log $log $reading \
+                >@ stdout 2>@ stderr}]} {
+            stop liberty "the reading of $::env(MODEL) failed (log $log)"
         }
     }
     set compare [file join [file dirname [info script]] doc views_compare.py]
+    set ::env(VIEWS_CORNERS) $corners
+    set ::env(VIEWS_MODES)   $modes
     if {[catch {exec [setting PYTHON python3] $compare $views $signoff_out $results >@ stdout 2>@ stderr}]} {
         stop compare "$compare failed"
     }
@@ -50,12 +72,20 @@ if {[info commands ::read_liberty] eq ""} {
 }
 
 set corner [setting VIEWS_CORNER ""]
-if {$corner ni $corners} {
-    stop corner "VIEWS_CORNER is '$corner', not one of $corners"
+if {$corner ni {slow typ fast}} {
+    stop corner "VIEWS_CORNER is '$corner', not one of slow typ fast"
 }
-set record [lindex [glob -nocomplain $signoff_out/timing/func/${corner}_*/sta.tsv] 0]
+set session [setting VIEWS_SESSION views]
+if {$session ni {views signoff}} {
+    stop session "VIEWS_SESSION is '$session', not views or signoff"
+}
+set mode [setting VIEWS_MODE ""]
+if {$mode ni {func shift}} {
+    stop mode "VIEWS_MODE is '$mode', not func or shift"
+}
+set record [lindex [glob -nocomplain $signoff_out/timing/$mode/${corner}_*/sta.tsv] 0]
 if {$record eq ""} {
-    stop signoff "no $corner corner in $signoff_out/timing/func"
+    stop signoff "no $corner corner in $signoff_out/timing/$mode"
 }
 file mkdir $results
 
@@ -69,10 +99,6 @@ file mkdir $results
 # with sign-off's own Liberty, database, parasitics and constraints of the
 # corner, as its timing script names them, and the midpoint must come out as
 # recorded.
-set session [setting VIEWS_SESSION views]
-if {$session ni {views signoff}} {
-    stop session "VIEWS_SESSION is '$session', not views or signoff"
-}
 if {$session eq "signoff"} {
 
     # Sign-off's own files of the corner
@@ -148,13 +174,13 @@ if {$session eq "signoff"} {
         stop signoff "$record names [llength $rows] reference registers, not one for each clock"
     }
 
-    set path $results/views_reference_$corner.txt
+    set path $results/views_reference_${mode}_$corner.txt
     set handle [open $path w]
-    puts $handle "# $corner corner: early, late and recorded mean arrival at sign-off's reference registers; ns"
+    puts $handle "# $corner corner, $mode mode: early, late and recorded mean arrival at sign-off's reference registers; ns"
     puts $handle [join $rows "\n"]
     puts $handle "end"
     close $handle
-    puts "views_timing: $corner reference arrivals in $path"
+    puts "views_timing: $corner $mode reference arrivals in $path"
     exit 0
 }
 
@@ -169,9 +195,8 @@ source $flow_build/tech/tech.tcl
 
 set netlist     $views/$top.v
 set parasitics  $views/${top}_$corner.spef
-set constraints $views/${top}_func.sdc
-set model       $views/${top}_$corner.lib
-foreach path [list $netlist $parasitics $constraints $model $::cell_lib($corner) $::sram_lib($corner)] {
+set constraints $views/${top}_$mode.sdc
+foreach path [list $netlist $parasitics $constraints $::cell_lib($corner) $::sram_lib($corner)] {
     if {![file exists $path]} {
         stop views "no $path"
     }
@@ -363,9 +388,9 @@ set listed [listed_figures]
 # ------------------------------------------------------------------------------
 
 # Output loads, then every port and check
-set path $results/views_timing_$corner.txt
+set path $results/views_timing_${mode}_$corner.txt
 set handle [open $path w]
-puts $handle "# $corner corner: kit Liberty, $netlist, $parasitics, $constraints; ns and pF"
+puts $handle "# $corner corner, $mode mode: kit Liberty, $netlist, $parasitics, $constraints; ns and pF"
 puts $handle "# port rows: plain (no derate, no driver), derated, block (the SDC in full), listed (paths that sign-off lists)"
 dict for {name entry} $::ports {
     lassign $entry interface port direction
@@ -391,4 +416,4 @@ dict for {name entry} $::ports {
 }
 puts $handle "end"
 close $handle
-puts "views_timing: $corner figures of [dict size $::ports] ports in $path"
+puts "views_timing: $corner $mode figures of [dict size $::ports] ports in $path"

@@ -5,21 +5,36 @@
 #
 # usage: views_compare.py VIEWS SIGNOFF_OUT RESULTS
 #
-# RESULTS holds views_timing_CORNER.txt and views_reference_CORNER.txt of
-# scripts/views_timing.tcl for every corner. The table goes to
-# RESULTS/views_timing.txt and to the terminal.
+# RESULTS holds views_timing_MODE_CORNER.txt, views_reference_MODE_CORNER.txt
+# and views_liberty_CORNER.txt of scripts/views_timing.tcl for every mode and
+# corner. The tables go to RESULTS/views_timing.txt and to the terminal, and
+# the script fails when the block Liberty is off sign-off by more than LIMIT
+# at an interface that is not a known residual.
 
 import glob
 import os
-import re
 import sys
 
-CORNERS = ("slow", "typ", "fast")
+CORNERS = tuple(os.environ.get("VIEWS_CORNERS", "slow typ fast").split())
+MODES = tuple(os.environ.get("VIEWS_MODES", "func shift").split())
 INTERFACES = ("in_*", "out_*", "ring_in_*", "ring_out_*", "scan_*")
+CHECKS = ("setup", "hold", "late", "early")
 TOP = os.environ.get("TOP", "vpd")
 
 # Two figures of one path are taken as the same within this, in ns.
 SAME = 0.0005
+
+# Largest difference of the block Liberty from sign-off, in ns
+LIMIT = 0.050
+
+# Known residuals of the block Liberty, by interface and check, each with
+# its measured cause. A residual passes only while the Liberty stays within
+# LIMIT of the views at the same port, so that the views' own difference
+# from sign-off is all that remains.
+KNOWN = {
+    ("ring_in_*", "setup"): "the kit's Liberty, from which the model is written, gives the ring input's gate chain"
+                            " 5 to 7% more delay than sign-off's Liberty at slow",
+}
 
 
 def fail(detail):
@@ -90,112 +105,15 @@ def read_arrivals(path):
     return arrivals
 
 
-# ----------------------------------------------------------------------------
-#  Liberty model
-# ----------------------------------------------------------------------------
-
-GROUP = re.compile(r'^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{\s*$')
-COMPLEX = re.compile(r'^\s*(\w+)\s*\((.*)\)\s*;\s*$')
-
-# The model writer leaves the semicolon off the cell's area, which Liberty
-# readers accept.
-SIMPLE = re.compile(r'^\s*(\w+)\s*:\s*"?([^";]*?)"?\s*;?\s*$')
-
-TABLES = ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall", "rise_transition", "fall_transition")
-
-
-def floats(text, where):
-    return [number(item, where) for item in text.strip('"').split(",")]
-
-
-def read_model(path):
-    if not os.path.exists(path):
-        fail("no model %s" % path)
-    templates, arcs = {}, {}
-    stack = [("file", None)]
-    pin = None
-    with open(path) as handle:
-        for count, line in enumerate(handle, 1):
-            where = "%s line %d" % (path, count)
-            if not line.strip():
-                continue
-            group, complex_, simple = GROUP.match(line), COMPLEX.match(line), SIMPLE.match(line)
-            kind, item = stack[-1]
-            if group:
-                name, argument = group.groups()
-                if name == "pin":
-                    pin = argument
-                    stack.append((name, None))
-                elif name == "lu_table_template":
-                    stack.append((name, templates.setdefault(argument, {})))
-                elif name == "timing":
-                    arc = {"related": None, "type": None, "tables": {}}
-                    arcs.setdefault(pin, []).append(arc)
-                    stack.append((name, arc))
-                elif kind == "timing" and name in TABLES:
-                    item["tables"][name] = {"template": argument}
-                    stack.append((name, item["tables"][name]))
-                elif kind == "timing":
-                    fail("unknown table %s in %s" % (name, where))
-                else:
-                    stack.append((name, None))
-            elif complex_:
-                name, value = complex_.groups()
-                if item is not None and name in ("index_1", "values"):
-                    item[name] = floats(value, where)
-                elif item is not None and name.startswith("index_"):
-                    fail("table of two variables in %s" % where)
-            elif simple:
-                name, value = simple.groups()
-                if kind == "timing" and name in ("related_pin", "timing_type"):
-                    item["related" if name == "related_pin" else "type"] = value
-                elif kind == "lu_table_template" and name.startswith("variable_"):
-                    item[name] = value
-            elif line.strip() == "}" and len(stack) > 1:
-                stack.pop()
-            else:
-                fail("unparsed line in %s: %s" % (where, line.rstrip()))
-    if len(stack) > 1:
-        fail("%s ends inside %s" % (path, stack[-1][0]))
-    for pin_arcs in arcs.values():
-        for arc in pin_arcs:
-            for table in arc["tables"].values():
-                template = templates.get(table["template"], {})
-                table.setdefault("index_1", template.get("index_1", []))
-                table["variable"] = template.get("variable_1")
-    return arcs
-
-
-# Table lookup as the timer does it: linear between points and beyond the
-# ends.
-def lookup(table, x):
-    values = table["values"]
-    if len(values) == 1:
-        return values[0]
-    if table["variable"] != "total_output_net_capacitance":
-        fail("table on %s, not on the output load" % table["variable"])
-    index = table["index_1"]
-    if len(index) != len(values):
-        fail("table of %d values on %d points" % (len(values), len(index)))
-    point = 0
-    while point < len(index) - 2 and x > index[point + 1]:
-        point += 1
-    x1, x2 = index[point], index[point + 1]
-    y1, y2 = values[point], values[point + 1]
-    return y1 + (y2 - y1) * (x - x1) / (x2 - x1)
-
-
-def model_figure(arcs, port, clock, check, load, path):
-    kind = {"setup": "setup_rising", "hold": "hold_rising", "late": "rising_edge", "early": "rising_edge"}[check]
-    found = [arc for arc in arcs.get(port, []) if arc["type"] == kind and arc["related"] == clock]
-    if len(found) != 1:
-        fail("%s has %d %s arcs of %s to %s" % (path, len(found), kind, port, clock))
-    names = ("rise_constraint", "fall_constraint") if check in ("setup", "hold") else ("cell_rise", "cell_fall")
-    tables = [found[0]["tables"][name] for name in names if name in found[0]["tables"]]
-    if not tables:
-        fail("%s has no %s table of %s" % (path, " or ".join(names), port))
-    values = [lookup(table, load) for table in tables]
-    return min(values) if check == "early" else max(values)
+def read_reading(path):
+    figures = {}
+    for where, fields, line in read_rows(path):
+        if fields[0] != "reading" or len(fields) != 5 or fields[3] not in CHECKS:
+            fail("unparsed line in %s: %s" % (where, line))
+        figures[(fields[1], fields[3])] = (fields[2], number(fields[4], where))
+    if not figures:
+        fail("%s holds no figures" % path)
+    return figures
 
 
 # ----------------------------------------------------------------------------
@@ -209,10 +127,10 @@ KINDS = {"call", "cell", "cell_arc", "clock", "derived", "diode", "end", "includ
 DELAY_FLAGS = {"-min", "-max", "-add_delay"}
 
 
-def read_record(signoff_out, corner):
-    found = glob.glob(os.path.join(signoff_out, "timing", "func", corner + "_*", "sta.tsv"))
+def read_record(signoff_out, mode, corner):
+    found = glob.glob(os.path.join(signoff_out, "timing", mode, corner + "_*", "sta.tsv"))
     if len(found) != 1:
-        fail("%d %s corners in %s/timing/func" % (len(found), corner, signoff_out))
+        fail("%d %s corners in %s/timing/%s" % (len(found), corner, signoff_out, mode))
     path = found[0]
     periods, uncertainty, delays, references, slacks = {}, {}, {}, {}, []
     ended = False
@@ -328,117 +246,147 @@ def largest(rows):
     return max(rows, key=lambda row: abs(row[0])) if rows else (None, "-")
 
 
+def signed(value):
+    return "-" if value is None else "%+.1f" % (1000.0 * value)
+
+
+def compare(views, signoff_out, results, mode, corner):
+    loads, ports = read_views(os.path.join(results, "views_timing_%s_%s.txt" % (mode, corner)))
+    arrivals = read_arrivals(os.path.join(results, "views_reference_%s_%s.txt" % (mode, corner)))
+    reading = read_reading(os.path.join(results, "views_liberty_%s.txt" % corner))
+    signoff = signoff_figures(read_record(signoff_out, mode, corner), arrivals, ports)
+    rows = {}
+    for name, entry in ports.items():
+        for check in CHECKS:
+            if check not in entry:
+                continue
+            if (name, check) not in reading:
+                fail("no %s figure of %s in the %s Liberty reading" % (check, name, corner))
+            clock, liberty = reading[(name, check)]
+            if clock != entry["clock"]:
+                fail("the %s Liberty times %s on %s, the views on %s" % (corner, name, clock, entry["clock"]))
+            figure = entry[check]
+            listed = figure["listed"]
+            final = signoff.get((name, check))
+            shown = listed is not None and abs(listed - figure["block"]) <= SAME
+            rows[(name, check)] = {
+                "interface": entry["interface"], "clock": entry["clock"], "liberty": liberty,
+                "block": figure["block"], "listed": listed, "signoff": final,
+                "liberty_views": liberty - figure["block"],
+                "views_signoff": None if listed is None or final is None else listed - final,
+                "liberty_signoff": liberty - final if shown and final is not None else None,
+            }
+    return rows
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: views_compare.py VIEWS SIGNOFF_OUT RESULTS")
     views, signoff_out, results = sys.argv[1:]
     lines = []
 
-    lines.append("# Port timing of the hand-off views against sign-off, ns, differences in ps")
+    lines.append("# Port timing of the hand-off views and the block Liberty against sign-off, ns, differences in ps")
     lines.append("# views %s, sign-off %s" % (views, signoff_out))
-    lines.append("# model: Liberty arcs of %s_CORNER.lib; views: kit Liberty, %s.v, %s_CORNER.spef and %s_func.sdc;"
-                 % (TOP, TOP, TOP, TOP))
-    lines.append("# sign-off: its slacks in timing/func, turned into the same terms; listed: the paths that sign-off lists")
+    lines.append("# views: kit Liberty, %s.v, %s_CORNER.spef and %s_MODE.sdc; liberty: %s_CORNER.lib read as the chip"
+                 " reads it (flow/model_reading.tcl)" % (TOP, TOP, TOP, TOP))
+    lines.append("# sign-off: its slacks in timing/MODE, turned into the same terms; listed: the paths that sign-off lists")
 
-    # Port figures of every corner
-    groups, largest_rows, parts = [], [], []
-    for corner in CORNERS:
-        loads, ports = read_views(os.path.join(results, "views_timing_%s.txt" % corner))
-        arrivals = read_arrivals(os.path.join(results, "views_reference_%s.txt" % corner))
-        arcs = read_model(os.path.join(views, "%s_%s.lib" % (TOP, corner)))
-        record = read_record(signoff_out, corner)
-        signoff = signoff_figures(record, arrivals, ports)
+    groups, largest_rows, checks = [], [], []
+    for mode in MODES:
+        for corner in CORNERS:
+            rows = compare(views, signoff_out, results, mode, corner)
+            for interface in INTERFACES:
+                mine = {key: row for key, row in rows.items() if row["interface"] == interface}
+                if not mine:
+                    fail("no %s ports in the %s %s results" % (interface, mode, corner))
+                if not any(row["signoff"] is not None for row in mine.values()):
+                    fail("sign-off lists no path of %s in %s at %s" % (interface, mode, corner))
 
-        rows = {}
-        for name, entry in ports.items():
-            for check in ("setup", "hold", "late", "early"):
-                if check not in entry:
-                    continue
-                figure = entry[check]
-                load = loads.get(name, 0.0)
-                if check in ("late", "early") and name not in loads:
-                    fail("no load of %s in the %s results" % (name, corner))
-                model = model_figure(arcs, name, entry["clock"], check, load, "%s_%s.lib" % (TOP, corner))
-                listed = figure["listed"]
-                final = signoff.get((name, check))
-                shown = listed is not None and abs(listed - figure["block"]) <= SAME
-                rows[(name, check)] = {
-                    "interface": entry["interface"], "clock": entry["clock"], "model": model,
-                    "plain": figure["plain"], "derated": figure["derated"], "block": figure["block"],
-                    "listed": listed, "signoff": final,
-                    "model_views": model - figure["block"],
-                    "views_signoff": None if listed is None or final is None else listed - final,
-                    "model_signoff": model - final if shown and final is not None else None,
-                }
-        # Group worst, largest differences and their parts
-        for interface in INTERFACES:
-            mine = {key: row for key, row in rows.items() if row["interface"] == interface}
-            if not mine:
-                fail("no %s ports in the %s results" % (interface, corner))
-            checked = [row for row in mine.values() if row["signoff"] is not None]
-            if not checked:
-                fail("sign-off lists no path of %s at %s" % (interface, corner))
-            for clock in sorted({row["clock"] for row in mine.values()}):
-                for check in ("setup", "hold", "late", "early"):
-                    chosen = [row for (name, each), row in mine.items() if each == check and row["clock"] == clock]
+                # Worst of each port group
+                for clock in sorted({row["clock"] for row in mine.values()}):
+                    for check in CHECKS:
+                        chosen = [row for (name, each), row in mine.items() if each == check and row["clock"] == clock]
+                        if not chosen:
+                            continue
+                        figures = {}
+                        for column in ("liberty", "block", "listed", "signoff"):
+                            values = [row[column] for row in chosen if row[column] is not None]
+                            figures[column] = worst(check, values) if values else None
+                        hidden = figures["listed"] is None or abs(figures["listed"] - figures["block"]) > SAME
+                        groups.append((mode, corner, interface, clock, check, len(chosen), figures, hidden))
+
+                # Largest differences, port by port
+                picks = []
+                for column in ("liberty_signoff", "views_signoff", "liberty_views"):
+                    picks.append(largest([(row[column], "%s %s" % (name, check)) for (name, check), row in mine.items()]))
+                hidden = sum(1 for row in mine.values() if row["signoff"] is not None and row["liberty_signoff"] is None)
+                unlisted = sum(1 for row in mine.values() if row["signoff"] is None or row["listed"] is None)
+                largest_rows.append((mode, corner, interface, picks, len(mine), hidden, unlisted))
+
+                # The Liberty's check, one line for each check of the interface
+                for check in CHECKS:
+                    chosen = [(row["liberty_signoff"], name) for (name, each), row in mine.items() if each == check]
                     if not chosen:
                         continue
-                    figures = {}
-                    for column in ("model", "block", "listed", "signoff"):
-                        values = [row[column] for row in chosen if row[column] is not None]
-                        figures[column] = worst(check, values) if values else None
-                    hidden = figures["listed"] is None or abs(figures["listed"] - figures["block"]) > SAME
-                    groups.append((corner, interface, clock, check, len(chosen), figures, hidden))
-            picks = []
-            for column in ("model_signoff", "views_signoff", "model_views"):
-                pick = largest([(row[column], "%s %s" % (name, check)) for (name, check), row in mine.items()])
-                picks.append(pick)
-            skipped = sum(1 for row in mine.values() if row["signoff"] is not None and row["model_signoff"] is None)
-            unlisted = sum(1 for row in mine.values() if row["signoff"] is None or row["listed"] is None)
-            largest_rows.append((corner, interface, picks, len(mine), skipped, unlisted))
-            name, check = picks[0][1].split() if picks[0][0] is not None else picks[2][1].split()
-            parts.append((corner, interface, name, check, rows[(name, check)]))
+                    value, where = largest(chosen)
+                    item = "%s %s %s %s" % (mode, corner, interface, check)
+                    if value is None:
+                        checks.append(("FAIL", item, "no port compared with sign-off"))
+                    elif abs(value) <= LIMIT:
+                        checks.append(("PASS", item, "%s ps at %s" % (signed(value), where)))
+                    elif (interface, check) in KNOWN:
+                        own, at = largest([(row["liberty_views"], name) for (name, each), row in mine.items()
+                                           if each == check])
+                        if abs(own) > LIMIT:
+                            checks.append(("FAIL", item, "%s ps at %s, and %s ps from the views at %s" % (
+                                signed(value), where, signed(own), at)))
+                        else:
+                            checks.append(("KNOWN", item, "%s ps at %s, %s ps from the views; %s" % (
+                                signed(value), where, signed(own), KNOWN[(interface, check)])))
+                    else:
+                        checks.append(("FAIL", item, "%s ps at %s, over %.0f ps" % (signed(value), where,
+                                                                                   1000.0 * LIMIT)))
 
     # Tables
     lines.append("")
     lines.append("Worst figure of each port group")
-    lines.append("%-6s %-11s %-9s %-6s %5s %8s %8s %8s %8s %9s %9s" % (
-        "corner", "interface", "clock", "check", "ports", "model", "views", "listed", "signoff", "model-so", "views-so"))
-    for corner, interface, clock, check, count, figures, hidden in groups:
-        model_so = None if hidden or figures["signoff"] is None else figures["model"] - figures["signoff"]
+    lines.append("%-6s %-6s %-11s %-9s %-6s %5s %8s %8s %8s %8s %10s %9s" % (
+        "mode", "corner", "interface", "clock", "check", "ports", "liberty", "views", "listed", "signoff",
+        "liberty-so", "views-so"))
+    for mode, corner, interface, clock, check, count, figures, hidden in groups:
+        liberty_so = None if hidden or figures["signoff"] is None else figures["liberty"] - figures["signoff"]
         views_so = None if figures["listed"] is None or figures["signoff"] is None else figures["listed"] - figures["signoff"]
-        lines.append("%-6s %-11s %-9s %-6s %5d %8s %8s %8s %8s %9s %9s" % (
-            corner, interface, clock, check, count, ns(figures["model"]), ns(figures["block"]), ns(figures["listed"]),
-            ns(figures["signoff"]), ps(model_so), ps(views_so)))
+        lines.append("%-6s %-6s %-11s %-9s %-6s %5d %8s %8s %8s %8s %10s %9s" % (
+            mode, corner, interface, clock, check, count, ns(figures["liberty"]), ns(figures["block"]),
+            ns(figures["listed"]), ns(figures["signoff"]), ps(liberty_so), ps(views_so)))
 
     lines.append("")
     lines.append("Largest difference of each interface, port by port (ps)")
-    lines.append("%-6s %-11s %9s %-22s %9s %-22s %11s %-22s %5s %7s %8s" % (
-        "corner", "interface", "model-so", "at", "views-so", "at", "model-views", "at", "ports", "hidden", "unlisted"))
-    for corner, interface, picks, count, skipped, unlisted in largest_rows:
+    lines.append("%-6s %-6s %-11s %10s %-22s %9s %-22s %13s %-22s %5s %7s %8s" % (
+        "mode", "corner", "interface", "liberty-so", "at", "views-so", "at", "liberty-views", "at", "ports", "hidden",
+        "unlisted"))
+    for mode, corner, interface, picks, count, hidden, unlisted in largest_rows:
         cells = []
         for value, where in picks:
             cells += [ps(value), where]
-        lines.append("%-6s %-11s %9s %-22s %9s %-22s %11s %-22s %5d %7d %8d" % (
-            corner, interface, *cells, count, skipped, unlisted))
+        lines.append("%-6s %-6s %-11s %10s %-22s %9s %-22s %13s %-22s %5d %7d %8d" % (
+            mode, corner, interface, *cells, count, hidden, unlisted))
 
     lines.append("")
-    lines.append("Parts of the model's difference at the port of the largest one, which add up to it (ps)")
-    lines.append("%-6s %-11s %-22s %9s %8s %8s %8s %8s %8s" % (
-        "corner", "interface", "port", "model-so", "writer", "derate", "drivers", "listing", "liberty"))
-    for corner, interface, name, check, row in parts:
-        final = row["signoff"]
-        listing = None if row["listed"] is None else row["block"] - row["listed"]
-        liberty = None if row["listed"] is None or final is None else row["listed"] - final
-        lines.append("%-6s %-11s %-22s %9s %8s %8s %8s %8s %8s" % (
-            corner, interface, "%s %s" % (name, check), ps(None if final is None else row["model"] - final),
-            ps(row["model"] - row["plain"]), ps(row["plain"] - row["derated"]), ps(row["derated"] - row["block"]),
-            ps(listing), ps(liberty)))
+    lines.append("Block Liberty against sign-off, largest difference of each interface and check")
+    for verdict, item, detail in checks:
+        lines.append("%-5s %-12s %-32s %s" % (verdict, "liberty", item, detail))
+    failed = sum(1 for verdict, item, detail in checks if verdict == "FAIL")
+    known = sum(1 for verdict, item, detail in checks if verdict == "KNOWN")
+    lines.append("liberty: %d checks, %d failed, %d known residuals, limit %.0f ps" % (
+        len(checks), failed, known, 1000.0 * LIMIT))
 
     text = "\n".join(lines) + "\n"
     with open(os.path.join(results, "views_timing.txt"), "w") as handle:
         handle.write(text)
     sys.stdout.write(text)
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
