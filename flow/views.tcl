@@ -362,11 +362,11 @@ if {$view in $corners} {
     }
 
     # The chip's cell-delay derate does not reach a check, and a driver into
-    # a pin capacitance is not a driver into the block's own input net: on
-    # the clock pins, whose nets are mostly wire, the chip's driver reads up
-    # to 0.03 ns slower. Each setup, hold and clock-to-output arc is moved by
-    # what the chip's reading of it misses, the clock-to-output tables at
-    # the nominal scale that the chip derates.
+    # a pin capacitance is not a driver into the block's own input net. The
+    # clock pins' nets are mostly wire, and the chip reads the clock there up
+    # to 0.04 ns late at slow. Each setup, hold and late clock-to-output arc
+    # is moved by what the chip's reading of it misses, the clock-to-output
+    # tables at the nominal scale that the chip derates.
     set late_derate ""
     foreach derate $::derates {
         if {[lsearch -exact $derate -late] >= 0} {

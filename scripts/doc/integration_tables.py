@@ -6,7 +6,9 @@
 #
 # usage: integration_tables.py RUN PORT_TIMING [RUN PORT_TIMING ...]
 #
-# Each PORT_TIMING is the vpd.port_timing.txt of a run's views (make views).
+# Each PORT_TIMING is the vpd.port_timing.txt of a run's views (make views):
+# the model as written, the model as shipped, both read as the chip reads
+# them, and the block. The port rows give the model as shipped and the block.
 # The rows are printed in the tables' order, the runs in the order given; the
 # tables' headers and text in doc/integration.rst are written by hand around
 # them. A run whose views are no longer at hand is given once, and its rows
@@ -33,8 +35,7 @@ def load(path):
                 check, rest = rest[0] + " " + rest[1], rest[2:]
             else:
                 check, rest = rest[0], rest[1:]
-            model, plain, block = rest[1:4]
-            table[(corner, interface, clock, check)] = (model, plain, block)
+            table[(corner, interface, clock, check)] = tuple(rest[1:4])
     return table
 
 
@@ -88,7 +89,7 @@ def main():
         for index, (run, table, path) in enumerate(runs):
             cells = []
             for corner in CORNERS:
-                model, plain, block = figure(table, (corner, interface, clock, check), path)
+                written, model, block = figure(table, (corner, interface, clock, check), path)
                 cells.append("%s / %s" % (model, block))
             print("%-38s %-14s %-16s %-16s %s" % (label if index == 0 else "", run, *cells))
     print()

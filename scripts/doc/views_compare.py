@@ -32,8 +32,9 @@ LIMIT = 0.050
 # LIMIT of the views at the same port, so that the views' own difference
 # from sign-off is all that remains.
 KNOWN = {
-    ("ring_in_*", "setup"): "the kit's Liberty, from which the model is written, gives the ring input's gate chain"
-                            " 5 to 7% more delay than sign-off's Liberty at slow",
+    ("ring_in_*", "setup"): "the model is written with the kit's Liberty, whose pin-capacitance ranges, taken at"
+                            " their upper bound on late paths, load the ring input's gate chain 5 to 11% more than"
+                            " sign-off's Liberty",
 }
 
 
