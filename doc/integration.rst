@@ -17,14 +17,12 @@ the VPD Block Specification and the VPD Block Interface.
 Figures that come from a run name that run. Run 18 closes the block. It took the flow of
 commit 7396e95 from a clean checkout to GDS and the hand-off views, and a whole sign-off
 run followed on its final database (``signoff run signoff/vpd.toml --record``) with the
-verdict SIGNOFF PASS. Its rows come from ``make views`` (``vpd.port_timing.txt``), from
-sign-off's report and from the placement report. Release 1.3 rebuilt the clock tree, so
-the insertion delays and the port timing moved, and rows marked run 14 give release 1.2's
-figures beside them. Run 14 took the flow of commit 23a8b0f from a clean checkout, with a
-whole sign-off run on its final database. The rows of the insertion-delay and port-timing
-tables, apart from sign-off's, are printed by ``scripts/doc/integration_tables.py`` from
-the runs' ``vpd.port_timing.txt``; run 14's rows were printed from its views before they
-were rebuilt, and are kept from that printing.
+verdict SIGNOFF PASS. Its figures come from sign-off's report and from the placement
+report. Run 18v rebuilt the hand-off views of run 18's database with the block Liberty of
+section 3.2, and its rows come from ``make views`` (``vpd.port_timing.txt``). The rows of
+the insertion-delay and port-timing tables, apart from sign-off's, are printed by
+``scripts/doc/integration_tables.py`` from that file. Release 1.2's rows (run 14) stand in
+the notes of commit 0dbbf2b, read at a zero transition on the clock pins.
 
 
 1 Pins
@@ -70,37 +68,28 @@ registers. The chip's tree must therefore deliver the clock to the block's clock
 earlier than to the link receiver, the output framer and the neighbouring ring nodes, by
 the block's insertion delay, so that their registers and the block's see the same edge.
 The insertion delays at each corner are given in the following table. The model's figures
-are the earliest and latest clock tree paths of the Liberty model, which include the clock
-gates and the SRAM clock pins. The mean register arrival is the reference of the port
-budgets, once from the clock pin as the model counts it ("pin", no driver and no derate),
-and once as the block is closed ("block", with ``sg13g2_buf_8`` at the pin and 5% derate).
-The "sign-off" row is the mean register arrival that sign-off reports with its own
-parasitics and Liberty, in either mode. The chip's tree balances against the "pin" row, to
-which the chip adds its own driver and derate.
+are the earliest and latest clock tree paths of the Liberty model, from the clock pin at
+the transition that ``sg13g2_buf_8`` gives there, and include the clock gates and the SRAM
+clock pins. The mean register arrival is the reference of the port budgets, once from the
+clock pin as the model counts it ("pin", at that transition and without derate), and once
+as the block is closed ("block", with ``sg13g2_buf_8`` at the pin and 5% derate). The
+"sign-off" row is the mean register arrival that sign-off reports with its own parasitics
+and Liberty, in either mode. The chip's tree balances against the "pin" row, to which the
+chip adds its own driver and derate.
 
 ==================================  =============  ======  ======  ======
 Figure (ns)                         Run            slow    typ     fast
 ==================================  =============  ======  ======  ======
-core_clk, model, earliest pin       run 18         1.458   0.950   0.672
-                                    run 14         1.279   0.838   0.594
-core_clk, model, latest pin         run 18         2.448   1.598   1.132
-                                    run 14         2.261   1.518   1.087
-core_clk, mean register, pin        run 18         2.054   1.328   0.924
-                                    run 14         1.921   1.246   0.871
-core_clk, mean register, block      run 18         2.187   1.397   0.961
-                                    run 14         2.054   1.316   0.908
+core_clk, model, earliest pin       run 18v        1.520   0.982   0.686
+core_clk, model, latest pin         run 18v        2.526   1.640   1.150
+core_clk, mean register, pin        run 18v        2.120   1.362   0.939
+core_clk, mean register, block      run 18v        2.187   1.397   0.961
 core_clk, mean register, sign-off   run 18         2.188   1.398   0.962
-                                    run 14         2.055   1.318   0.909
-ring_clk, model, earliest pin       run 18         0.772   0.513   0.362
-                                    run 14         0.787   0.515   0.363
-ring_clk, model, latest pin         run 18         0.874   0.565   0.400
-                                    run 14         0.867   0.563   0.400
-ring_clk, mean register, pin        run 18         0.818   0.537   0.379
-                                    run 14         0.816   0.535   0.377
-ring_clk, mean register, block      run 18         0.957   0.607   0.413
-                                    run 14         0.965   0.612   0.415
+ring_clk, model, earliest pin       run 18v        0.833   0.545   0.374
+ring_clk, model, latest pin         run 18v        0.955   0.608   0.417
+ring_clk, mean register, pin        run 18v        0.891   0.574   0.393
+ring_clk, mean register, block      run 18v        0.957   0.607   0.413
 ring_clk, mean register, sign-off   run 18         0.958   0.608   0.413
-                                    run 14         0.965   0.613   0.416
 ==================================  =============  ======  ======  ======
 
 Inside its own tree the block clocks its SRAMs ahead of the surrounding registers, by 0.40
@@ -137,75 +126,80 @@ Ports                   Edge   Clock     Budget on the chip's side
 ``test_mode``
 ======================  =====  ========  ====================================================
 
-3.2 Liberty model against the block
------------------------------------
+3.2 Liberty model
+-----------------
 
 The Liberty model of each corner is written in a session of its own with only that corner
-loaded, and from the block's SDC without its driving cells, because OpenSTA's model writer
-counts a clock pin's driver into every arc. The chip times its own drivers and applies its
-own derates. Setup and hold of an input count from the clock edge at the block's clock
-pin, and clock-to-output runs from that edge to the output pin at the budget's load.
+loaded. Setup and hold of an input count from the clock edge at the block's clock pin, and
+clock-to-output runs from that edge to the output pin. The setup, hold and late
+clock-to-output arcs give the block's own timing under its SDC, with the kit's Liberty and
+the block's extraction, when the chip reads the model under the conditions of the
+following table. The model's header repeats them.
 
-The worst figure of each interface is given in the following table, the Liberty model
-first and the block second. The block's figure is its own ``report_checks`` on the same
-database, in the same terms, with its drivers and 5% derate. The hand-off table
-``vpd.port_timing.txt`` also gives the block without drivers and derates, which equals the
-model within 1 ps for every setup and hold and every late clock-to-output.
+=====================  ================================================================
+Item                   Condition
+=====================  ================================================================
+Clock pins             driven by ``sg13g2_buf_8``, at 0.148, 0.085 and 0.045 ns of
+                       transition (core_clk, slow, typ and fast)
+Other inputs           driven by ``sg13g2_buf_4``, 0.011 to 0.043 ns of transition
+Drivers and wires      timed by the chip into the model's pin capacitances
+Clocks                 propagated to the pins, arcs counted from the clock pin
+Setup and hold         include the block's 5% OCV derate, no check derate at the chip
+Clock to output        nominal over the load, 1 fF to 0.6 pF, derated 5% by the chip
+Clock tree paths       nominal, from the clock pin at its transition
+Uncertainty            none in the arcs, the chip's own
+=====================  ================================================================
+
+A chip that drives the pins with weaker cells must add the slower transition's cost
+itself, since every arc is written at the transition given. The block's clock input nets
+are mostly wire, and a lumped pin capacitance would read the clock up to 0.04 ns late at
+slow, so the arcs are set from the chip's own reading of the model (``make views``).
+
+The worst figure of each interface on run 18v is given in the following table, the model
+as the chip reads it first and the block under its SDC second. ``make views-timing``
+compares both with sign-off at every port, in both modes.
 
 =====================================  =============  ===============  ===============  ===============
 Figure (ns), model / block             Run            slow             typ              fast
 =====================================  =============  ===============  ===============  ===============
-``in_*`` setup                         run 18         -0.660 / -0.611  -0.505 / -0.458  -0.409 / -0.363
-                                       run 14         -0.475 / -0.433  -0.385 / -0.346  -0.321 / -0.281
-``in_*`` hold                          run 18         1.186 / 1.485    0.835 / 1.008    0.643 / 0.747
-                                       run 14         1.090 / 1.339    0.769 / 0.911    0.587 / 0.670
-``out_*`` clock-to-output, late        run 18         3.767 / 4.099    2.365 / 2.559    1.566 / 1.686
-                                       run 14         3.659 / 3.995    2.299 / 2.494    1.546 / 1.662
-``out_*`` clock-to-output, early       run 18         2.934 / 2.845    1.896 / 1.815    1.307 / 1.234
-                                       run 14         2.890 / 2.802    1.865 / 1.783    1.281 / 1.213
-``ring_in_*`` setup                    run 18         2.262 / 2.324    1.312 / 1.364    0.803 / 0.850
-                                       run 14         2.772 / 2.850    1.631 / 1.692    1.012 / 1.067
-``ring_in_*`` hold                     run 18         0.429 / 0.615    0.285 / 0.383    0.215 / 0.266
-                                       run 14         0.165 / 0.351    0.162 / 0.265    0.142 / 0.204
-``ring_out_*`` clock-to-output, late   run 18         1.741 / 1.988    1.078 / 1.212    0.714 / 0.785
-                                       run 14         1.741 / 1.998    1.078 / 1.220    0.714 / 0.790
-``ring_out_*`` clock-to-output, early  run 18         1.484 / 1.540    0.931 / 0.945    0.628 / 0.618
-                                       run 14         1.477 / 1.543    0.929 / 0.950    0.629 / 0.624
-``scan_in[6:0]`` setup                 run 18         -0.827 / -0.770  -0.560 / -0.519  -0.411 / -0.377
-                                       run 14         -0.379 / -0.324  -0.281 / -0.234  -0.217 / -0.169
-``scan_in[6:0]`` hold                  run 18         1.502 / 1.762    0.959 / 1.108    0.683 / 0.771
-                                       run 14         1.355 / 1.573    0.899 / 1.026    0.645 / 0.725
-``scan_in[7]`` setup                   run 18         0.029 / -0.010   0.008 / 0.001    -0.006 / 0.005
-                                       run 14         0.029 / -0.022   0.004 / -0.011   -0.010 / -0.005
-``scan_in[7]`` hold                    run 18         0.120 / 0.314    0.075 / 0.179    0.070 / 0.125
-                                       run 14         0.122 / 0.327    0.079 / 0.192    0.075 / 0.135
-``scan_out[6:0]`` late                 run 18         3.483 / 3.822    2.204 / 2.399    1.499 / 1.615
-                                       run 14         3.323 / 3.641    2.120 / 2.307    1.441 / 1.558
-``scan_out[6:0]`` early                run 18         2.805 / 2.751    1.785 / 1.726    1.211 / 1.157
-                                       run 14         2.646 / 2.602    1.693 / 1.641    1.164 / 1.113
-``scan_out[7]`` late                   run 18         2.298 / 2.558    1.459 / 1.607    0.978 / 1.069
-                                       run 14         2.360 / 2.632    1.497 / 1.653    1.003 / 1.099
-``scan_out[7]`` early                  run 18         2.258 / 2.228    1.439 / 1.398    0.971 / 0.931
-                                       run 14         2.316 / 2.288    1.471 / 1.432    0.993 / 0.951
-``scan_en``, ``test_mode`` setup       run 18         2.049 / 2.173    1.229 / 1.320    0.711 / 0.776
-                                       run 14         2.151 / 2.266    1.299 / 1.385    0.773 / 0.841
-``scan_en``, ``test_mode`` hold        run 18         1.365 / 1.616    0.911 / 1.057    0.657 / 0.756
-                                       run 14         1.188 / 1.432    0.805 / 0.946    0.593 / 0.681
+``in_*`` setup                         run 18v        -0.611 / -0.611  -0.458 / -0.458  -0.363 / -0.363
+``in_*`` hold                          run 18v        1.485 / 1.485    1.008 / 1.008    0.747 / 0.747
+``out_*`` clock-to-output, late        run 18v        4.099 / 4.099    2.559 / 2.559    1.686 / 1.686
+``out_*`` clock-to-output, early       run 18v        2.915 / 2.845    1.869 / 1.815    1.279 / 1.234
+``ring_in_*`` setup                    run 18v        2.324 / 2.324    1.365 / 1.365    0.850 / 0.850
+``ring_in_*`` hold                     run 18v        0.615 / 0.615    0.383 / 0.383    0.266 / 0.266
+``ring_out_*`` clock-to-output, late   run 18v        1.988 / 1.988    1.212 / 1.212    0.785 / 0.785
+``ring_out_*`` clock-to-output, early  run 18v        1.564 / 1.540    0.962 / 0.945    0.632 / 0.618
+``scan_in[6:0]`` setup                 run 18v        -0.770 / -0.770  -0.519 / -0.519  -0.377 / -0.377
+``scan_in[6:0]`` hold                  run 18v        1.762 / 1.762    1.108 / 1.108    0.771 / 0.771
+``scan_in[7]`` setup                   run 18v        -0.010 / -0.010  0.001 / 0.001    0.005 / 0.005
+``scan_in[7]`` hold                    run 18v        0.314 / 0.314    0.179 / 0.179    0.125 / 0.125
+``scan_out[6:0]`` late                 run 18v        3.822 / 3.822    2.399 / 2.399    1.615 / 1.615
+``scan_out[6:0]`` early                run 18v        2.807 / 2.751    1.770 / 1.726    1.192 / 1.157
+``scan_out[7]`` late                   run 18v        2.558 / 2.558    1.607 / 1.607    1.069 / 1.069
+``scan_out[7]`` early                  run 18v        2.275 / 2.228    1.435 / 1.398    0.960 / 0.931
+``scan_en``, ``test_mode`` setup       run 18v        2.172 / 2.173    1.320 / 1.320    0.776 / 0.776
+``scan_en``, ``test_mode`` hold        run 18v        1.616 / 1.616    1.057 / 1.057    0.756 / 0.756
 =====================================  =============  ===============  ===============  ===============
 
-The model holds one clock-to-output table for each output, taken from the late paths. On
-run 18 its early clock-to-output is 14 to 72 ps later than the block's own early paths at
-the same terms, and up to 89 ps later than the block as closed (``out_*`` at the slow
-corner). The chip's hold checks at the output framer, at the next ring node and at the scan
-receiver therefore take 0.09 ns off the model's clock-to-output.
+The model holds one clock-to-output table for each output, taken from the latest path. Its
+early clock-to-output lies up to 71 ps later than the block's own earliest paths at slow
+(``out_iodine[10]``), 54 ps at typ and 45 ps at fast. The chip's hold checks at the output
+framer, at the next ring node and at the scan receiver therefore take 0.07 ns off the
+model's early clock-to-output.
+
+Against sign-off the model lies within 37 ps at every interface, corner and mode, apart
+from ``ring_in_*`` setup, which reads 100 ps more than sign-off at slow (71 ps at typ, 54 ps
+at fast). That is the difference between the kit's Liberty, which binds, and the Liberty
+that sign-off reads, on a chain of small gates after ``ring_in_data[0]`` (section 8).
 
 The model also carries arcs that the block's own timing does not check. Each reset port has
-a setup arc to its own clock (core_rst_n 1.455 ns and ring_rst_n 1.227 ns at the slow
-corner, run 18), while the block bounds the resets with ``set_max_delay`` of one core
+a setup arc to its own clock (core_rst_n 1.411 ns and ring_rst_n 1.169 ns at the slow
+corner, run 18v), while the block bounds the resets with ``set_max_delay`` of one core
 period and treats them as asynchronous. ``scan_en`` and ``test_mode`` have arcs to
 ring_clk, which the block bounds in the same way because they are static in each mode. The
-chip bounds these ports as the block does and need not meet those arcs.
-
+chip bounds these ports as the block does and need not meet those arcs. These arcs are left
+as the model writer gives them, without the derate.
 
 4 Ring and resets
 =================
@@ -382,7 +376,7 @@ File                       Content                                              
 ``vpd.gds``                full layout, SRAMs included, copied from the GDS stage
 ``vpd.lef``                abstract: signal pins, supply pins on TopMetal2,
                            obstructions on Metal1 to Metal5 and TopMetal1
-``vpd_slow.lib``           timing model of the ports, without port drivers            slow_1p08V_125C
+``vpd_slow.lib``           timing model of the ports, at the conditions of 3.2        slow_1p08V_125C
 ``vpd_typ.lib``            same                                                       typ_1p20V_25C
 ``vpd_fast.lib``           same, with the kit's SRAM view at -55 C                    fast_1p32V_m40C
 ``vpd.v``                  logical netlist with the scan chains, tie cells and
@@ -402,17 +396,17 @@ File                       Content                                              
 
 The kit has no tap cell and the flow places no decap, so filler is the only cell left out of
 the logical netlist. The SPEF is the flow's own extraction with the kit's nominal rules,
-not sign-off's. The views' own port timing was measured on run 18 (``make views-timing``,
-``runs/17_release.rst``, section 10), each corner in a session of its own with the kit's
-Liberty, ``vpd.v``, the view's SPEF and ``vpd_func.sdc``. It lies within 100 ps of
-sign-off's port timing, because the kit's Liberty gives input pins a capacitance range,
-whose upper bound OpenSTA takes on late paths and lower bound on early ones, while the
-Liberty that sign-off reads gives one value. The delay tables of the cells on the port
-paths are the same in both. The Liberty model lies 49 to 313 ps under sign-off, nearly all
-of it the 5% derate and the port drivers, which the chip adds itself. Inside the block the
-kit's Liberty reads less setup slack than sign-off's (run 18: +0.141 against +0.192 ns with
-sign-off's own parasitics), so a chip that times the views flat should expect that much
-less.
+not sign-off's. The views' own port timing was measured on run 18v (``make views-timing``,
+``runs/19_views.rst``), each corner and mode in a session of its own with the kit's
+Liberty, ``vpd.v``, the view's SPEF and ``vpd_func.sdc`` or ``vpd_shift.sdc``. It lies
+within 100 ps of sign-off's port timing in both modes, because the kit's Liberty gives
+input pins a capacitance range, whose upper bound OpenSTA takes on late paths and lower
+bound on early ones, while the Liberty that sign-off reads gives one value. The largest
+difference is on ``ring_in_*`` setup, whose chain of small gates is loaded 5 to 11% more.
+The Liberty model follows the views within 0.1 ps on every setup, hold and late
+clock-to-output arc. Inside the block the kit's Liberty reads less setup slack than
+sign-off's (run 18: +0.141 against +0.192 ns with sign-off's own parasitics), so a chip
+that times the views flat should expect that much less.
 
 The SDC files are resolved copies without comments. The commented sources, with the reason
 of every exception, are the mode files in ``constraints/``. The flow's technology set-up,

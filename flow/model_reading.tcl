@@ -2,13 +2,6 @@
 #  model_reading.tcl    block Liberty timed as the chip reads it
 # ==============================================================================
 
-# The model of one corner is instantiated in a wrapper with the block's
-# ports, and timed under the conditions that it states: the SDC's clocks,
-# driving cells and loads at the wrapper's ports, propagated clocks, and the
-# SDC's derate on cell and net delays, which reaches the model's delay arcs
-# but not its checks. Each port's figure is written in the terms of
-# scripts/views_timing.tcl.
-
 proc stop {item detail} {
     puts [format "%-5s %-12s %s" FAIL $item $detail]
     exit 1
@@ -86,7 +79,9 @@ link_design ${top}_chip
 #  Conditions
 # ------------------------------------------------------------------------------
 
-# Clocks, drivers and loads as the SDC writes them, the derate on delays only
+# Clocks, drivers and loads as the SDC writes them. The derate is set on
+# cell and net delays, so it reaches the model's delay arcs and not its
+# checks, as at the chip.
 set handle [open $constraints]
 set derates {}
 foreach line [split [read $handle] "\n"] {

@@ -81,7 +81,13 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 18     7396e95  build            tree         -0.030     -0.1       +0.049                      0.874       17
 18     7396e95  build            global       +0.060     0          +0.039     0                0.881       17
 18     7396e95  build            final        +0.192     0          +0.035     0         0      0.883       17
+18v    c072d41  build            views                                                                      19
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
+
+Run 18v rebuilt only the hand-off views of run 18's final database, with the block Liberty
+written at stated conditions, and timed them against run 18's sign-off record in both modes
+(``runs/19_views.rst``). It ran no stage of the flow and no sign-off, so its row holds no
+figures.
 
 Runs 17 and 18 took the fixes made after run 16 from clean checkouts (``runs/17_release.rst``).
 Run 17 took commit 7c5cd75 and was brought to b4c359c before its tree stage; its "final" row

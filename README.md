@@ -114,9 +114,12 @@ every minimum (Activ 29.5% and Metal1 to Metal5 12.0 to 25.9% against 35%, TopMe
 TopMetal2 11.6% and 11.7% against 25%); the chip's assembly fills over the block
 (`runs/17_release.rst`, section 11).
 
-Not done in this release: the hand-off views' timing in `shift` mode (only `func` was
-compared, `runs/17_release.rst`, section 10), and a check that the final and GDS stages
-repeat byte for byte.
+Not done in this release: a check that the final and GDS stages repeat byte for byte. The
+hand-off views were timed in `shift` mode too after the release, on views rebuilt from run
+18's database with the block Liberty at stated conditions (run 18v, `runs/19_views.rst`).
+The Liberty lies within 37 ps of sign-off at every interface, corner and mode, apart from
+`ring_in_*` setup, 100 ps over it at slow because the model is written with the kit's
+Liberty.
 
 Listed weaknesses that fail no check: hold at fast is +0.010 ns with the kit's Liberty
 (+0.035 ns with sign-off's), since hold is repaired to 0.05 ns on the flow's estimates;
@@ -149,7 +152,7 @@ the scan shift simulation, each own check also against its failing input.
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC, pin order |
 | `make signoff` | rebuilds everything from a clean checkout to GDS and the views, runs `signoff` and the own scripts, and fails unless the verdict is SIGNOFF PASS and every own script passes |
 | `make kit-liberty` | sign-off's slack check again with the kit's Liberty, every corner and mode (`KIT_OUT`) |
-| `make rc-correlation`, `stage-margins`, `implementation-report`, `clock-power`, `hold-cells`, `views-timing` | own scripts against a sign-off run's parasitics and report (`SIGNOFF_OUT`): RC fit, stage margins, tree and hold figures, clock power by part, hold cells by endpoint class, the hand-off views' port timing |
+| `make rc-correlation`, `stage-margins`, `implementation-report`, `clock-power`, `hold-cells`, `views-timing` | own scripts against a sign-off run's parasitics and report (`SIGNOFF_OUT`): RC fit, stage margins, tree and hold figures, clock power by part, hold cells by endpoint class, the hand-off views' and block Liberty's port timing in both modes (`views-timing-case`: its check against a bad Liberty) |
 
 Stages are redone when the content of their inputs changes (`flow/stamp.py`), and the
 thread count is pinned (`NUM_CORES`, default 8) so that runs repeat. The thread count is a
