@@ -251,7 +251,7 @@ def signed(value):
     return "-" if value is None else "%+.1f" % (1000.0 * value)
 
 
-def compare(views, signoff_out, results, mode, corner):
+def compare(signoff_out, results, mode, corner):
     loads, ports = read_views(os.path.join(results, "views_timing_%s_%s.txt" % (mode, corner)))
     arrivals = read_arrivals(os.path.join(results, "views_reference_%s_%s.txt" % (mode, corner)))
     reading = read_reading(os.path.join(results, "views_liberty_%s.txt" % corner))
@@ -295,7 +295,7 @@ def main():
     groups, largest_rows, checks = [], [], []
     for mode in MODES:
         for corner in CORNERS:
-            rows = compare(views, signoff_out, results, mode, corner)
+            rows = compare(signoff_out, results, mode, corner)
             for interface in INTERFACES:
                 mine = {key: row for key, row in rows.items() if row["interface"] == interface}
                 if not mine:
