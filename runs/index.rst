@@ -81,8 +81,14 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 18     7396e95  build            tree         -0.030     -0.1       +0.049                      0.874       17
 18     7396e95  build            global       +0.060     0          +0.039     0                0.881       17
 18     7396e95  build            final        +0.192     0          +0.035     0         0      0.883       17
+18v    c072d41  build            views                                                                      19
 19     460bb1c  build/repeat     final        +0.141     0          +0.010                      0.883       19
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
+
+Run 18v rebuilt only the hand-off views of run 18's final database, with the block Liberty
+written at stated conditions, and timed them against run 18's sign-off record in both modes
+(``runs/19_views.rst``). It ran no stage of the flow and no sign-off, so its row holds no
+figures.
 
 Run 19 built the final and GDS stages twice from run 18's routed database, to show that
 they repeat byte for byte (``make repeat-check``). Its row is the flow's own extraction with

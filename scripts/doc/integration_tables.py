@@ -6,7 +6,9 @@
 #
 # usage: integration_tables.py RUN PORT_TIMING [RUN PORT_TIMING ...]
 #
-# Each PORT_TIMING is the vpd.port_timing.txt of a run's views (make views).
+# Each PORT_TIMING is the vpd.port_timing.txt of a run's views (make views):
+# the model as written, the model as shipped, both read as the chip reads
+# them, and the block. The port rows give the model as shipped and the block.
 # The rows are printed in the tables' order, the runs in the order given; the
 # tables' headers and text in doc/integration.rst are written by hand around
 # them. A run whose views are no longer at hand is given once, and its rows
@@ -33,28 +35,27 @@ def load(path):
                 check, rest = rest[0] + " " + rest[1], rest[2:]
             else:
                 check, rest = rest[0], rest[1:]
-            model, plain, block = rest[1:4]
-            table[(corner, interface, clock, check)] = (model, plain, block)
+            table[(corner, interface, clock, check)] = tuple(rest[1:4])
     return table
 
 
 PORTS = [
     ("``in_*`` setup", "west", "core_clk", "setup"),
     ("``in_*`` hold", "west", "core_clk", "hold"),
-    ("``out_*`` clock-to-output, late", "east", "core_clk", "clock-out max"),
-    ("``out_*`` clock-to-output, early", "east", "core_clk", "clock-out min"),
+    ("``out_*`` clock-to-output, late", "east", "core_clk", "late"),
+    ("``out_*`` clock-to-output, early", "east", "core_clk", "early"),
     ("``ring_in_*`` setup", "ring_in", "ring_clk", "setup"),
     ("``ring_in_*`` hold", "ring_in", "ring_clk", "hold"),
-    ("``ring_out_*`` clock-to-output, late", "ring_out", "ring_clk", "clock-out max"),
-    ("``ring_out_*`` clock-to-output, early", "ring_out", "ring_clk", "clock-out min"),
+    ("``ring_out_*`` clock-to-output, late", "ring_out", "ring_clk", "late"),
+    ("``ring_out_*`` clock-to-output, early", "ring_out", "ring_clk", "early"),
     ("``scan_in[6:0]`` setup", "scan_in", "core_clk", "setup"),
     ("``scan_in[6:0]`` hold", "scan_in", "core_clk", "hold"),
     ("``scan_in[7]`` setup", "scan_in", "ring_clk", "setup"),
     ("``scan_in[7]`` hold", "scan_in", "ring_clk", "hold"),
-    ("``scan_out[6:0]`` late", "scan_out", "core_clk", "clock-out max"),
-    ("``scan_out[6:0]`` early", "scan_out", "core_clk", "clock-out min"),
-    ("``scan_out[7]`` late", "scan_out", "ring_clk", "clock-out max"),
-    ("``scan_out[7]`` early", "scan_out", "ring_clk", "clock-out min"),
+    ("``scan_out[6:0]`` late", "scan_out", "core_clk", "late"),
+    ("``scan_out[6:0]`` early", "scan_out", "core_clk", "early"),
+    ("``scan_out[7]`` late", "scan_out", "ring_clk", "late"),
+    ("``scan_out[7]`` early", "scan_out", "ring_clk", "early"),
     ("``scan_en``, ``test_mode`` setup", "mode", "core_clk", "setup"),
     ("``scan_en``, ``test_mode`` hold", "mode", "core_clk", "hold"),
 ]
@@ -88,7 +89,7 @@ def main():
         for index, (run, table, path) in enumerate(runs):
             cells = []
             for corner in CORNERS:
-                model, plain, block = figure(table, (corner, interface, clock, check), path)
+                written, model, block = figure(table, (corner, interface, clock, check), path)
                 cells.append("%s / %s" % (model, block))
             print("%-38s %-14s %-16s %-16s %s" % (label if index == 0 else "", run, *cells))
     print()
