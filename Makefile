@@ -446,7 +446,7 @@ kit-liberty:
 SIGNOFF_STEPS  := $(SIGNOFF_BUILD)/steps
 SIGNOFF_CASES  := $(SIGNOFF_BUILD)/cases
 OWN_CHECKS     := kit-liberty check-scan check-four-state rc-correlation stage-margins implementation-report \
-                  clock-power hold-cells spare-report
+                  clock-power hold-cells spare-report views-timing
 TCLSH          ?= tclsh
 
 .PHONY: signoff-summary-case
@@ -468,6 +468,7 @@ signoff: gds views
 	$(call signoff_step,clock-power,$(MAKE) clock-power)
 	$(call signoff_step,hold-cells,$(MAKE) hold-cells)
 	$(call signoff_step,spare-report,$(MAKE) spare-report)
+	$(call signoff_step,views-timing,$(MAKE) views-timing)
 	@$(TCLSH) scripts/signoff_summary.tcl $(SIGNOFF_OUT) $(SIGNOFF_STEPS) $(OWN_CHECKS)
 
 # The summary must refuse a pass whose verdict is SIGNOFF OPEN, even with
@@ -478,7 +479,7 @@ signoff-summary-case:
 	    > $(SIGNOFF_CASES)/signoff_open.log 2>&1; then \
 	    echo "signoff_summary passed tests/cases/signoff_open (SIGNOFF OPEN)"; exit 1; fi
 	@grep -q '^signoff  .* OPEN  *SIGNOFF OPEN in tests/cases/signoff_open/report.json' $(SIGNOFF_CASES)/signoff_open.log && \
-	 grep -q 'not signed off, 1 of 10 steps short of PASS' $(SIGNOFF_CASES)/signoff_open.log || \
+	 grep -q 'not signed off, 1 of 11 steps short of PASS' $(SIGNOFF_CASES)/signoff_open.log || \
 	    { echo "signoff_summary failed tests/cases/signoff_open for another reason"; cat $(SIGNOFF_CASES)/signoff_open.log; exit 1; }
 	@echo "signoff_summary rejects tests/cases/signoff_open (SIGNOFF OPEN)"
 
