@@ -768,6 +768,19 @@ result ties [expr {$tie_faults eq {}}] [expr {$tie_faults eq {}
 result dont_touch [expr {$free eq {}}] [expr {$free eq {} ? "every spare cell and tie net is dont_touch"
     : "[llength $free] spare cells and tie nets not dont_touch, such as [lrange $free 0 2]"}]
 
+# Every spare by group, kind, name and place, for a later metal-only change
+set listing [file rootname $report].cells.txt
+set handle [open $listing w]
+puts $handle [format "%-11s %-8s %-24s %-22s %10s %10s %s" group kind instance cell "x um" "y um" orient]
+foreach inst_name [lsort [dict keys $spares]] {
+    lassign [dict get $spares $inst_name] group kind inst
+    lassign [$inst getLocation] x y
+    puts $handle [format "%-11s %-8s %-24s %-22s %10.3f %10.3f %s" $group $kind $inst_name \
+        [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+}
+close $handle
+puts "listing: $listing"
+
 set worst_kind ""
 set absent {}
 foreach kind $kinds {
