@@ -339,6 +339,12 @@ views-timing-case: $(SIGNOFF_OUT)/report.json $(VIEWS)/$(TOP)_slow.lib tests/cas
 spare-report:
 	DATABASE=$(FINAL_DB) REFERENCE=$(FLOW_BUILD)/4_place.odb $(RC_ROAD) scripts/spare_report.tcl
 
+# The README's picture, with the spare groups of the spare report's listing
+.PHONY: layout-picture
+layout-picture:
+	$(KLAYOUT) -zz -r scripts/doc/layout_picture.py -rd gds=$(FLOW_BUILD)/8_final.gds \
+	    -rd listing=$(RC_BUILD)/spare_report_8_final.cells.txt -rd tech=$(FLOW_BUILD)/tech/tech.tcl -rd picture=runs/layout.png
+
 # Each script must reject its bad input, and for the stated reason.
 RC_CASES       := $(RC_BUILD)/cases
 
