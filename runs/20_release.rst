@@ -76,3 +76,24 @@ release in reach (at most 1,400 tree cells, 1,300 hold cells and 15 mW of clock 
 the release run was started. The logic checks of sign-off (``structure`` and ``equiv``) passed
 on the trial's tree database with the spares in, and the scan check and
 ``scripts/check_floorplan.tcl`` passed on its placement with 120 spare flops off the chains.
+
+2 First release run
+===================
+
+Run 20b took commit 37a59d4 from a clean checkout, with an empty build folder, to the
+hand-off views at 8 threads. Its spares had been placed at their groups' places and
+legalized by the first detailed placement, and ``make spare-report`` on its final database
+failed on the pin strip:
+
+.. code-block:: text
+
+   FAIL  keep_out               0 spares within 40 um of an SRAM, 12 within 20 um of the core edge
+   spare_report: 14 passed, 1 failed
+
+The groups had been kept 8 um inside the strip, half a group's width, and legalization
+moved twelve cells of the six groups at the west and east ends by up to 7.5 um towards the
+edge (``spare_g088_tielo0`` ended 12.5 um from it). Since commit 4b3c129 each group is
+placed on sites and rows, wholly inside the legal part and clear of the other groups, and
+fixed before any legalization, so that the logic is legalized around it. The gate reach was
+lowered from 135 to 130 um at the same time for margin, which gave 96 gate groups in place of
+91. No sign-off run was made on run 20b.
