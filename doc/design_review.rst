@@ -187,7 +187,10 @@ table.
        every cell. A tree trial from run 18's placement gives the costs before the release
        run.
      - Trial run 20a (``runs/20_release.rst``): 15 flop groups, 1,366 tree cells and 859 hold
-       cells at the tree against run 18's 1,345 and 926.
+       cells at the tree against run 18's 1,345 and 926. Release run 20: 1,387 tree cells
+       and 1,251 hold cells (budgets 1,400 and 1,300, met), clock power 11.25 mW; the
+       spares' own power is 0.824 mW and the workload rose 1.09 mW over run 18 against the
+       release's budget of 1.0 mW, which is missed and listed.
    * - DR-19
      - A metal-only change could repair neither hold nor antennas, because the delay cells
        and the antenna diode are on the don't-use list and the flow adds them only as new

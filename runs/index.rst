@@ -83,7 +83,24 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 18     7396e95  build            final        +0.192     0          +0.035     0         0      0.883       17
 18v    c072d41  build            views                                                                      19
 19     460bb1c  build/repeat     final        +0.141     0          +0.010                      0.883       19
+20a    37a59d4  vpd-trial        placement    -0.039                                            0.846       20
+20a    37a59d4  vpd-trial        tree         -0.018                +0.043                                  20
+20a    37a59d4  vpd-trial        global       +0.127                -0.025     0                            20
+20b    37a59d4  build            final        +0.008                +0.008                                  20
+20     88af9a2  build            placement    -0.013     -0.05                                  0.847       20
+20     88af9a2  build            tree         -0.042     -0.1       +0.046                      0.900       20
+20     88af9a2  build            global       +0.140     0          +0.034     0                0.906       20
+20     88af9a2  build            final        +0.153     0          +0.057     0         0      0.908       20
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
+
+Runs 20a, 20b and 20 took the spare cells of release 1.4 (``runs/20_release.rst``). Run 20a
+was the trial from run 18's grid database through global route, in ``/var/cache/vpd-trial``,
+at commit 37a59d4 with its spare places of the time; its area and TNS were not kept past
+placement. Run 20b was the first release run, at commit 37a59d4 from a clean checkout; its
+"final" row is the flow's own extraction with the kit's Liberty, and no sign-off run was
+made on it, since ``make spare-report`` failed its pin strip. Run 20 is the release run of
+1.4, at commit 88af9a2 from an empty folder; its "final" row is the whole sign-off run with
+``--record``.
 
 Run 18v rebuilt only the hand-off views of run 18's final database, with the block Liberty
 written at stated conditions, and timed them against run 18's sign-off record in both modes
