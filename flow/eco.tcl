@@ -68,6 +68,226 @@ set setup_repaired [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 
 set hold_repaired  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
 
 # ------------------------------------------------------------------------------
+#  SRAM clock advance
+# ------------------------------------------------------------------------------
+
+# The tree stage taps each SRAM's clock 0.5 ns ahead of the mean of its
+# registers on placement estimates, which can miss what a long clock wire costs
+# once routed: on run 20 calib3 and calib4 hung on clknet_3_7_1_core_clk_regs,
+# an sg13g2_buf_16 461 and 641 um from their clock pins, whose wire took
+# 0.163 ns on extraction, and sign-off read advances of 0.192 and 0.179 ns
+# against the specification's 0.25 to 0.55 ns. Here, on the route stage's
+# extraction at slow, an SRAM outside 0.30 to 0.52 ns moves to the tap of the
+# ungated core_clk tree, within 400 um of its clock pin and with spare fanout,
+# whose driver arrival plus a wire allowance of 0.1 ns a millimetre comes
+# nearest to an advance of 0.40 ns. The move is made only where that estimate
+# lies within 0.30 to 0.54 ns, and SRAMs that share a tap move together. The
+# allowance is above what run 20's SRAM wires of 280 to 310 um took (6 to
+# 11 ps), so that the advance comes out at or below the estimate. Where no tap
+# serves a group (on run 20 the trunk's taps near calib3 and calib4 gave 0.555
+# ns and more, the next ones less than 0.25 ns), each SRAM of it gets an
+# sg13g2_buf_4 of its own beside its clock pin, as the tree stage gives an
+# SRAM that stays early.
+proc eco_load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc eco_tree_nets {} {
+    set nets {}
+    set pending [list [[ord::get_db_block] findNet core_clk]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [lsearch -exact $::clock_cells [[$inst getMaster] getName]] < 0
+                || [string match clkspare_* [$inst getName]]} {
+                continue
+            }
+            set output [$inst findITerm X]
+            if {[$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return $nets
+}
+# Registers on an SRAM's signal pins, through buffers and delay cells, as the
+# implementation report finds them.
+proc eco_sram_registers {sram} {
+    set registers {}
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$iterm isClocked]} {
+            continue
+        }
+        set pending [list $net]
+        for {set depth 0} {$depth < 12 && [llength $pending]} {incr depth} {
+            set next {}
+            foreach net $pending {
+                foreach other [$net getITerms] {
+                    set inst [$other getInst]
+                    if {$inst eq $sram} {
+                        continue
+                    }
+                    if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                        lappend registers [$inst getName]
+                    } elseif {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                        set far_net [[$inst findITerm [expr {[$other isOutputSignal] ? "A" : "X"}]] getNet]
+                        if {$far_net ne "NULL"} {
+                            lappend next $far_net
+                        }
+                    }
+                }
+            }
+            set pending $next
+        }
+    }
+    return [lsort -unique $registers]
+}
+proc eco_arrival {name} {
+    return [get_property [sta::find_pin $name] arrival_max_rise]
+}
+
+set sram_low     0.30
+set sram_high    0.52
+set sram_accept  0.54
+set sram_target  0.40
+set sram_reach   400.0
+set sram_wire    0.0001
+# sg13g2_buf_4 from its input to an SRAM clock pin beside it, at slow
+# (clksram_0 of run 20's tree: 0.163 ns)
+set sram_buffer_delay 0.17
+set sram_buffers {}
+set sram_rows {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm A_CLK]
+    set registers [eco_sram_registers $inst]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || $registers eq {}} {
+        error "eco: [$inst getName] has no clock net or no register on its pins"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap r $registers {eco_arrival $r/CLK}]] / [llength $registers]}]
+    set own [eco_arrival [$inst getName]/A_CLK]
+    lappend sram_rows [list $inst $iterm $mean $own [expr {$mean - $own}]]
+    puts [format "eco: %s advance %.3f ns at slow on extraction, tap %s" [$inst getName] [expr {$mean - $own}] [[$iterm getNet] getName]]
+}
+set sram_moves {}
+set tap_list {}
+foreach net [eco_tree_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lappend tap_list [list $net [eco_arrival [[$driver getInst] getName]/X] [center $driver]]
+}
+set moved_from {}
+foreach row $sram_rows {
+    lassign $row inst iterm mean own advance
+    if {$advance >= $sram_low && $advance <= $sram_high} continue
+    if {[lsearch -exact $sram_moves [$inst getName]] >= 0} continue
+    set old_net [$iterm getNet]
+    if {[lsearch -exact $moved_from $old_net] >= 0} continue
+    # SRAMs on the same tap that also miss move with this one
+    set group {}
+    foreach other $sram_rows {
+        lassign $other other_inst other_iterm other_mean other_own other_advance
+        if {[$other_iterm getNet] eq $old_net && ($other_advance < $sram_low || $other_advance > $sram_high)} {
+            lappend group $other
+        }
+    }
+    set best ""
+    set best_cost 1e30
+    set best_estimates {}
+    foreach tap $tap_list {
+        lassign $tap net arrival place
+        if {$net eq $old_net || [eco_load_count $net] + [llength $group] > 8} continue
+        lassign $place x y
+        set worst 0.0
+        set estimates {}
+        foreach other $group {
+            lassign $other other_inst other_iterm other_mean
+            lassign [center $other_iterm] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            set estimate [expr {$other_mean - ($arrival + $sram_wire * $distance)}]
+            lappend estimates [format %.3f $estimate]
+            set worst [expr {max($worst, abs($estimate - $sram_target))}]
+            if {$distance > $sram_reach} {
+                set worst 1e30
+            }
+        }
+        if {$worst < $best_cost} {
+            set best_cost $worst
+            set best $net
+            set best_estimates $estimates
+        }
+    }
+    lappend moved_from $old_net
+    set fits [expr {$best ne ""}]
+    foreach estimate $best_estimates {
+        if {$estimate < $sram_low || $estimate > $sram_accept} {
+            set fits 0
+        }
+    }
+    if {!$fits} {
+        puts "eco: no tap within $sram_reach um brings [llength $group] SRAM(s) on [$old_net getName] to $sram_low to $sram_accept ns\
+            (nearest: [expr {$best eq {} ? {none} : [$best getName]}] at $best_estimates ns)"
+        # Each SRAM of the group then gets a buffer of its own beside its clock
+        # pin, on the tap whose arrival plus the buffer's delay comes nearest
+        # to the target.
+        foreach other $group {
+            lassign $other other_inst other_iterm other_mean
+            lassign [center $other_iterm] px py
+            set best ""
+            set best_cost 1e30
+            foreach tap $tap_list {
+                lassign $tap net arrival place
+                if {$net eq $old_net || [eco_load_count $net] >= 8} continue
+                lassign $place x y
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$distance > $sram_reach} continue
+                set estimate [expr {$other_mean - ($arrival + $sram_wire * $distance + $sram_buffer_delay)}]
+                if {abs($estimate - $sram_target) < $best_cost} {
+                    set best_cost [expr {abs($estimate - $sram_target)}]
+                    set best $net
+                    set best_estimate $estimate
+                }
+            }
+            if {$best eq "" || $best_estimate < $sram_low || $best_estimate > $sram_accept} {
+                puts "eco: no buffered tap brings [$other_inst getName] to $sram_low to $sram_accept ns"
+                continue
+            }
+            set number [llength $sram_buffers]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clksram_eco_$number]
+            set buffer_net [odb::dbNet_create $block clksram_eco_net_$number]
+            $buffer_net setSigType CLOCK
+            [$buffer findITerm A] connect $best
+            $other_iterm disconnect
+            [$buffer findITerm X] connect $buffer_net
+            $other_iterm connect $buffer_net
+            $buffer setLocation [expr {int($px * $dbu)}] [expr {int($py * $dbu)}]
+            $buffer setPlacementStatus PLACED
+            lappend sram_buffers $buffer
+            lappend sram_moves [$other_inst getName]
+            puts [format "eco: %s moved from %s to %s through %s (estimate %.3f ns)" [$other_inst getName] \
+                [$old_net getName] [$best getName] [$buffer getName] $best_estimate]
+        }
+        continue
+    }
+    foreach other $group {
+        lassign $other other_inst other_iterm
+        $other_iterm disconnect
+        $other_iterm connect $best
+        lappend sram_moves [$other_inst getName]
+        puts "eco: [$other_inst getName] moved from [$old_net getName] to [$best getName]"
+    }
+}
+
+# ------------------------------------------------------------------------------
 #  Wide leaf nets
 # ------------------------------------------------------------------------------
 
@@ -356,6 +576,7 @@ puts $handle [format "%-32s %.3f" "hold wns fast extracted ns" $hold_start]
 puts $handle [format "%-32s %.3f" "setup wns slow repaired ns" $setup_repaired]
 puts $handle [format "%-32s %.3f" "hold wns fast repaired ns" $hold_repaired]
 puts $handle [format "%-32s %d" "clock nets split" $count]
+puts $handle [format "%-32s %d" "SRAM clock pins moved" [llength $sram_moves]]
 puts $handle [format "%-32s %d" "cells resized" [expr {[llength $resized] - $restored}]]
 puts $handle [format "%-32s %d" "resized cells restored" $restored]
 puts $handle [format "%-32s %d" "cells added" [llength $new_cells]]
