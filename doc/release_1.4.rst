@@ -92,7 +92,8 @@ with their figures.
 
 - SRAM clock advance: calib3 0.192 and calib4 0.179 ns at slow against 0.25 to 0.55 ns, on
   one tap 461 and 641 um from their clock pins (``runs/20_release.rst``, section 7). The
-  fix, a retap on extracted timing in the ECO stage, is not yet made.
+  ECO stage's retap on extracted timing (commit 2e10b76) put every SRAM at 0.319 to
+  0.496 ns in trial 20c (section 11 there); the release run with it is still to be made.
 - Workload power: +1.09 mW over run 18 against the release's budget of 1.0 mW, 0.824 mW of
   it the spares' own (``runs/20_release.rst``, section 6).
 - Clock skew: 0.567 ns at slow over all registers against 0.25 ns.

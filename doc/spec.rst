@@ -614,7 +614,14 @@ keeps its taps to itself, so that paths between gated banks keep their common cl
 The SRAM clock pins are hung on taps of either tree (section 8.2), and the leaves are
 balanced again around them. An SRAM still more than 0.05 ns early after the last retap
 gets an ``sg13g2_buf_4`` of its own beside its clock pin (on run 18 ``view_h0``, from an
-advance of 0.588 ns to 0.402 ns on the tree's estimates).
+advance of 0.588 ns to 0.402 ns on the tree's estimates). The tree's estimates can miss
+what a long clock wire costs once routed: on run 20 calib3 and calib4 read 0.47 to 0.49 ns
+at the tree and 0.192 and 0.179 ns at sign-off, on one ``sg13g2_buf_16`` 461 and 641 um
+from their pins. The ECO stage therefore measures each advance again on the route stage's
+extraction at slow, and moves an SRAM outside 0.30 to 0.52 ns to the ungated tap within
+400 um whose arrival, with an allowance of 0.1 ns a millimetre for the wire, comes nearest
+to 0.40 ns; where no tap gives 0.30 to 0.54 ns, the SRAM gets an ``sg13g2_buf_4`` of its
+own on the best tap, counted at 0.17 ns.
 
 Placement repair can buffer a net while its cells stand apart, and legalization can bring
 them together again. Before the tree's timing repair, a placement or repair buffer that

@@ -326,8 +326,8 @@ The fix is a measure on extracted timing: the ECO stage, which already times the
 block on its extraction, is to move any SRAM outside 0.30 to 0.50 ns there onto a tap of
 the ungated tree near its clock pin (on run 20, ``delaynet_5`` and ``delaynet_6`` of the
 trunk stand 190 to 245 um from both pins at 1.61 and 1.73 ns against the present tap's
-1.92 ns), and reroute the changed nets. It was not made in this run; the item is listed in
-``signoff/pending``.
+1.92 ns), and reroute the changed nets. It was not in this run's flow; the item is listed in
+``signoff/pending``, and trial 20c (section 11) tried the fix.
 
 8 Stage margins
 ===============
@@ -363,3 +363,87 @@ zero).
   listed since release 1.3.
 - RC correlation: 45.5% of 8,117 nets over 100 um within 5% of extraction, and 911 of the
   worst 1,000 endpoints within 150 ps (largest gap -344 ps), listed since release 1.1.
+
+10 make signoff
+===============
+
+``make signoff`` ran from a clean checkout of commit fbb57a1, which holds run 20's
+``runs/signoff.csv`` and the stage margins seeded from run 20, with ``build/`` linked to run
+20's folder. It rebuilt no stage and gave the following summary.
+
+.. code-block:: text
+
+   step                   exit  result   detail
+   signoff                0     PASS     SIGNOFF PASS in build/signoff/vpd/report.json
+   kit-liberty            0     PASS
+   check-scan             0     PASS
+   check-four-state       0     PASS
+   rc-correlation         0     OPEN     open on the pending list: 2
+   stage-margins          0     PASS
+   implementation-report  2     FAIL     see build/signoff/steps/implementation-report.log
+   clock-power            0     PASS
+   hold-cells             0     PASS
+   spare-report           0     PASS
+   views-timing           0     PASS
+   make signoff: not signed off, 2 of 11 steps short of PASS
+
+Sign-off gave SIGNOFF PASS with 31 checks, its 18 figures equal to the record's. The
+implementation report failed on the SRAM advance (calib3 0.192, calib4 0.179 ns), which
+was not on the pending list at that commit, and left the skew open; the stage margins
+passed with the new margins. The block is therefore not signed off at release 1.4's bar.
+
+11 Trial 20c: SRAM retap on extracted timing
+============================================
+
+Commit 2e10b76 gives the ECO stage the fix of section 7 (``flow/eco.tcl``, "SRAM clock
+advance"; specification, section 5.8). Trial 20c ran the ECO and final stages of that
+commit on a copy of run 20's folder (``/var/cache/vpd-trial21``, 8 threads; the earlier
+stages' stamps were unchanged, so make rebuilt only those two). On the route stage's
+extraction the stage read the following and made these moves.
+
+.. code-block:: text
+
+   eco: calib_store.calib0.macro advance 0.295 ns at slow on extraction, tap clknet_4_0_0_core_clk_regs
+   eco: calib_store.calib3.macro advance 0.219 ns at slow on extraction, tap clknet_3_7_1_core_clk_regs
+   eco: calib_store.calib4.macro advance 0.235 ns at slow on extraction, tap clknet_3_7_1_core_clk_regs
+   eco: view_buffer.view_h1.macro advance 0.297 ns at slow on extraction, tap clknet_4_6_0_core_clk_regs
+   eco: calib_store.calib0.macro moved from clknet_4_0_0_core_clk_regs to clknet_3_0_1_core_clk_regs
+   eco: no tap within 400.0 um brings 2 SRAM(s) on clknet_3_7_1_core_clk_regs to 0.30 to 0.54 ns (nearest: delaynet_6_core_clk at 0.555 0.569 ns)
+   eco: calib_store.calib3.macro moved from clknet_3_7_1_core_clk_regs to delaynet_6_core_clk through clksram_eco_0 (estimate 0.385 ns)
+   eco: calib_store.calib4.macro moved from clknet_3_7_1_core_clk_regs to delaynet_6_core_clk through clksram_eco_1 (estimate 0.399 ns)
+   eco: view_buffer.view_h1.macro moved from clknet_4_6_0_core_clk_regs to delaynet_57_core_clk
+
+The stage split 20 leaf nets (run 20: 21), added 79 cells and rerouted 201 nets, with no
+antenna violation left; its detailed routing took two rounds. Sign-off's timing, clock and
+electrical checks alone (``signoff run --only parasitics,slack,clocks,electrical``, no
+sign-off) and the implementation report on the trial's final database gave the following,
+against run 20.
+
+==============================  ============  ============
+Figure                          Run 20        Trial 20c
+==============================  ============  ============
+setup WNS, slow (ns)            +0.153        +0.364
+hold WNS, fast (ns)             +0.057        +0.061
+setup WNS, slow, kit (ns)       +0.108        +0.108
+hold WNS, fast, kit (ns)        +0.032        +0.035
+clock-pin slew, typ (ps)        82.8          82.8
+electrical                      pass          pass
+calib0 advance (ns)             0.296         0.420
+calib3 advance (ns)             0.192         0.360
+calib4 advance (ns)             0.179         0.368
+view_h1 advance (ns)            0.267         0.359
+SRAM advance, all (ns)          0.179-0.496   0.319-0.496
+calib3 read setup, kit (ns)     0.109         0.485
+skew, slow (ns)                 0.567         0.464
+clock-tree cells                1,387         1,388
+hold cells                      1,251         1,251
+==============================  ============  ============
+
+Every SRAM is within the window, and the worst setup path with sign-off's Liberty is no
+longer an SRAM read (``newton.n3.unit[1].core.partial_sum[4]`` to
+``newton.n3.product[123]``); with the kit's Liberty (``make kit-liberty``) the worst stays
+the Newton path of run 20 at +0.108 ns. The
+implementation report's ``sram_advance`` item now fails only because its row stands in
+``signoff/pending``, which stays while run 20, the recorded run, misses it. The trial is
+not a release: no whole sign-off, power, DRC or LVS run was made on it, and the release
+run with this commit's flow is still to be made from a clean checkout.

@@ -91,6 +91,7 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 20     88af9a2  build            tree         -0.042     -0.1       +0.046                      0.900       20
 20     88af9a2  build            global       +0.140     0          +0.034     0                0.906       20
 20     88af9a2  build            final        +0.153     0          +0.057     0         0      0.908       20
+20c    2e10b76  vpd-trial21      final        +0.364     0          +0.061                      0.908       20
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Runs 20a, 20b and 20 took the spare cells of release 1.4 (``runs/20_release.rst``). Run 20a
@@ -100,7 +101,9 @@ placement. Run 20b was the first release run, at commit 37a59d4 from a clean che
 "final" row is the flow's own extraction with the kit's Liberty, and no sign-off run was
 made on it, since ``make spare-report`` failed its pin strip. Run 20 is the release run of
 1.4, at commit 88af9a2 from an empty folder; its "final" row is the whole sign-off run with
-``--record``.
+``--record``. Run 20c rebuilt only the ECO and final stages of run 20 at commit 2e10b76 (the
+SRAM retap on extracted timing), in ``/var/cache/vpd-trial21``; its "final" row is
+sign-off's timing, clock and electrical checks alone.
 
 Run 18v rebuilt only the hand-off views of run 18's final database, with the block Liberty
 written at stated conditions, and timed them against run 18's sign-off record in both modes

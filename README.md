@@ -92,9 +92,12 @@ Open, each in `signoff/pending` with its figure and cause, unless said otherwise
 - SRAM clock advance: calib3 0.192 and calib4 0.179 ns at slow against 0.25 to 0.55 ns, a
   regression from run 18 (0.256 ns at least). Both SRAMs hang on one buffer 461 and 641 um
   from their clock pins, whose wire takes 0.163 ns on extraction; the tree stage chose the
-  tap on placement estimates, on which both read 0.47 to 0.49 ns. The fix, a retap on
-  extracted timing in the ECO stage, is not yet made. calib3's read path is the block's
-  worst setup path with sign-off's Liberty.
+  tap on placement estimates, on which both read 0.47 to 0.49 ns. calib3's read path is
+  the block's worst setup path with sign-off's Liberty. The ECO stage now retaps an SRAM
+  on extracted timing (commit 2e10b76): trial 20c, its ECO and final stages on run 20's
+  routed database, put every SRAM at 0.319 to 0.496 ns and setup at +0.364 ns, on
+  sign-off's timing checks alone (`runs/20_release.rst`, section 11). The release run with
+  that flow has not been made, so the item stays open.
 - Workload power: 32.41 mW, 1.09 mW over run 18 against the release's budget of 1.0 mW.
   The spares' own power is 0.824 mW (spare flops 0.616, their leaf buffers 0.208); 15
   groups clocked on the ungated tree is what the plan's 400 um reach needs on this
@@ -105,8 +108,12 @@ Open, each in `signoff/pending` with its figure and cause, unless said otherwise
   table moves the nets' deviation below about 12% (`runs/11_trials.rst`).
 
 `make signoff` from a clean checkout of commit fbb57a1, which holds run 20's
-`runs/signoff.csv`, with `build/` on run 20's folder, is recorded in
-`runs/20_release.rst`, section 10.
+`runs/signoff.csv`, with `build/` on run 20's folder, rebuilt no stage and gave SIGNOFF
+PASS with 31 checks, the record's 18 figures equal; every own step passed but the RC
+correlation (open) and the implementation report, which failed on the SRAM advance and
+left the skew open, so it exits non-zero (`runs/20_release.rst`, section 10). The flow on
+main differs from run 20's in the ECO stage (commit 2e10b76), so a build of main rebuilds
+from that stage on.
 
 Not checked by sign-off: the kit's density rules, which apply after fill. The block holds
 no metal or Activ fill, and the kit's density deck run on its own on run 18's GDS fails
