@@ -310,6 +310,21 @@ implementation-report: $(SIGNOFF_OUT)/report.json
 clock-power: $(SIGNOFF_OUT)/report.json
 	DATABASE=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) $(RC_ROAD) scripts/clock_power.tcl
 
+# The workload-rise check must reject a rise above 1.0 mW: against a release
+# 1.3 figure of 30.0 mW, in place of its 31.3167, every recorded run of the
+# spares (about 32.4 mW) rises by over 2 mW.
+CLOCK_POWER_CASES := build/clock_power_cases
+
+.PHONY: clock-power-case
+clock-power-case: $(SIGNOFF_OUT)/report.json
+	@rm -rf $(CLOCK_POWER_CASES) && mkdir -p $(CLOCK_POWER_CASES)
+	@if POWER_REFERENCE=30.0 RC_BUILD=$(CLOCK_POWER_CASES) DATABASE=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	    $(RC_ROAD) scripts/clock_power.tcl > $(CLOCK_POWER_CASES)/rise.log 2>&1; then \
+	    echo "clock-power passed a workload power over 2 mW above its reference"; exit 1; fi
+	@grep -q '^FAIL  workload_rise  .* mW over release 1.3.s 30.0000 mW' $(CLOCK_POWER_CASES)/rise.log || \
+	    { echo "clock-power failed the raised workload power for another reason"; tail -12 $(CLOCK_POWER_CASES)/rise.log; exit 1; }
+	@echo "clock-power rejects a workload power more than 1.0 mW above its reference"
+
 hold-cells: $(SIGNOFF_OUT)/report.json
 	DATABASE=$(FINAL_DB) SIGNOFF_OUT=$(SIGNOFF_OUT) $(RC_ROAD) scripts/hold_cells_report.tcl
 

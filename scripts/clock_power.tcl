@@ -21,6 +21,13 @@ set gate_cells  {sg13g2_lgcp_1 sg13g2_slgcp_1}
 set tolerance   0.001
 set clock_limit 15.0
 
+# Release 1.4 adds the spare cells, and may raise the workload power by at most
+# 1.0 mW over release 1.3, whose record (run 18, runs/signoff.csv of commit
+# 67c5b33) gave 31.3167 mW. POWER_REFERENCE replaces that figure, as the
+# check's failing case does.
+set power_reference [setting POWER_REFERENCE 31.3167]
+set power_rise_limit 1.0
+
 set parts {
     trunk      "trunk and delay cells"
     registers  "register tree"
@@ -514,6 +521,12 @@ if {$mode eq "final"} {
     if {![regexp {"clock_power_mw":\s*([-+0-9.eE]+)} $text -> signoff_clock]} {
         stop signoff "$record gives no clock_power_mw"
     }
+    if {![regexp {"power_mw":\s*([-+0-9.eE]+)} $text -> signoff_power_total]} {
+        stop signoff "$record gives no power_mw"
+    }
+    if {![string is double -strict $power_reference]} {
+        stop workload_rise "POWER_REFERENCE is '$power_reference', not a figure in mW"
+    }
 
     set odb_names [dict create]
     foreach cell $order {
@@ -698,5 +711,9 @@ if {$mode eq "final"} {
         [expr {$parts_total * 1e3}] $signoff_clock $difference [expr {100.0 * $difference / $signoff_clock}] [expr {100 * $tolerance}]]
     result clock_power [expr {$signoff_clock <= $clock_limit}] [format \
         "sign-off's workload clock power %.2f mW (at most %.1f mW)" $signoff_clock $clock_limit]
+    set rise [expr {$signoff_power_total - $power_reference}]
+    result workload_rise [expr {$rise <= $power_rise_limit}] [format \
+        "sign-off's workload power %.3f mW, %+.3f mW over release 1.3's %.4f mW (at most %+.1f mW); spares' own %.3f mW" \
+        $signoff_power_total $rise $power_reference $power_rise_limit [expr {$spare_total * 1e3}]]
 }
 verdict
