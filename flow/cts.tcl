@@ -61,9 +61,20 @@ foreach flop [spare_flops] {
 # Dummy loads are left out, and the sink buffers are the weakest that the
 # capacitance limit allows, because the tree's own cells took 19.3 of run 14's
 # 40.0 mW.
+#
+# The tree builder makes its root buffers and the delay buffers that balance
+# its branches (delaybuf_*) of the root buffer. With sg13g2_buf_16 there, run
+# 20's 84 delay buffers, most in chains where each drives one more, took
+# 2.4 mW of the workload's 11.25 mW of clock power (make clock-power): a buf_16
+# takes 17.6 uW of internal power at 120 MHz and loads its driver with 17 fF,
+# a buf_8 8.9 uW and 8.6 fF. A delay buffer is there for its delay, not its
+# drive, so the root buffer is an sg13g2_buf_8. On run 20's placement the
+# tree's clock power estimate fell from 11.35 to 10.23 mW (trial p2), where
+# sizing the delay buffers down after the tree builder had balanced them with
+# buf_16 delays (trial p1) saved 0.84 mW but left 134 more hold cells.
 clock_tree_synthesis \
     -buf_list $::clock_cells \
-    -root_buf sg13g2_buf_16 \
+    -root_buf sg13g2_buf_8 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -sink_clustering_max_diameter 100 \
