@@ -621,7 +621,13 @@ from their pins. The ECO stage therefore measures each advance again on the rout
 extraction at slow, and moves an SRAM outside 0.30 to 0.52 ns to the ungated tap within
 400 um whose arrival, with an allowance of 0.1 ns a millimetre for the wire, comes nearest
 to 0.40 ns; where no tap gives 0.30 to 0.54 ns, the SRAM gets an ``sg13g2_buf_4`` of its
-own on the best tap, counted at 0.17 ns.
+own on the best tap, counted at 0.17 ns. A best tap without spare fanout serves through a
+copy of its driver on the driver's own input net, placed beside it: on run 22 ``view_l0``
+and ``view_l1`` read 0.270 and 0.268 ns on one ``sg13g2_buf_16`` 654 and 475 um away, and
+the only tap within 400 um that fitted with a buffer, ``delaynet_82`` (0.468 ns), already
+drove eight registers. The tree builder's root and delay buffers are ``sg13g2_buf_8``: a
+delay buffer is there for its delay, and with ``sg13g2_buf_16`` run 20's 84 delay buffers
+took 2.4 of its 11.25 mW of clock power.
 
 Placement repair can buffer a net while its cells stand apart, and legalization can bring
 them together again. Before the tree's timing repair, a placement or repair buffer that

@@ -165,6 +165,7 @@ set sram_wire    0.0001
 # (clksram_0 of run 20's tree: 0.163 ns)
 set sram_buffer_delay 0.17
 set sram_buffers {}
+set sram_taps [dict create]
 set sram_rows {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -246,7 +247,15 @@ foreach row $sram_rows {
             set best_cost 1e30
             foreach tap $tap_list {
                 lassign $tap net arrival place
-                if {$net eq $old_net || [eco_load_count $net] >= 8} continue
+                if {$net eq $old_net} continue
+                if {[dict exists $sram_taps $net]} {
+                    if {[eco_load_count [dict get $sram_taps $net]] >= 8} continue
+                } elseif {[eco_load_count $net] >= 8} {
+                    set input_net [[[$net getFirstOutput] getInst] findITerm A]
+                    if {$input_net eq "NULL"} continue
+                    set input_net [$input_net getNet]
+                    if {$input_net eq "NULL" || [eco_load_count $input_net] >= 8} continue
+                }
                 lassign $place x y
                 set distance [expr {abs($px - $x) + abs($py - $y)}]
                 if {$distance > $sram_reach} continue
@@ -260,6 +269,26 @@ foreach row $sram_rows {
             if {$best eq "" || $best_estimate < $sram_low || $best_estimate > $sram_accept} {
                 puts "eco: no buffered tap brings [$other_inst getName] to $sram_low to $sram_accept ns"
                 continue
+            }
+            # A tap without spare fanout serves through a copy of its driver on
+            # the same input net, beside the driver, which drives the SRAM
+            # buffers alone and so arrives no later than the tap.
+            set tap_name [$best getName]
+            if {[dict exists $sram_taps $best]} {
+                set best [dict get $sram_taps $best]
+            } elseif {[eco_load_count $best] >= 8} {
+                set driver [[$best getFirstOutput] getInst]
+                set number [dict size $sram_taps]
+                set copy [odb::dbInst_create $block [$driver getMaster] clksram_tap_$number]
+                set copy_net [odb::dbNet_create $block clksram_tap_net_$number]
+                $copy_net setSigType CLOCK
+                [$copy findITerm A] connect [[$driver findITerm A] getNet]
+                [$copy findITerm X] connect $copy_net
+                $copy setLocation {*}[$driver getLocation]
+                $copy setPlacementStatus PLACED
+                dict set sram_taps $best $copy_net
+                puts "eco: $tap_name has no spare fanout; [$copy getName] copies its driver [$driver getName] on [[[$driver findITerm A] getNet] getName]"
+                set best $copy_net
             }
             set number [llength $sram_buffers]
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clksram_eco_$number]
