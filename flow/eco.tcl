@@ -50,7 +50,7 @@ set places  [dict create]
 set pins    [dict create]
 foreach inst [$block getInsts] {
     dict set masters $inst [$inst getMaster]
-    dict set places $inst [$inst getLocation]
+    dict set places $inst [list {*}[$inst getLocation] [$inst getOrient]]
 }
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
@@ -499,11 +499,16 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+# A resized cell that the legalizer moved or turned takes its old size, place
+# and orientation back: on trial 22a one resized cell kept its place
+# but was turned from R0 to MX, and sign-off's frozen check failed on it.
 set restored 0
 foreach inst $resized {
-    if {[$inst getLocation] ne [dict get $places $inst]} {
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $places $inst]} {
+        lassign [dict get $places $inst] x y orient
         $inst swapMaster [dict get $masters $inst]
-        $inst setLocation {*}[dict get $places $inst]
+        $inst setOrient $orient
+        $inst setLocation $x $y
         incr restored
     }
     $inst setPlacementStatus LOCKED
