@@ -61,6 +61,111 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_margin -sequence sizeup -skip_pin_swap -skip_buffer_removal \
     -max_utilization 70
+
+# Hold cells that the tree and global-route stages added on estimated
+# parasitics and that the extraction shows not needed are removed ahead of the
+# hold repair: a hold cell whose path, with the cell's own delay taken off,
+# keeps at least 0.10 ns of hold slack at fast and at slow (the repair's margin
+# of 0.05 ns and as much again for the changed wire) and 0.5 ns of setup slack.
+# Two cells on one path would each count the other's delay, so a cell is taken
+# only where no cell already taken lies in its fanout cone up to the registers,
+# nor it in theirs. On run 22's routed database 181 of 1,186 hold cells met the
+# slack rule alone, while the hold repair here added 126.
+proc eco_fanout_cone {inst limit} {
+    set cone [dict create]
+    set pending [list $inst]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach output [$current getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isOutputSignal]} continue
+                set next [$load getInst]
+                if {[dict exists $cone $next]} continue
+                dict set cone $next 1
+                if {[dict size $cone] > $limit} {
+                    return ""
+                }
+                set master [$next getMaster]
+                if {![$master isSequential] && ![$master isBlock]} {
+                    lappend pending $next
+                }
+            }
+        }
+    }
+    return $cone
+}
+proc eco_hold_through {pin scene} {
+    set path [lindex [find_timing_paths -through $pin -path_delay min -scene $scene -group_path_count 1] 0]
+    if {$path eq ""} {
+        return 1e30
+    }
+    return [get_property $path slack]
+}
+set hold_candidates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::hold_cells || [string match spare_* [$inst getName]] || [$inst isDoNotTouch]} {
+        continue
+    }
+    set input_net  [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]]} continue
+    set input  [sta::find_pin [$inst getName]/A]
+    set output [sta::find_pin [$inst getName]/X]
+    if {[get_property $output slack_max] < 0.5} continue
+    set fast_delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    set fast_slack [expr {[eco_hold_through $output fast] - $fast_delay}]
+    if {$fast_slack < 0.10} continue
+    lappend hold_candidates [list $inst $input $output $fast_slack]
+}
+set hold_removed {}
+set hold_cones {}
+foreach candidate [lsort -real -decreasing -index 3 $hold_candidates] {
+    lassign $candidate inst input output
+    set slow_slack [expr {[eco_hold_through $output slow] - ([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise])}]
+    if {$slow_slack < 0.10} continue
+    set cone [eco_fanout_cone $inst 2000]
+    if {$cone eq ""} continue
+    set clash 0
+    foreach entry $hold_cones {
+        lassign $entry other other_cone
+        if {[dict exists $cone $other] || [dict exists $other_cone $inst]} {
+            set clash 1
+            break
+        }
+    }
+    if {$clash} continue
+    lappend hold_cones [list $inst $cone]
+    lappend hold_removed [$inst getName]
+}
+# Each cell taken is removed and its loads join its input net, which the
+# routing below then routes again. Its handles leave the snapshots, since the
+# database can give a later cell the same handle.
+set hold_nets {}
+foreach name $hold_removed {
+    set inst [$block findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    dict unset masters $inst
+    dict unset places $inst
+    dict unset pins $output_net
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+    lappend hold_nets $input_net
+}
+puts "eco: [llength $hold_removed] of [llength $hold_candidates] hold cells with 0.10 ns of hold slack at fast without them removed"
+
 unset_dont_use [get_lib_cells $::hold_cells]
 repair_timing -hold -hold_margin 0.05 -max_utilization 70
 set_dont_use [get_lib_cells $::hold_cells]
@@ -545,6 +650,7 @@ puts "eco: [llength $resized] cells resized, $restored of them restored, [llengt
 # Wires are freed in net id order, because the router reuses freed wire records
 # last first, and lsort on object handles follows heap addresses that change
 # from run to run, so the database's bytes changed with them.
+lappend touched {*}$hold_nets
 set rerouted [dict create]
 foreach net $touched {
     dict set rerouted [$net getId] $net

@@ -31,7 +31,8 @@ gds   = "$build/8_final.gds"
 [frozen]
 start  = "$build/7_route.odb"
 keep   = ["logic", "placement", "ports", "pins", "pin_order", "outline"]
-reason = "the eco stage splits wide leaf clock nets on the routed database"
+except = ["hold*"]
+reason = "the eco stage splits wide leaf clock nets on the routed database, and removes hold cells (hold*) that the extraction shows not needed"
 
 # ------------------------------------------------------------------------------
 #  Corners
