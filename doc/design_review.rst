@@ -190,7 +190,11 @@ table.
        cells at the tree against run 18's 1,345 and 926. Release run 20: 1,387 tree cells
        and 1,251 hold cells (budgets 1,400 and 1,300, met), clock power 11.25 mW; the
        spares' own power is 0.824 mW and the workload rose 1.09 mW over run 18 against the
-       release's budget of 1.0 mW, which is missed and listed.
+       release's budget of 1.0 mW, which was missed. Release run 23
+       (``runs/21_release.rst``), with the tree's root and delay buffers of
+       ``sg13g2_buf_8`` and the ECO stage's removal of unneeded hold cells: 1,371 tree
+       cells, 1,134 hold cells, clock power 10.02 mW, spares' own power 0.828 mW, and the
+       workload 0.20 mW below run 18 (``make clock-power``, item ``workload_rise``).
    * - DR-19
      - A metal-only change could repair neither hold nor antennas, because the delay cells
        and the antenna diode are on the don't-use list and the flow adds them only as new

@@ -14,14 +14,17 @@ west edge and rays leave on the east edge. The ring, clocks and resets are on th
 edge and the scan pins on the south edge. The function, ports and registers are given in
 the VPD Block Specification and the VPD Block Interface.
 
-Figures that come from a run name that run. Run 18 closes the block. It took the flow of
-commit 7396e95 from a clean checkout to GDS and the hand-off views, and a whole sign-off
-run followed on its final database (``signoff run signoff/vpd.toml --record``) with the
-verdict SIGNOFF PASS. Its figures come from sign-off's report and from the placement
-report. Run 18v rebuilt the hand-off views of run 18's database with the block Liberty of
-section 3.2, and its rows come from ``make views`` (``vpd.port_timing.txt``). The rows of
-the insertion-delay and port-timing tables, apart from sign-off's, are printed by
-``scripts/doc/integration_tables.py`` from that file. Release 1.2's rows (run 14) stand in
+Figures that come from a run name that run. Run 23 is the release run of 1.4, with the
+spare cells of section 9: the flow of commit 46e70bb, through detailed route from an empty
+folder (run 22) and from the ECO stage on in a copy of that folder, to GDS and the
+hand-off views, and a whole sign-off run on its final database (``signoff run
+signoff/vpd.toml --record``) with the verdict SIGNOFF PASS (``runs/21_release.rst``). Run
+18 closed release 1.3 in the same way from commit 7396e95. Figures come from sign-off's
+report and from the placement report. Run 18v rebuilt the hand-off views of run 18's
+database with the block Liberty of section 3.2. The rows of the insertion-delay and
+port-timing tables, apart from sign-off's, are printed by
+``scripts/doc/integration_tables.py`` from a run's ``vpd.port_timing.txt`` (``make
+views``), run 23's for release 1.4. Release 1.2's rows (run 14) stand in
 the notes of commit 0dbbf2b, read at a zero transition on the clock pins.
 
 
@@ -80,21 +83,21 @@ chip adds its own driver and derate.
 ==================================  =============  ======  ======  ======
 Figure (ns)                         Run            slow    typ     fast
 ==================================  =============  ======  ======  ======
-core_clk, model, earliest pin       run 18v        1.520   0.982   0.686
-core_clk, model, latest pin         run 18v        2.526   1.640   1.150
-core_clk, mean register, pin        run 18v        2.120   1.362   0.939
-core_clk, mean register, block      run 18v        2.187   1.397   0.961
-core_clk, mean register, sign-off   run 18         2.188   1.398   0.962
-ring_clk, model, earliest pin       run 18v        0.833   0.545   0.374
-ring_clk, model, latest pin         run 18v        0.955   0.608   0.417
-ring_clk, mean register, pin        run 18v        0.891   0.574   0.393
-ring_clk, mean register, block      run 18v        0.957   0.607   0.413
-ring_clk, mean register, sign-off   run 18         0.958   0.608   0.413
+core_clk, model, earliest pin       run 23         1.615   1.024   0.701
+core_clk, model, latest pin         run 23         2.426   1.603   1.130
+core_clk, mean register, pin        run 23         2.146   1.359   0.919
+core_clk, mean register, block      run 23         2.205   1.389   0.935
+core_clk, mean register, sign-off   run 23         2.206   1.390   0.936
+ring_clk, model, earliest pin       run 23         0.831   0.537   0.359
+ring_clk, model, latest pin         run 23         0.949   0.595   0.402
+ring_clk, mean register, pin        run 23         0.881   0.564   0.381
+ring_clk, mean register, block      run 23         0.935   0.590   0.398
+ring_clk, mean register, sign-off   run 23         0.935   0.591   0.399
 ==================================  =============  ======  ======  ======
 
 Inside its own tree the block clocks its SRAMs ahead of the surrounding registers, by 0.40
-to 0.55 ns at the slow corner on run 18 (the tree's own estimates), and by 0.256 to 0.463 ns with
-sign-off's parasitics (``make implementation-report``). Nothing of this is seen
+to 0.55 ns at the slow corner on the tree's own estimates, and on run 23 by 0.271 to 0.489 ns
+with sign-off's parasitics, after the ECO stage's retap on extracted timing (``make implementation-report``). Nothing of this is seen
 at the pins.
 
 
@@ -155,31 +158,31 @@ itself, since every arc is written at the transition given. The block's clock in
 are mostly wire, and a lumped pin capacitance would read the clock up to 0.04 ns late at
 slow, so the arcs are set from the chip's own reading of the model (``make views``).
 
-The worst figure of each interface on run 18v is given in the following table, the model
+The worst figure of each interface on run 23 is given in the following table, the model
 as the chip reads it first and the block under its SDC second. ``make views-timing``
 compares both with sign-off at every port, in both modes.
 
 =====================================  =============  ===============  ===============  ===============
 Figure (ns), model / block             Run            slow             typ              fast
 =====================================  =============  ===============  ===============  ===============
-``in_*`` setup                         run 18v        -0.611 / -0.611  -0.458 / -0.458  -0.363 / -0.363
-``in_*`` hold                          run 18v        1.485 / 1.485    1.008 / 1.008    0.747 / 0.747
-``out_*`` clock-to-output, late        run 18v        4.099 / 4.099    2.559 / 2.559    1.686 / 1.686
-``out_*`` clock-to-output, early       run 18v        2.915 / 2.845    1.869 / 1.815    1.279 / 1.234
-``ring_in_*`` setup                    run 18v        2.324 / 2.324    1.365 / 1.365    0.850 / 0.850
-``ring_in_*`` hold                     run 18v        0.615 / 0.615    0.383 / 0.383    0.266 / 0.266
-``ring_out_*`` clock-to-output, late   run 18v        1.988 / 1.988    1.212 / 1.212    0.785 / 0.785
-``ring_out_*`` clock-to-output, early  run 18v        1.564 / 1.540    0.962 / 0.945    0.632 / 0.618
-``scan_in[6:0]`` setup                 run 18v        -0.770 / -0.770  -0.519 / -0.519  -0.377 / -0.377
-``scan_in[6:0]`` hold                  run 18v        1.762 / 1.762    1.108 / 1.108    0.771 / 0.771
-``scan_in[7]`` setup                   run 18v        -0.010 / -0.010  0.001 / 0.001    0.005 / 0.005
-``scan_in[7]`` hold                    run 18v        0.314 / 0.314    0.179 / 0.179    0.125 / 0.125
-``scan_out[6:0]`` late                 run 18v        3.822 / 3.822    2.399 / 2.399    1.615 / 1.615
-``scan_out[6:0]`` early                run 18v        2.807 / 2.751    1.770 / 1.726    1.192 / 1.157
-``scan_out[7]`` late                   run 18v        2.558 / 2.558    1.607 / 1.607    1.069 / 1.069
-``scan_out[7]`` early                  run 18v        2.275 / 2.228    1.435 / 1.398    0.960 / 0.931
-``scan_en``, ``test_mode`` setup       run 18v        2.172 / 2.173    1.320 / 1.320    0.776 / 0.776
-``scan_en``, ``test_mode`` hold        run 18v        1.616 / 1.616    1.057 / 1.057    0.756 / 0.756
+``in_*`` setup                         run 23         -0.550 / -0.550  -0.404 / -0.404  -0.309 / -0.309
+``in_*`` hold                          run 23         1.637 / 1.637    1.056 / 1.056    0.739 / 0.739
+``out_*`` clock-to-output, late        run 23         4.323 / 4.323    2.690 / 2.690    1.769 / 1.769
+``out_*`` clock-to-output, early       run 23         3.050 / 2.981    1.941 / 1.888    1.315 / 1.272
+``ring_in_*`` setup                    run 23         2.394 / 2.394    1.404 / 1.404    0.858 / 0.858
+``ring_in_*`` hold                     run 23         0.580 / 0.580    0.354 / 0.354    0.239 / 0.239
+``ring_out_*`` clock-to-output, late   run 23         1.951 / 1.951    1.177 / 1.177    0.752 / 0.752
+``ring_out_*`` clock-to-output, early  run 23         1.510 / 1.488    0.924 / 0.908    0.601 / 0.589
+``scan_in[6:0]`` setup                 run 23         -0.489 / -0.489  -0.336 / -0.336  -0.234 / -0.234
+``scan_in[6:0]`` hold                  run 23         1.717 / 1.717    1.061 / 1.061    0.722 / 0.722
+``scan_in[7]`` setup                   run 23         -0.017 / -0.017  -0.008 / -0.008  -0.003 / -0.003
+``scan_in[7]`` hold                    run 23         0.314 / 0.314    0.184 / 0.184    0.129 / 0.129
+``scan_out[6:0]`` late                 run 23         3.888 / 3.888    2.437 / 2.437    1.618 / 1.618
+``scan_out[6:0]`` early                run 23         2.791 / 2.740    1.749 / 1.709    1.170 / 1.138
+``scan_out[7]`` late                   run 23         2.583 / 2.583    1.622 / 1.622    1.076 / 1.076
+``scan_out[7]`` early                  run 23         2.296 / 2.251    1.445 / 1.411    0.965 / 0.938
+``scan_en``, ``test_mode`` setup       run 23         2.054 / 2.054    1.273 / 1.273    0.769 / 0.769
+``scan_en``, ``test_mode`` hold        run 23         1.529 / 1.529    0.980 / 0.980    0.681 / 0.681
 =====================================  =============  ===============  ===============  ===============
 
 The model holds one clock-to-output table for each output, taken from the latest path. Its
@@ -188,9 +191,9 @@ early clock-to-output lies up to 71 ps later than the block's own earliest paths
 framer, at the next ring node and at the scan receiver therefore take 0.07 ns off the
 model's early clock-to-output.
 
-Against sign-off the model lies within 37 ps at every interface, corner and mode, apart
-from ``ring_in_*`` setup, which reads 100 ps more than sign-off at slow (71 ps at typ, 54 ps
-at fast). That is the difference between the kit's Liberty, which binds, and the Liberty
+Against sign-off the model lies within 37 ps at every interface, corner and mode on run 23
+(6.6 to 36.6 ps), apart from ``ring_in_*`` setup, which reads 92 ps more than sign-off at
+slow (66 ps at typ, 53 ps at fast; run 18v: 100, 71 and 54 ps). That is the difference between the kit's Liberty, which binds, and the Liberty
 that sign-off reads, on a chain of small gates after ``ring_in_data[0]`` (section 8).
 
 The model also carries arcs that the block's own timing does not check. Each reset port has
@@ -280,7 +283,8 @@ Block drop, worst rail               run 18          0.053% (VSS, 0.639 mV)
                                      run 14          0.069% (VSS, 0.826 mV)
 Share of 3% left to the chip         run 18          2.95%
                                      run 14          2.93%
-Power of the sustained workload      run 18          31.3 mW (clock 10.8 mW)
+Power of the sustained workload      run 23          31.1 mW (clock 10.0 mW)
+                                     run 18          31.3 mW (clock 10.8 mW)
                                      run 14          40.0 mW (clock 19.3 mW)
 ===================================  ==============  ============================================
 
@@ -302,14 +306,16 @@ The chain lengths are given in the following table.
 =============  ====================================  ==============  ==============
 Run            Source                                Chains 0 to 6   Chain 7
 =============  ====================================  ==============  ==============
+run 23         placement report                      894 to 895      84
 run 18         placement report                      894 to 895      84
 run 14         placement report                      894 to 895      84
 3a8e2f0        ``build/flow`` placement report       894 to 895      88
 run 04         run record                            862 to 895
 =============  ====================================  ==============  ==============
 
-On run 18, ``make check-scan`` on the final database traced the same lengths, 6,347 flops
-in all, and shifted every chain without an error.
+On run 18 and on run 23, ``make check-scan`` on the final database traced the same
+lengths, 6,347 flops in all, and shifted every chain without an error; on run 23 the 120
+spare flops stay off the chains.
 
 6.2 Shift protocol
 ------------------
@@ -405,7 +411,8 @@ bound on early ones, while the Liberty that sign-off reads gives one value. The 
 difference is on ``ring_in_*`` setup, whose chain of small gates is loaded 5 to 11% more.
 The Liberty model follows the views within 0.1 ps on every setup, hold and late
 clock-to-output arc. Inside the block the kit's Liberty reads less setup slack than
-sign-off's (run 18: +0.141 against +0.192 ns with sign-off's own parasitics), so a chip
+sign-off's (run 23: +0.054 against +0.361 ns with sign-off's own parasitics; run 18: +0.141
+against +0.192 ns), so a chip
 that times the views flat should expect that much less.
 
 The SDC files are resolved copies without comments. The commented sources, with the reason
@@ -425,7 +432,12 @@ leaf buffer of each flop group is ``clkspare_fNN``. ``make spare-report`` lists 
 kind, name and place, its tie-off and the coverage, from the final database.
 
 A functional change after release 1.4 is made in the metal layers alone, as a release of
-its own on this release's database, in outline as follows.
+its own on this release's database, in outline as follows. On run 23, the release run, the
+final database's sha256 is ``5628a04789f1fa1b31437f82081edf0b89936a4507ba00b1e21f12bef0d2afa4``
+and the GDS's ``6d9433b203adc820fb0835abb0a44a398fb0c99e251da47f4ea076eb9358eec1``
+(``runs/21_release.rst``, section 10); ``make spare-report`` on it writes the listing of
+every spare by group, kind, name, cell, place and orientation
+(``build/rc/spare_report_8_final.cells.txt``).
 
 1. Rebuild the final database and GDS from the release commit (``make gds``) and check
    that ``8_final.odb`` and ``8_final.gds`` have the sha256 that the release record gives

@@ -9,16 +9,15 @@ VPD 1.4 Release Note (Draft)
 1 Contents
 ==========
 
-Release 1.4 is not cut. Its release run, run 20 (``runs/20_release.rst``), took the flow
-of commit 88af9a2 from a clean checkout to GDS and the hand-off views and was signed off on
-its final database with SIGNOFF PASS; commit fbb57a1 adds its ``runs/signoff.csv``. It
-misses the SRAM clock advance, which release 1.3 met, and the release's power budget
-(section 4), so release 1.3 (commit 67c5b33) stays the release. When cut, release 1.4 is
-the RTL of commit ec4b18c, unchanged, with the flow of its release run, and contains the
-same kinds of files as release 1.3; the block then carries spare gates and flip-flops in its
-base layers, so that a later functional change can be made in the metal layers alone
-(``doc/spec.rst``, section 6.5, and ``doc/integration.rst``, section 9). Views and
-databases are built, never committed.
+Release 1.4 of the VPD block is to be the commit that adds run 23's
+``runs/signoff.csv`` (``runs/21_release.rst``). It is the RTL of commit ec4b18c, unchanged,
+with the flow of commit 46e70bb, taken by run 23 to GDS and the hand-off views (through
+detailed route from an empty folder as run 22, from the ECO stage on in a copy of that
+folder) and signed off on its final database with SIGNOFF PASS. It replaces release 1.3
+(commit 67c5b33) and contains the same kinds of files. The block now carries spare gates
+and flip-flops in its base layers, so that a later functional change can be made in the
+metal layers alone (``doc/spec.rst``, section 6.5, and ``doc/integration.rst``, section
+9). Views and databases are built, never committed.
 
 2 Changes from release 1.3
 ==========================
@@ -56,49 +55,60 @@ The changes are the following:
 - ``make clock-power`` gives the spares' own power.
 - ``make layout-picture`` makes the README's picture from the final GDS with the spare
   groups marked.
+- The tree builder's root and delay buffers are ``sg13g2_buf_8`` (``flow/cts.tcl``).
+- The ECO stage measures each SRAM's clock advance on the route stage's extraction and
+  moves an SRAM outside 0.30 to 0.52 ns to a better tap of the ungated tree, through a
+  buffer of its own where needed, and through a copy of a full tap's driver where that tap
+  is the best.
+- The ECO stage removes hold cells of the earlier stages that keep 0.10 ns of hold slack at
+  fast and at slow without their own delay, ahead of its hold repair; sign-off's frozen
+  check excepts them by name (``hold*``).
+- A resized cell that the ECO stage's legalizer moved or turned takes back its size, place
+  and orientation.
+- ``make clock-power`` checks the workload's rise over release 1.3 (at most 1.0 mW).
+- The stage margins are seeded again from run 23's losses (``flow/stage_margins.txt``).
 
-3 Sign-off of run 20
-====================
+3 Sign-off
+==========
 
-The results of run 20 are given in the following table, with run 18 (release 1.3).
+The results of run 23 are given in the following table, with run 18 (release 1.3).
 
 ======================  =========================  ===========================
-Item                    Run 18                     Run 20
+Item                    Run 18                     Run 23
 ======================  =========================  ===========================
 Sign-off verdict        SIGNOFF PASS, 30 checks    SIGNOFF PASS, 30 checks
-Setup WNS, slow         +0.192 ns (kit +0.141)     +0.153 ns (kit +0.108)
-Hold WNS, fast          +0.035 ns (kit +0.010)     +0.057 ns (kit +0.032)
-Clock skew, slow        0.654 ns                   0.567 ns
-Clock-tree cells        1,369                      1,387
-Hold cells              1,252                      1,251
-Clock power             10.8 mW                    11.25 mW
-Workload power          31.32 mW                   32.41 mW
-Clock-pin slew, typ     78 ps                      83 ps
-SRAM clock advance      0.256 to 0.463 ns          0.179 to 0.496 ns
-Spare cells             none                       1,716, 24,255 um2, 2.67%
+Setup WNS, slow         +0.192 ns (kit +0.141)     +0.361 ns (kit +0.054)
+Hold WNS, fast          +0.035 ns (kit +0.010)     +0.029 ns (kit +0.004)
+Clock skew, slow        0.654 ns                   0.580 ns
+Clock-tree cells        1,369                      1,371
+Hold cells              1,252                      1,134
+Clock power             10.8 mW                    10.02 mW
+Workload power          31.32 mW                   31.12 mW
+Clock-pin slew, typ     78 ps                      85 ps
+SRAM clock advance      0.256 to 0.463 ns          0.271 to 0.489 ns
+Spare cells             none                       1,716, 24,255 um2, 2.69%
 DRC, LVS, antennas      no marker                  no marker
 ======================  =========================  ===========================
 
-The figures are those of the whole sign-off run with ``--record`` on run 20's final
+The figures are those of the whole sign-off run with ``--record`` on run 23's final
 database, of ``make kit-liberty``, ``make check-scan``, ``make spare-report`` and
 ``make repeat-check``, and of the own scripts run on it (implementation report, clock
 power, hold cells, stage margins, RC correlation, views timing).
+``make signoff`` from a clean checkout of that commit is still to be run, and the release
+is not cut before it passes.
 
 4 Open items
 ============
 
-The following items are open. All but the power budget are listed in ``signoff/pending``
-with their figures.
+The open items are listed in ``signoff/pending`` with their figures. They are the
+following:
 
-- SRAM clock advance: calib3 0.192 and calib4 0.179 ns at slow against 0.25 to 0.55 ns, on
-  one tap 461 and 641 um from their clock pins (``runs/20_release.rst``, section 7). The
-  ECO stage's retap on extracted timing (commit 2e10b76) put every SRAM at 0.319 to
-  0.496 ns in trial 20c (section 11 there); the release run with it is still to be made.
-- Workload power: +1.09 mW over run 18 against the release's budget of 1.0 mW, 0.824 mW of
-  it the spares' own (``runs/20_release.rst``, section 6).
-- Clock skew: 0.567 ns at slow over all registers against 0.25 ns.
-- RC correlation: 45.5% of 8,117 nets over 100 um within 5% (95% required) and 911 of the
-  worst 1,000 endpoints within 150 ps (all required; largest gap -344 ps).
+- Clock skew: 0.580 ns at slow over all registers against 0.25 ns (run 18: 0.654 ns).
+- RC correlation: 45.5% of 8,124 nets over 100 um within 5% (95% required) and 842 of the
+  worst 1,000 endpoints within 150 ps (all required; largest gap -577 ps).
+
+Listed weaknesses: hold at fast +0.004 ns and setup at slow +0.054 ns with the kit's
+Liberty; the hold-cell removal rests on extraction and a 0.10 ns guard, not on a proof.
 
 Not checked by sign-off: the kit's density rules, which apply after fill; the block holds
 no fill, and the chip's assembly fills over it (``runs/17_release.rst``, section 11).

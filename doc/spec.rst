@@ -635,6 +635,15 @@ drives one load within 20 um of its own driver is removed, and the repair buffer
 afresh where timing needs it. On run 10 three such buffers (0.12 to 0.19 ns each) lay on the
 worst path.
 
+Hold is repaired at the tree and global-route stages on estimated parasitics, with a margin,
+and at the ECO stage on the route stage's extraction to 0.05 ns at fast. Some cells of the
+earlier repairs prove unneeded once extracted: on run 22, 181 of 1,186 kept at least 0.10 ns
+of hold slack at fast with their own delay taken off. Ahead of its hold repair the ECO stage
+therefore removes each hold cell whose path keeps at least 0.10 ns of hold slack at fast and
+at slow without the cell, and 0.5 ns of setup slack, where no other cell so removed lies on
+a path through it; its loads join its input net, which is routed again. Sign-off's frozen
+check excepts these cells by their names (``hold*``).
+
 
 6 Floorplan
 ===========

@@ -92,6 +92,16 @@ Run    Commit   Build folder     Stage        WNS (ns)   TNS (ns)   Hold (ns)  O
 20     88af9a2  build            global       +0.140     0          +0.034     0                0.906       20
 20     88af9a2  build            final        +0.153     0          +0.057     0         0      0.908       20
 20c    2e10b76  vpd-trial21      final        +0.364     0          +0.061                      0.908       20
+21     fd6cb2b  vpd-run21        final        +0.108                +0.020                      0.908       21
+p1     0236fdf  vpd-ptrial       tree         -0.225                                                        21
+p2     0236fdf  vpd-ptrial       tree         -0.037                                                        21
+22     0236fdf  build            placement    -0.013     -0.05                                  0.847       21
+22     0236fdf  build            tree         -0.037     -0.1       +0.045                      0.898       21
+22     0236fdf  build            global       +0.146     0          +0.017     0                0.903       21
+22     0236fdf  build            final        +0.028     0          +0.003                      0.906       21
+22a    265d956  vpd-etrial       final        +0.336     0          +0.030                      0.906       21
+22b    831e655  vpd-etrial       final        +0.028     0          +0.003                      0.906       21
+23     46e70bb  vpd-htrial       final        +0.361     0          +0.029     0         0      0.903       21
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Runs 20a, 20b and 20 took the spare cells of release 1.4 (``runs/20_release.rst``). Run 20a
@@ -104,6 +114,18 @@ made on it, since ``make spare-report`` failed its pin strip. Run 20 is the rele
 ``--record``. Run 20c rebuilt only the ECO and final stages of run 20 at commit 2e10b76 (the
 SRAM retap on extracted timing), in ``/var/cache/vpd-trial21``; its "final" row is
 sign-off's timing, clock and electrical checks alone.
+
+Runs 21 to 23 closed release 1.4 (``runs/21_release.rst``). Run 21 took commit fd6cb2b from
+an empty folder; its "final" row is the flow's own extraction with the kit's Liberty, and
+its record run was lost to a machine change during DRC. Trials p1 and p2 rebuilt the tree
+stage on run 20's placement with two clock-power fixes; their rows give the setup WNS after
+the tree's repair. Run 22 took commit 0236fdf (trial p2's tree) from an empty folder, with
+the flow's own figures. Trials 22a and 22b rebuilt the ECO and final stages on a copy of run
+22's folder: 22a with the SRAM tap copy, whose row is sign-off's timing checks alone and
+whose record run failed the frozen check on a turned cell, and 22b with the orientation
+fix, whose row is the flow's own extraction and whose record run was not used. Run 23, the
+release run of 1.4, rebuilt the ECO and final stages of commit 46e70bb (hold-cell removal)
+on another copy; its "final" row is the whole sign-off run with ``--record``.
 
 Run 18v rebuilt only the hand-off views of run 18's final database, with the block Liberty
 written at stated conditions, and timed them against run 18's sign-off record in both modes
