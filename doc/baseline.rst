@@ -159,8 +159,8 @@ The clock tree is built from the cells in the following table.
 Cell               Reason
 =================  =============================================
 ``sg13g2_buf_4``   tree leaf driver, eight sinks within the slew limit
-``sg13g2_buf_8``   tree branch driver
-``sg13g2_buf_16``  tree root and trunk driver over long runs
+``sg13g2_buf_8``   tree branch driver, and the tree builder's root and delay buffers
+``sg13g2_buf_16``  trunk driver over long runs
 =================  =============================================
 
 2.3 Hold cells
@@ -521,6 +521,16 @@ SRAM clock pins                   taken off before the tree, hung on taps 0.5 ns
                                   their registers' mean, the leaves balanced again after;
                                   an SRAM still over 0.55 ns ahead after the last retap gets
                                   an ``sg13g2_buf_4`` of its own at its clock pin (run 17)
+Root and delay buffers            ``sg13g2_buf_8`` (``-root_buf``): the builder makes its
+                                  delay buffers of the root cell, and with
+                                  ``sg13g2_buf_16`` they took 2.4 of 11.25 mW (run 20);
+                                  ``sg13g2_buf_8`` took the clock to 10.02 mW (run 23)
+After routing                     the ECO stage retaps an SRAM outside 0.30 to 0.52 ns of
+                                  advance on the route extraction, through a buffer or a
+                                  copy of a full tap's driver where needed, and removes hold
+                                  cells that keep 0.10 ns of hold slack without their delay
+                                  ahead of its hold repair (run 23: 178 removed, 1,134 hold
+                                  cells)
 ================================  ==========================================================
 
 Another block takes the stage as it is. The fanout limit, the gate cell's name

@@ -155,7 +155,7 @@ the scan shift simulation, each own check also against its failing input.
 | `make spare-report` | the spares of the final database by kind, group and place, their tie-off, the reach of each kind and any spare that a stage touched, with a listing of every spare (`make spare-report-cases`: its checks against a removed group and a loaded spare output) |
 | `make layout-picture` | `runs/layout.png` from the final GDS, with the spare groups marked |
 | `make kit-liberty` | sign-off's slack check again with the kit's Liberty, every corner and mode (`KIT_OUT`) |
-| `make rc-correlation`, `stage-margins`, `implementation-report`, `clock-power`, `hold-cells`, `views-timing` | own scripts against a sign-off run's parasitics and report (`SIGNOFF_OUT`): RC fit, stage margins, tree and hold figures, clock power by part, hold cells by endpoint class, the hand-off views' and block Liberty's port timing in both modes (`views-timing-case`: its check against a bad Liberty) |
+| `make rc-correlation`, `stage-margins`, `implementation-report`, `clock-power`, `hold-cells`, `views-timing` | own scripts against a sign-off run's parasitics and report (`SIGNOFF_OUT`): RC fit, stage margins, tree and hold figures, clock power by part and the workload's rise over release 1.3, hold cells by endpoint class, the hand-off views' and block Liberty's port timing in both modes (`views-timing-case`: its check against a bad Liberty; `clock-power-case`: the workload's rise over release 1.3 checked against a reference of 30.0 mW, which it must reject) |
 
 Stages are redone when the content of their inputs changes (`flow/stamp.py`), and the
 thread count is pinned (`NUM_CORES`, default 8) so that runs repeat. The thread count is a
