@@ -2,14 +2,14 @@
 .. release_1.4.rst    Release note of vpd 1.4
 .. ------------------------------------------------------------------------------
 
-=============================
-VPD 1.4 Release Note (Draft)
-=============================
+=====================
+VPD 1.4 Release Note
+=====================
 
 1 Contents
 ==========
 
-Release 1.4 of the VPD block is to be the commit that adds run 23's
+Release 1.4 of the VPD block is commit 5c2f4e0, the commit that adds run 23's
 ``runs/signoff.csv`` (``runs/21_release.rst``). It is the RTL of commit ec4b18c, unchanged,
 with the flow of commit 46e70bb, taken by run 23 to GDS and the hand-off views (through
 detailed route from an empty folder as run 22, from the ECO stage on in a copy of that
@@ -94,8 +94,10 @@ The figures are those of the whole sign-off run with ``--record`` on run 23's fi
 database, of ``make kit-liberty``, ``make check-scan``, ``make spare-report`` and
 ``make repeat-check``, and of the own scripts run on it (implementation report, clock
 power, hold cells, stage margins, RC correlation, views timing).
-``make signoff`` from a clean checkout of that commit is still to be run, and the release
-is not cut before it passes.
+``make signoff`` from a clean checkout of commit 5c2f4e0 gave SIGNOFF PASS (31 checks, the
+record's 18 figures equal), and every own step passed but the RC correlation and the
+implementation report's skew, both listed; it exits non-zero for those two
+(``runs/21_release.rst``, section 12).
 
 4 Open items
 ============

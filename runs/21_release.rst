@@ -439,3 +439,33 @@ Weaknesses that fail no check: hold at fast +0.004 ns and setup at slow +0.054 n
 kit's Liberty (section 6); the hold-cell removal rests on the route stage's extraction and a
 guard of 0.10 ns, not on a proof, and its cells are excepted from sign-off's frozen check by
 name; ``clksram_0`` stays without a load (section 9).
+
+12 make signoff
+===============
+
+``make signoff`` ran from a clean checkout of commit 5c2f4e0, which holds run 23's
+``runs/signoff.csv`` and the stage margins seeded from run 23, with ``build/`` linked to run
+23's folder. Make rebuilt the global-route stage, whose repair-margin input had changed,
+and its ``6_grt.odb`` came out the same bytes (sha256 ``f1c5ca9f...``), so no later stage
+was rebuilt. It gave the following summary.
+
+.. code-block:: text
+
+   step                   exit  result   detail
+   signoff                0     PASS     SIGNOFF PASS in build/signoff/vpd/report.json
+   kit-liberty            0     PASS
+   check-scan             0     PASS
+   check-four-state       0     PASS
+   rc-correlation         0     OPEN     open on the pending list: 2
+   stage-margins          0     PASS
+   implementation-report  0     OPEN     open on the pending list: 1
+   clock-power            0     PASS
+   hold-cells             0     PASS
+   spare-report           0     PASS
+   views-timing           0     PASS
+   make signoff: not signed off, 2 of 11 steps short of PASS
+
+Sign-off gave SIGNOFF PASS with 31 checks, its 18 recorded figures equal to the record's.
+Every own step passed but the RC correlation and the implementation report's skew, both
+on the pending list, for which make exits non-zero. This meets release 1.4's bar, and
+release 1.4 is commit 5c2f4e0 (``doc/release_1.4.rst``).

@@ -21,8 +21,8 @@ an empty folder (run 22, commit 0236fdf, whose stages up to there are the same s
 and from the ECO stage on in a copy of that folder, to GDS and the hand-off views; the
 whole sign-off run with `--record` on its final database gave SIGNOFF PASS
 (`runs/signoff.csv`, `runs/21_release.rst`). Every figure below is run 23's unless a row
-says otherwise, with run 18 (release 1.3) beside it. Release 1.4 is cut once `make signoff` passes from a clean
-checkout of the commit that holds run 23's record (see Status).
+says otherwise, with run 18 (release 1.3) beside it. Release 1.4 is commit 5c2f4e0, which holds run 23's record
+(`doc/release_1.4.rst`).
 
 Timing is given with two characterizations of the kit's corners: the ORFS platform's copy of
 the standard-cell and SRAM Liberty (standard cells 0.1.3), which sign-off reads, and the
@@ -106,8 +106,13 @@ Open, each in `signoff/pending` with its figure and cause:
 - RC correlation: 45.5% of 8,124 nets and 842 of the worst 1,000 endpoints. No per-layer
   table moves the nets' deviation below about 12% (`runs/11_trials.rst`).
 
-`make signoff` from a clean checkout of the commit that holds run 23's `runs/signoff.csv`
-has not been run yet.
+`make signoff` from a clean checkout of commit 5c2f4e0, which holds run 23's
+`runs/signoff.csv` and the stage margins seeded from run 23, with `build/` on run 23's
+folder, rebuilt only the global-route stage (its margin input had changed), whose database
+came out the same bytes, so no later stage was rebuilt. It gave SIGNOFF PASS with 31
+checks, the record's 18 figures equal, and every own step passed but the RC correlation
+and the implementation report's skew, both open on the pending list, for which it exits
+non-zero (`runs/21_release.rst`, section 12).
 
 Not checked by sign-off: the kit's density rules, which apply after fill. The block holds
 no metal or Activ fill, and the kit's density deck run on its own on run 18's GDS fails
@@ -133,9 +138,9 @@ for the global route's layer errors, and is used only from global route on.
 
 ## Release
 
-Release 1.3 (`doc/release_1.3.rst`, commit 67c5b33, run 18) is the release. Release 1.4
-(`doc/release_1.4.rst`) is a draft until its open items close. Release 1.2 (commit
-eb6d0dc, run 14) and release 1.1 (commit 30176de, run 10) are superseded.
+Release 1.4 (`doc/release_1.4.rst`, commit 5c2f4e0, run 23) is the release. Release 1.3
+(commit 67c5b33, run 18), release 1.2 (commit eb6d0dc, run 14) and release 1.1 (commit
+30176de, run 10) are superseded.
 
 ## Using the repository
 
