@@ -21,8 +21,8 @@ an empty folder (run 22, commit 0236fdf, whose stages up to there are the same s
 and from the ECO stage on in a copy of that folder, to GDS and the hand-off views; the
 whole sign-off run with `--record` on its final database gave SIGNOFF PASS
 (`runs/signoff.csv`, `runs/21_release.rst`). Every figure below is run 23's unless a row
-says otherwise, with run 18 (release 1.3) beside it. Release 1.4 is commit 5c2f4e0, which holds run 23's record
-(`doc/release_1.4.rst`).
+says otherwise, with run 18 (release 1.3) beside it. Release 1.4 is commit 5c2f4e0, which
+holds run 23's record (`doc/release_1.4.rst`).
 
 Timing is given with two characterizations of the kit's corners: the ORFS platform's copy of
 the standard-cell and SRAM Liberty (standard cells 0.1.3), which sign-off reads, and the
@@ -70,7 +70,7 @@ The other targets are given in the following table.
 | Size | about 50,000 placed cells (first planned at 32,000; limit 64,000) | 51,486 placed (1,716 of them spares), 53,993 routed | flow reports | closed |
 | Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, lines 97.4% and branches 96.8%, mutants 90.0% | sign-off | closed |
 | Scan | 8 chains, 0-6 within 5% | 8 chains of 6,347 flops, every chain shifted on the final netlist, 120 spare flops off the chains | `make check-scan` | closed |
-| Stage margins | each checkpoint meets its margin | every checkpoint meets the margins seeded from run 20, and the margins are seeded again from run 23 | `make stage-margins` | closed |
+| Stage margins | each checkpoint meets its margin | every checkpoint meets the margins seeded from run 20 and, in `make signoff` on 5c2f4e0, those seeded again from run 23 | `make stage-margins` | closed |
 | Final and GDS stages repeat | same bytes from the routed database | 4 files equal (GDS 6d9433b2...) | `make repeat-check` | closed |
 | Block Liberty against sign-off | each interface within 50 ps at each corner and mode | within 6.6 to 36.6 ps, but ring_in_* setup +92.1 ps at slow (listed residual) | `make views-timing` | listed |
 | RC correlation, nets over 100 um | 95% within 5% | 45.5% of 8,124 nets | `make rc-correlation` | open |
