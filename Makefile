@@ -244,6 +244,55 @@ check-four-state-case: $(RTL) tests/cases/four_state_out_flags.sed
 	    { echo "four-state check failed for another reason"; cat $(DFT_BUILD)/four_state_out_flags.log; exit 1; }
 	@echo "four-state check rejects stream_out without the reset of out_flags"
 
+# ------------------------------------------------------------------------------
+#  Node bench: ring requests against short core resets
+# ------------------------------------------------------------------------------
+
+VERILATOR      ?= verilator
+NODE_BUILD     ?= build/node
+NODE_BENCH     := tb/ring_node_reset_tb.sv tb/clock_gate_model.sv tb/sync2_model.sv
+NODE_RTL       := $(RTL_DIR)/reset_sync.sv $(RTL_DIR)/event_counter.sv
+# seeds and ring_clk periods: the rated 40 ns, and a slower ring
+NODE_RUNS      := +seed=1,+trials=10000 +seed=2,+trials=10000 +seed=3,+trials=10000,+ring_ns=100 \
+                  +seed=4,+trials=10000,+ring_ns=33.3
+NODE_CASES     := ring_node_ready_on_request_low ring_node_tag_free
+
+.PHONY: check-ring-reset check-ring-reset-case
+
+NODE_VERILATE   = $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module ring_node_reset_tb
+
+check-ring-reset: $(NODE_BENCH) $(NODE_RTL) $(RTL_DIR)/ring_node.sv
+	@rm -rf $(NODE_BUILD)/rtl && mkdir -p $(NODE_BUILD)/rtl
+	@$(NODE_VERILATE) -Mdir $(NODE_BUILD)/rtl/obj $(NODE_BENCH) $(NODE_RTL) $(RTL_DIR)/ring_node.sv \
+	    > $(NODE_BUILD)/rtl/build.log 2>&1 || { cat $(NODE_BUILD)/rtl/build.log; exit 1; }
+	@for run in $(NODE_RUNS); do \
+	    $(NODE_BUILD)/rtl/obj/Vring_node_reset_tb $$(echo $$run | tr ',' ' ') > $(NODE_BUILD)/rtl/run.log 2>&1; \
+	    grep -v '^- ' $(NODE_BUILD)/rtl/run.log; \
+	    grep -v '^- ' $(NODE_BUILD)/rtl/run.log | tail -n 1 | grep -q '^NODE BENCH PASS$$' || \
+	        { echo "FAIL  node bench $$run"; exit 1; }; \
+	done
+	@echo "PASS  node bench, $(words $(NODE_RUNS)) runs"
+
+# The node bench must reject the ring node with each change of tests/cases/NAME.sed:
+# ring_node_ready_on_request_low sets core_ready as soon as the request line is seen low
+# (the node before the reset tag); ring_node_tag_free lets the tag toggle in each cycle
+# of the reset instead of taking the inverse of the echo.
+check-ring-reset-case: $(NODE_BENCH) $(NODE_RTL) $(RTL_DIR)/ring_node.sv $(foreach case,$(NODE_CASES),tests/cases/$(case).sed)
+	@for case in $(NODE_CASES); do \
+	    rm -rf $(NODE_BUILD)/$$case && mkdir -p $(NODE_BUILD)/$$case; \
+	    sed -f tests/cases/$$case.sed $(RTL_DIR)/ring_node.sv > $(NODE_BUILD)/$$case/ring_node.sv; \
+	    if cmp -s $(RTL_DIR)/ring_node.sv $(NODE_BUILD)/$$case/ring_node.sv; then \
+	        echo "tests/cases/$$case.sed no longer matches $(RTL_DIR)/ring_node.sv"; exit 1; fi; \
+	    $(NODE_VERILATE) -Mdir $(NODE_BUILD)/$$case/obj $(NODE_BENCH) $(NODE_RTL) $(NODE_BUILD)/$$case/ring_node.sv \
+	        > $(NODE_BUILD)/$$case/build.log 2>&1 || { cat $(NODE_BUILD)/$$case/build.log; exit 1; }; \
+	    $(NODE_BUILD)/$$case/obj/Vring_node_reset_tb +seed=1 +trials=10000 > $(NODE_BUILD)/$$case/run.log 2>&1; \
+	    if grep -q '^NODE BENCH PASS$$' $(NODE_BUILD)/$$case/run.log; then \
+	        echo "node bench passed the ring node of tests/cases/$$case.sed"; exit 1; fi; \
+	    grep -q 'reported not accepted, yet carried out' $(NODE_BUILD)/$$case/run.log || \
+	        { echo "node bench failed tests/cases/$$case.sed for another reason"; cat $(NODE_BUILD)/$$case/run.log; exit 1; }; \
+	    echo "node bench rejects the ring node of tests/cases/$$case.sed"; \
+	done
+
 
 # ------------------------------------------------------------------------------
 #  RC fit, correlation and stage margins
@@ -515,7 +564,8 @@ FLOORPLAN_DB   := $(FLOW_BUILD)/2_floorplan.odb
 
 .PHONY: ci ci-sources ci-early check-floorplan check-floorplan-case check-floorplan-off-chain
 
-ci: ci-sources signoff-summary-case check-four-state check-four-state-case place ci-early check-floorplan-case \
+ci: ci-sources signoff-summary-case check-four-state check-four-state-case check-ring-reset check-ring-reset-case \
+    place ci-early check-floorplan-case \
     check-floorplan-off-chain check-floorplan check-scan check-scan-cases
 
 ci-sources:

@@ -253,6 +253,10 @@ are given in the following table.
      - After a short core reset, a request answered as not accepted can still be carried
        out.
      - Serious
-     - The core shows its reset to the ring until the ring's request is low, and takes no
-       request before then. This also covers reset pulses shorter than a ring cycle.
-     - Bench runs core_reset and ring.
+     - The core shows its reset to the ring until the ring has seen it: each core reset
+       takes a tag that only an echo made by the ring after it has seen this reset, with
+       its request line low, can match, and the core takes no request before then
+       (specification, section 5.5).
+     - The core_reset run's short-reset check (48 core resets of two to four cycles around
+       the B5 of a CFG_WRITE); the node bench ``make check-ring-reset`` (CFG_WRITE,
+       COEF_WRITE and RESTART, resets close together, synchronizers that resolve at random).

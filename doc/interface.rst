@@ -509,10 +509,14 @@ are ignored. The sample in the cycle that ends at E4 is the first that the core 
 and it is subject to section 2.6.
 
 The core shows its reset to the ring through a synchronizer and keeps showing it until the
-ring has no request raised, so that a request cannot be refused and then carried out after
-a short core reset. A low pulse that the core sees, however short, is therefore seen by the
-ring too. After the core reset ends, the ring may report ``core reset`` for a few more ring
-cycles, and requests in that time are refused.
+ring has seen it and has no request raised, so that a request cannot be refused and then
+carried out after a short core reset. A low pulse that the core sees, however short, is
+therefore seen by the ring too, and resets that follow each other before the ring has seen
+the core out of reset are seen as one. After the core reset ends, the ring reports ``core
+reset`` for a few more ring cycles, and requests in that time are refused. At the rated
+clocks, with the ring out of reset and no further core reset, a frame whose B1 is taken at
+the tenth ring_clk rising edge after the rise of ``core_rst_n``, or later, no longer shows
+``core reset``.
 
 6.3 Ring reset
 --------------

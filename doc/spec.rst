@@ -546,16 +546,40 @@ command, address, write data          ring_clk    core_clk    held while the req
                                                               registers without reset
 accepted, read data                   core_clk    ring_clk    held while the acknowledge is high
 core in reset                         core_clk    ring_clk    level through ``sync2``
+core reset tag                        core_clk    ring_clk    level through ``sync2``, changes only
+                                                              while the core is seen in reset
+ring's echo of the tag                ring_clk    core_clk    level through ``sync2``
 ring in reset                         ring_clk    core_clk    level through ``sync2``
 ====================================  ==========  ==========  =====================================
 
-The ring answers a request as not accepted while it sees the core in reset. The core keeps
-its in-reset indication raised until it has seen the ring's request low, and takes no
-request before then. Without this, a core reset shorter than the crossing could let the
-ring refuse a request that the core then carried out after its release. Each request
-completes its handshake within a few core cycles, except a broadcast, which is acknowledged
-after its 512 columns are written. If the ring is reset during a broadcast, the core
-finishes it without an acknowledge and takes the next request only after it.
+The ring answers a request as not accepted while it sees the core in reset, and abandons a
+raised request that the core has not acknowledged when it sees the core in reset. Its
+request line is low from that ring_clk edge on for as long as it sees the core in reset.
+
+The core shows its reset to the ring (``core_ready`` low) from the reset until the ring has
+seen it, and takes no request before then. Each core reset takes a one-bit tag, the inverse
+of the ring's echo as the core sees it in the first cycle after the reset. The ring copies
+the tag to its echo only at edges at which it sees the core in reset, so the echo matches
+the tag only after the ring has seen this reset, at an edge at which it has dropped every
+request raised before it. The core raises ``core_ready`` when it sees the echo match the
+tag with the request line low. An echo that the ring made for an earlier reset cannot match:
+it is the value that the tag was chosen against. Resets that follow each other before
+``core_ready`` rises share one low time of it, which the ring sees. The ring's echo
+register is cleared by the ring reset. The tag register has no reset: it is loaded in every
+cycle of the core reset and in the first cycle after it. At the rated clocks the ring sees
+the core out of reset again at most ten ring_clk edges after the rise of ``core_rst_n``
+(interface, section 6.2).
+
+A request that the ring abandons is therefore never carried out after the core reset, and
+one that the core took before the reset fell may have taken effect, as the interface allows.
+Each request completes its handshake within a few core cycles, except a broadcast, which is
+acknowledged after its 512 columns are written. If the ring is reset during a broadcast, the
+core finishes it without an acknowledge and takes the next request only after it.
+
+The node bench ``tb/ring_node_reset_tb.sv`` (``make check-ring-reset``) checks this against
+core resets of two to five cycles, and of 20 to 60, near the B5 of CFG_WRITE, COEF_WRITE and
+RESTART frames, resets that follow each other one to fifteen cycles apart, and a model of
+the synchronizers in which a change near an edge resolves at random.
 
 5.6 Modes
 ---------

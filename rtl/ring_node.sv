@@ -64,6 +64,8 @@ module ring_node (
   logic [34:0] payload;
   logic        acknowledge;
   logic        core_ready;
+  logic        reset_tag;
+  logic        reset_echo;
   logic        response_accepted;
   logic [15:0] response_data;
 
@@ -73,14 +75,15 @@ module ring_node (
 
   logic core_ready_seen;
   logic acknowledge_seen;
+  logic reset_tag_seen;
 
   // The synchronizers from the other domain carry no reset, so after a reset
   // of this domain alone they show the other side's state from the start.
-  sync2 #(.WIDTH(2)) ring_synchronizer (
+  sync2 #(.WIDTH(3)) ring_synchronizer (
     .clk   (ring_clk),
     .rst_n (1'b1),
-    .d     ({core_ready, acknowledge}),
-    .q     ({core_ready_seen, acknowledge_seen})
+    .d     ({core_ready, acknowledge, reset_tag}),
+    .q     ({core_ready_seen, acknowledge_seen, reset_tag_seen})
   );
 
   // Reset state towards the core
@@ -89,6 +92,19 @@ module ring_node (
       ring_up <= 1'b0;
     end else begin
       ring_up <= 1'b1;
+    end
+  end
+
+  // The ring returns the core's reset tag only at an edge at which it sees
+  // the core in reset. At that edge and as long as it sees the core in
+  // reset, its request line is low (the pending request logic below), so an
+  // echo of the current tag tells the core that the ring has seen its reset
+  // and has dropped every request raised before.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      reset_echo <= 1'b0;
+    end else if (!core_ready_seen) begin
+      reset_echo <= reset_tag_seen;
     end
   end
 
@@ -172,8 +188,10 @@ module ring_node (
 
   assign pending = (ring_state != RING_IDLE);
 
-  // The core is seen in reset until it has seen this request low, so a
-  // request abandoned here is never executed there.
+  // A request is abandoned only at an edge at which the ring sees the core in
+  // reset, and the core takes no request until the ring has echoed its reset
+  // tag with the request line low, so an abandoned request is never carried
+  // out there.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       ring_state <= RING_IDLE;
@@ -269,20 +287,42 @@ module ring_node (
 
   logic request_seen;
   logic ring_seen;
+  logic reset_echo_seen;
+  logic released;
 
-  sync2 #(.WIDTH(2)) core_synchronizer (
+  sync2 #(.WIDTH(3)) core_synchronizer (
     .clk   (core_clk),
     .rst_n (1'b1),
-    .d     ({request, ring_up}),
-    .q     ({request_seen, ring_seen})
+    .d     ({request, ring_up, reset_echo}),
+    .q     ({request_seen, ring_seen, reset_echo_seen})
   );
 
-  // After a core reset no request is taken until the ring has dropped its
-  // request line, and the ring sees the core in reset until then.
+  // Each core reset takes as its tag the inverse of the echo that the core
+  // sees when the reset ends, so only an echo that the ring makes after it
+  // has seen this reset matches it, however short the reset and however
+  // close to an earlier one. The tag has no reset: it is loaded in every
+  // cycle of the reset and in the first cycle after it, and held from then
+  // on. The ring's echo register is reset to 0 by the ring reset.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      released <= 1'b0;
+    end else begin
+      released <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!released) begin
+      reset_tag <= !reset_echo_seen;
+    end
+  end
+
+  // After a core reset the core shows its reset to the ring, and takes no
+  // request, until the ring has echoed the tag and the request line is low.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_ready <= 1'b0;
-    end else if (!request_seen) begin
+    end else if (released && (reset_echo_seen == reset_tag) && !request_seen) begin
       core_ready <= 1'b1;
     end
   end

@@ -71,15 +71,15 @@ sdc  = ["constraints/shift.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ring_node.request", "ring_node.ring_up"]
+from   = ["ring_node.request", "ring_node.ring_up", "ring_node.reset_echo"]
 to     = ["ring_node.core_synchronizer.meta*"]
-reason = "four-phase request level and ring reset state into core_clk"
+reason = "four-phase request level, ring reset state and the ring's echo of the core reset tag into core_clk, each a level that the core reads alone"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ring_node.acknowledge", "ring_node.core_ready"]
+from   = ["ring_node.acknowledge", "ring_node.core_ready", "ring_node.reset_tag"]
 to     = ["ring_node.ring_synchronizer.meta*"]
-reason = "four-phase acknowledge level and core reset state into ring_clk"
+reason = "four-phase acknowledge level, core reset state and core reset tag into ring_clk; the tag changes only while the reset state is low, and the ring copies it only while it sees the reset state low"
 
 [[crossing]]
 scheme = "qualified"

@@ -145,7 +145,8 @@ Release 1.4 (`doc/release_1.4.rst`, commit 5c2f4e0, run 23) is the release. Rele
 ## Using the repository
 
 The test command is `make test` (the same as `make ci`). It runs the sign-off command on
-the sources (lock, design, bench, mutants), the four-state reset check, the flow through
+the sources (lock, design, bench, mutants), the four-state reset check, the node bench of
+the ring node against short core resets, the flow through
 placement, the early sign-off on the placed database, the floorplan and scan checker, and
 the scan shift simulation, each own check also against its failing input.
 
@@ -153,6 +154,7 @@ the scan shift simulation, each own check also against its failing input.
 |---|---|
 | `make test` | the CI checks above, about 20 minutes |
 | `make model` | regenerates `tests/cases` from the reference model |
+| `make check-ring-reset` | node bench of the ring node (`tb/ring_node_reset_tb.sv`): requests against core resets of two to sixty cycles near their B5, resets close together, synchronizers that resolve at random, and the ring_clk edge by which the status byte no longer shows core reset (`make check-ring-reset-case`: two faulty ring nodes, which it must reject) |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages, each restarting from the previous checkpoint in `build/flow` |
 | `make views` | hand-off views: LEF, Liberty per corner, netlist, SPEF, SDC, pin order |
 | `make signoff` | rebuilds everything from a clean checkout to GDS and the views, runs `signoff` and the own scripts, and fails unless the verdict is SIGNOFF PASS and every own script passes |
@@ -173,7 +175,7 @@ Icarus Verilog 13, KLayout, Python 3.11, GNU make, and the IHP SG13G2 kit in `$P
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `vpd` |
-| `tb/` | self-checking testbench, eight runs over the cases in `tests/cases/` |
+| `tb/` | self-checking testbench, eight runs over the cases in `tests/cases/`; node bench of the ring node with its models of the clock gate and synchronizer |
 | `model/` | bit-exact reference model and the case generator |
 | `constraints/` | `vpd.sdc` and the mode files `func.sdc` and `shift.sdc` |
 | `flow/` | technology set-up, synthesis, floorplan, grid, scan, placement, spare cells, clock tree, routing, ECO, fill, GDS |
