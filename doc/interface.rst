@@ -103,8 +103,8 @@ nothing and produces no ray, but it still moves the position, its markers still 
 view state of section 2.5, and its view is marked faulty. Its ``in_view_start`` and
 ``in_row_start`` are carried to the next accepted sample, whose ray shows them on
 ``out_view_start`` and ``out_row_start`` and is flagged stale. Markers of several dropped
-samples in a row are combined. If the next accepted sample is out of range, the carried
-markers are lost with it.
+samples in a row are combined. If the next accepted sample is out of range or sends no ray,
+the carried markers are lost with it.
 
 Samples that are on the west pins while a broadcast coefficient write runs (section 4.5) are
 dropped in the same way.
@@ -113,7 +113,8 @@ dropped in the same way.
 -----------------
 
 A view is faulty for length when any of the checks in the following table fails.
-``LENGTH_ERRORS`` counts each such view once, however many checks it fails.
+``LENGTH_ERRORS`` counts each such view once, however many checks it fails. It is counted
+at the first sample whose check fails.
 
 .. list-table::
    :header-rows: 1
@@ -354,8 +355,8 @@ A request frame starts its request when B5 is taken, and ``done`` is cleared. On
 request can be pending. A request frame whose B1 is taken while another request is pending
 is refused with ``busy`` in its status byte and has no effect, and the pending request is
 not changed. When a request completes, ``done`` is set, ``accepted`` shows whether it was
-carried out, and the read-back data holds the value read, or 0 for a write or a refused
-read. While ``done`` is 0, ``accepted`` and the read-back data are not specified. The host
+carried out, and the read-back data holds the value read, or 0 for any other request and
+for a refused read. While ``done`` is 0, ``accepted`` and the read-back data are not specified. The host
 learns the outcome by sending ``READBACK`` frames until ``done`` is 1.
 
 A request completes as not accepted, and has no effect, in each case of the following
@@ -374,8 +375,8 @@ any request                                 the ring sees the core in reset at a
 ``CNT_READ``                                counter index above 8
 ==========================================  ==========================================
 
-A ray is in flight from the cycle after its sample is on the west pins until it has left
-the east port. An accepted sample in range whose ray is not sent holds off coefficient
+A ray is in flight from the cycle after its sample is on the west pins to the cycle before
+it is on the east pins. An accepted sample in range whose ray is not sent holds off coefficient
 requests until its view SRAM accesses are done, four cycles after it is on the west pins.
 Whether a dropped, discarded or out-of-range sample holds them off is not specified.
 
@@ -563,7 +564,8 @@ the ring_clk edge that takes its B5 and the first ``READBACK`` that shows it don
    * - Counter read while the counter counts
      - ``CNT_READ`` returns the snapshot, which does not change while counting goes on. An
        event in the interval in which ``CNT_SNAPSHOT`` is carried out may or may not be
-       included (order free).
+       included (order free), for each counter separately, since each counter takes its
+       events at its own pipeline stage.
    * - Two requests
      - The second is refused with ``busy`` while the first is pending.
    * - ``RESTART`` and a kV repeat at one view start
