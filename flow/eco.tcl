@@ -62,6 +62,183 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_margin -sequence sizeup -skip_pin_swap -skip_buffer_removal \
     -max_utilization 70
 
+proc eco_load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc eco_tree_nets {} {
+    set nets {}
+    set pending [list [[ord::get_db_block] findNet core_clk]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || [lsearch -exact $::clock_cells [[$inst getMaster] getName]] < 0
+                || [string match clkspare_* [$inst getName]]} {
+                continue
+            }
+            set output [$inst findITerm X]
+            if {[$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return $nets
+}
+proc eco_arrival {name} {
+    return [get_property [sta::find_pin $name] arrival_max_rise]
+}
+
+# ------------------------------------------------------------------------------
+#  Early gated banks on failing setup paths
+# ------------------------------------------------------------------------------
+
+# A register that still misses setup after the sizing and whose clock comes
+# through a clock gate takes the delay that it lacks from the clock: the gate's
+# clock pin moves to the earliest tap of the ungated tree, with spare fanout,
+# within 400 um, that gives it enough. The gated banks are the early extremes of the tree (section 5.8 of
+# the specification): on run 24 newton.n2_sum_bank's gate hung on a delay chain
+# that reached it at 1.620 ns, against a mean register arrival of about 2.47 ns
+# at slow, and its registers missed setup by 0.255 ns on paths from
+# newton.n2.product, whose bank arrived 0.35 ns later. The move is made only
+# where every register of the bank keeps 0.15 ns of setup slack on the paths
+# that it launches after the shift, and the estimate of the shift (tap driver
+# arrival and 0.19 ns a millimetre of wire, the slope of run 24's clknet_3_7_1
+# to clksram_0) is at least the lack plus 0.05 ns. Hold paths into the bank
+# lose the shift and go to the hold repair below. No cell is added or removed.
+set retap_target 0.10
+set retap_keep   0.15
+set retap_guard  0.05
+set retap_reach  400.0
+set retap_wire   0.19
+set gate_masters {sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+proc eco_clock_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {$master in $::gate_masters} {
+            return $cell
+        }
+        if {$master ni $::clock_cells} {
+            return ""
+        }
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}
+proc eco_bank_registers {gate} {
+    set registers {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                lappend registers $inst
+            } elseif {[[$inst getMaster] getName] in $::clock_cells} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+set retap_gates [dict create]
+set retap_other 0
+foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $retap_target] {
+    set name [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ ""} $inst_name]]]
+    }
+    if {$inst eq "NULL"} {
+        puts "eco: endpoint $name has no instance in the database"
+    }
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        incr retap_other
+        continue
+    }
+    set gate [eco_clock_gate $inst]
+    if {$gate eq ""} {
+        incr retap_other
+        continue
+    }
+    if {![dict exists $retap_gates $gate] || $slack < [dict get $retap_gates $gate]} {
+        dict set retap_gates $gate $slack
+    }
+}
+set tree_nets [eco_tree_nets]
+set retap_loads [dict create]
+set retapped {}
+dict for {gate worst} $retap_gates {
+    set clock_pin [$gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set now [eco_arrival [$gate getName]/CLK]
+    set need [expr {$retap_target - $worst + $retap_guard}]
+    set launch 1e30
+    foreach register [eco_bank_registers $gate] {
+        foreach iterm [$register getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                set launch [expr {min($launch, [get_property [sta::find_pin [$register getName]/[[$iterm getMTerm] getName]] slack_max])}]
+            }
+        }
+    }
+    set room [expr {$launch - $retap_keep}]
+    lassign [center $clock_pin] px py
+    set best ""
+    foreach net $tree_nets {
+        if {$net eq $old_net} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {![dict exists $retap_loads $net]} {
+            dict set retap_loads $net [eco_load_count $net]
+        }
+        if {[dict get $retap_loads $net] >= 8} continue
+        lassign [center $driver] x y
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance > $retap_reach} continue
+        set shift [expr {[eco_arrival [[$driver getInst] getName]/X] + $retap_wire * $distance / 1000.0 - $now}]
+        if {$shift < $need || $shift > $room} continue
+        if {$best eq "" || $shift < $best_shift} {
+            set best $net
+            set best_shift $shift
+        }
+    }
+    if {$best eq ""} {
+        puts [format "eco: no tap within %.0f um shifts %s by %.3f to %.3f ns (worst setup %.3f ns)" $retap_reach \
+            [$gate getName] $need $room $worst]
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $best
+    dict incr retap_loads $best
+    lappend retapped [$gate getName]
+    puts [format "eco: %s moved from %s to %s, clock %.3f ns later by estimate (worst setup %.3f ns, launch slack %.3f ns)" \
+        [$gate getName] [$old_net getName] [$best getName] $best_shift $worst $launch]
+}
+puts "eco: [llength $retapped] clock gates moved to later taps for setup, $retap_other failing endpoints not behind a gate"
+
 # Hold cells that the tree and global-route stages added on estimated
 # parasitics and that the extraction shows not needed are removed ahead of the
 # hold repair: a hold cell whose path, with the cell's own delay taken off,
@@ -193,36 +370,6 @@ set hold_repaired  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 
 # ns and more, the next ones less than 0.25 ns), each SRAM of it gets an
 # sg13g2_buf_4 of its own beside its clock pin, as the tree stage gives an
 # SRAM that stays early.
-proc eco_load_count {net} {
-    set count [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            incr count
-        }
-    }
-    return $count
-}
-proc eco_tree_nets {} {
-    set nets {}
-    set pending [list [[ord::get_db_block] findNet core_clk]]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isOutputSignal] || [lsearch -exact $::clock_cells [[$inst getMaster] getName]] < 0
-                || [string match clkspare_* [$inst getName]]} {
-                continue
-            }
-            set output [$inst findITerm X]
-            if {[$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
-            }
-        }
-    }
-    return $nets
-}
 # Registers on an SRAM's signal pins, through buffers and delay cells, as the
 # implementation report finds them.
 proc eco_sram_registers {sram} {
@@ -256,10 +403,6 @@ proc eco_sram_registers {sram} {
     }
     return [lsort -unique $registers]
 }
-proc eco_arrival {name} {
-    return [get_property [sta::find_pin $name] arrival_max_rise]
-}
-
 set sram_low     0.30
 set sram_high    0.52
 set sram_accept  0.54
@@ -291,6 +434,62 @@ foreach net [eco_tree_nets] {
     if {$driver eq "NULL"} continue
     lappend tap_list [list $net [eco_arrival [[$driver getInst] getName]/X] [center $driver]]
 }
+# An SRAM behind a clock buffer of its own (clksram_*, which the tree stage
+# places beside its clock pin) moves that buffer's input first, to the tap
+# within 500 um of the buffer, with spare fanout, whose driver arrival plus
+# 0.19 ns a millimetre of wire comes nearest to an advance of 0.40 ns, taken
+# only within 0.30 to 0.54 ns. The buffer and its wire to the SRAM keep their
+# delay in the estimate, which is late by what a shorter input wire gives back
+# in input slew. On run 24 calib3 and calib4 hung on clksram_0 and clksram_1,
+# fed by clknet_3_7_1_core_clk_regs from 490 and 580 um, whose wire took
+# 0.093 ns and left 0.21 ns of slew at the buffers, and the SRAMs' advance was
+# 0.12 and 0.06 ns on extraction; the tap search below, for the SRAM pin itself
+# or a new buffer beside it within 400 um, found no tap in range. The reach is
+# 500 um, the length of that calibration. No cell is added.
+set own_reach 500.0
+set own_loads [dict create]
+foreach row $sram_rows {
+    lassign $row inst iterm mean own advance
+    if {$advance >= $sram_low && $advance <= $sram_high} continue
+    set own_net [$iterm getNet]
+    set driver [$own_net getFirstOutput]
+    if {$driver eq "NULL" || [eco_load_count $own_net] != 1} continue
+    set buffer [$driver getInst]
+    if {![string match clksram_* [$buffer getName]] || [[$buffer getMaster] getName] ni $::clock_cells} continue
+    set input [$buffer findITerm A]
+    set input_net [$input getNet]
+    set now [eco_arrival [$buffer getName]/A]
+    lassign [center $input] px py
+    set best ""
+    foreach tap $tap_list {
+        lassign $tap net arrival place
+        if {$net eq $input_net || $net eq $own_net} continue
+        if {![dict exists $own_loads $net]} {
+            dict set own_loads $net [eco_load_count $net]
+        }
+        if {[dict get $own_loads $net] >= 8} continue
+        lassign $place x y
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance > $own_reach} continue
+        set estimate [expr {$advance - ($arrival + $retap_wire * $distance / 1000.0 - $now)}]
+        if {$best eq "" || abs($estimate - $sram_target) < abs($best_estimate - $sram_target)} {
+            set best $net
+            set best_estimate $estimate
+        }
+    }
+    if {$best eq "" || $best_estimate < $sram_low || $best_estimate > $sram_accept} {
+        puts [format "eco: no tap within %.0f um brings %s through %s to %.2f to %.2f ns" $own_reach [$inst getName] \
+            [$buffer getName] $sram_low $sram_accept]
+        continue
+    }
+    $input disconnect
+    $input connect $best
+    dict incr own_loads $best
+    lappend sram_moves [$inst getName]
+    puts [format "eco: %s input moved from %s to %s for %s (advance %.3f ns, estimate %.3f ns)" [$buffer getName] \
+        [$input_net getName] [$best getName] [$inst getName] $advance $best_estimate]
+}
+
 set moved_from {}
 foreach row $sram_rows {
     lassign $row inst iterm mean own advance
