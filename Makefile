@@ -107,7 +107,7 @@ $(eval $(call stage_rule,place,place,4_place.odb,$(FLOW_BUILD)/3_pdn.odb,$(FLOW_
 $(eval $(call stage_rule,cts,cts,5_cts.odb,$(FLOW_BUILD)/4_place.odb,$(FLOW_DIR)/corners.tcl))
 $(eval $(call stage_rule,grt,grt,6_grt.odb,$(FLOW_BUILD)/5_cts.odb,$(FLOW_DIR)/corners.tcl))
 $(eval $(call stage_rule,route,route,7_route.odb,$(FLOW_BUILD)/6_grt.odb,$(FLOW_DIR)/corners.tcl))
-$(eval $(call stage_rule,eco,eco,7_1_eco.odb,$(FLOW_BUILD)/7_route.odb,$(FLOW_DIR)/corners.tcl))
+$(eval $(call stage_rule,eco,eco,7_1_eco.odb,$(FLOW_BUILD)/7_route.odb,$(FLOW_DIR)/corners.tcl $(FLOW_DIR)/extract_db.tcl))
 $(eval $(call stage_rule,final,final,8_final.odb,$(FLOW_BUILD)/7_1_eco.odb,$(FLOW_DIR)/corners.tcl))
 
 $(STAMPS)/gds: $(FLOW_BUILD)/8_final.odb

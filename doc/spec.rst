@@ -649,7 +649,13 @@ own on the best tap, counted at 0.17 ns. A best tap without spare fanout serves 
 copy of its driver on the driver's own input net, placed beside it: on run 22 ``view_l0``
 and ``view_l1`` read 0.270 and 0.268 ns on one ``sg13g2_buf_16`` 654 and 475 um away, and
 the only tap within 400 um that fitted with a buffer, ``delaynet_82`` (0.468 ns), already
-drove eight registers. The tree builder's root and delay buffers are ``sg13g2_buf_8``: a
+drove eight registers. An SRAM behind a buffer of its own moves that buffer's input first,
+to the tap within 500 um of the buffer, with spare fanout, whose arrival plus 0.19 ns a
+millimetre of wire comes nearest to 0.40 ns, taken only within 0.30 to 0.54 ns: on run 24
+calib3 and calib4 read 0.217 and 0.062 ns on ``clksram_0`` and ``clksram_1``, fed from 490
+and 580 um by one ``sg13g2_buf_16`` whose wire left 0.21 ns of slew at the buffers, and no
+tap for the SRAM pin or a new buffer within 400 um fitted. This move adds no cell, and the
+tree's 1,400 cells are its budget. The tree builder's root and delay buffers are ``sg13g2_buf_8``: a
 delay buffer is there for its delay, and with ``sg13g2_buf_16`` run 20's 84 delay buffers
 took 2.4 of its 11.25 mW of clock power.
 
@@ -665,8 +671,28 @@ earlier repairs prove unneeded once extracted: on run 22, 181 of 1,186 kept at l
 of hold slack at fast with their own delay taken off. Ahead of its hold repair the ECO stage
 therefore removes each hold cell whose path keeps at least 0.10 ns of hold slack at fast and
 at slow without the cell, and 0.5 ns of setup slack, where no other cell so removed lies on
-a path through it; its loads join its input net, which is routed again. Sign-off's frozen
-check excepts these cells by their names (``hold*``).
+a path through it, and where the joined net spans at most 200 um (half-perimeter); its
+loads join its input net, which is routed again. On trial 24c a removed cell left an
+``sg13g2_sdfrbpq_1`` driving 437 um to a scan input, at a slew of 1.295 ns against 1 ns.
+Sign-off's frozen check excepts these cells by their names (``hold*``).
+
+The gated banks are the early extremes of the tree, since the balance acts on a whole bank
+through its gate. Ahead of its sizing, the ECO stage moves the gate of each bank that holds
+a register with less than 0.20 ns of setup slack on the extraction to the earliest ungated
+tap within 400 um, with spare fanout, that shifts the gate by the lack plus 0.05 ns (tap
+arrival and 0.19 ns a millimetre of wire), where the registers of the bank keep 0.25 ns of
+setup slack on the paths that they launch. Hold paths into the bank lose the shift and go to
+the hold repair. No cell is added or removed. On run 24 ``newton.n2_sum_bank``'s gate hung
+on a delay chain that reached it at 1.620 ns against a mean register arrival of about
+2.47 ns, and its registers missed setup by 0.255 ns on paths from a bank that arrived
+0.35 ns later.
+
+The repairs of the ECO stage read the route stage's extraction, which does not hold the nets
+that the stage changes: on trial 24f the final extraction read hold -0.015 ns where the stage
+had repaired to +0.050 ns. The stage therefore extracts the block again in a session of its
+own (``flow/extract_db.tcl``), as the final stage does, and moves gates, sizes and repairs
+hold once more on that extraction, with only the new and resized cells placed and their
+nets routed again.
 
 
 6 Floorplan

@@ -59,8 +59,6 @@ foreach net [$block getNets] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_margin -sequence sizeup -skip_pin_swap -skip_buffer_removal \
-    -max_utilization 70
 
 proc eco_load_count {net} {
     set count [llength [$net getBTerms]]
@@ -100,21 +98,31 @@ proc eco_arrival {name} {
 #  Early gated banks on failing setup paths
 # ------------------------------------------------------------------------------
 
-# A register that still misses setup after the sizing and whose clock comes
-# through a clock gate takes the delay that it lacks from the clock: the gate's
+# A register that has less than 0.20 ns of setup slack on the extraction and
+# whose clock comes through a clock gate takes the delay that it lacks from the
+# clock, ahead of the sizing below: the gate's
 # clock pin moves to the earliest tap of the ungated tree, with spare fanout,
 # within 400 um, that gives it enough. The gated banks are the early extremes of the tree (section 5.8 of
 # the specification): on run 24 newton.n2_sum_bank's gate hung on a delay chain
 # that reached it at 1.620 ns, against a mean register arrival of about 2.47 ns
 # at slow, and its registers missed setup by 0.255 ns on paths from
 # newton.n2.product, whose bank arrived 0.35 ns later. The move is made only
-# where every register of the bank keeps 0.15 ns of setup slack on the paths
-# that it launches after the shift, and the estimate of the shift (tap driver
+# where every register of the bank keeps 0.25 ns of setup slack on the paths
+# that it launches after the shift (the target and the guard below, so that a
+# move makes no new endpoint for the step: on trial 24g, with 0.15 ns, three
+# seed.s2 banks moved 0.08 to 0.10 ns later and their paths into
+# newton.in_water ended at -0.020 ns), and the estimate of the shift (tap driver
 # arrival and 0.19 ns a millimetre of wire, the slope of run 24's clknet_3_7_1
 # to clksram_0) is at least the lack plus 0.05 ns. Hold paths into the bank
 # lose the shift and go to the hold repair below. No cell is added or removed.
-set retap_target 0.10
-set retap_keep   0.15
+# The target of 0.20 ns allows for what the paths lose from here to the final
+# extraction: on trial 24d newton.n1.product, at +0.101 ns here, ended at
+# -0.006 ns. The step comes ahead of the sizing, whose changes can be taken
+# back below when a resized cell no longer fits: on trial 24e a bank that read
+# under 0.20 ns on the extraction was not moved after the sizing, and ended at
+# -0.041 ns.
+set retap_target 0.20
+set retap_keep   0.25
 set retap_guard  0.05
 set retap_reach  400.0
 set retap_wire   0.19
@@ -158,6 +166,9 @@ proc eco_bank_registers {gate} {
     return $registers
 }
 
+# The step runs here on the route stage's extraction and again in the second
+# round below on this stage's own, from the same script.
+set retap_script {
 set retap_gates [dict create]
 set retap_other 0
 foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 1000 -endpoint_path_count 1 \
@@ -238,6 +249,14 @@ dict for {gate worst} $retap_gates {
         [$gate getName] [$old_net getName] [$best getName] $best_shift $worst $launch]
 }
 puts "eco: [llength $retapped] clock gates moved to later taps for setup, $retap_other failing endpoints not behind a gate"
+}
+set retapped_all {}
+eval $retap_script
+lappend retapped_all {*}$retapped
+
+# The sizing of the setup repair (section above)
+repair_timing -setup -setup_margin $eco_margin -sequence sizeup -skip_pin_swap -skip_buffer_removal \
+    -max_utilization 70
 
 # Hold cells that the tree and global-route stages added on estimated
 # parasitics and that the extraction shows not needed are removed ahead of the
@@ -280,6 +299,28 @@ proc eco_hold_through {pin scene} {
     }
     return [get_property $path slack]
 }
+# The cell's loads join its input net, so a cell that drives a long wire stays:
+# on trial 24c a removed cell left calib3_word[29]'s sg13g2_sdfrbpq_1 driving
+# 437 um (0.20 pF, half-perimeter) to a scan input, at a slew of 1.295 ns
+# against sign-off's 1 ns at slow. The joined net's half-perimeter is held to
+# 200 um, about 0.09 pF.
+set hold_join_span 200.0
+proc eco_joined_span {input_net output_net cell} {
+    set xs {}
+    set ys {}
+    foreach net [list $input_net $output_net] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $cell} continue
+            lassign [center $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
 set hold_candidates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $::hold_cells || [string match spare_* [$inst getName]] || [$inst isDoNotTouch]} {
@@ -287,7 +328,9 @@ foreach inst [$block getInsts] {
     }
     set input_net  [[$inst findITerm A] getNet]
     set output_net [[$inst findITerm X] getNet]
-    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]]} continue
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]]
+        || [llength [$input_net getBTerms]]} continue
+    if {[eco_joined_span $input_net $output_net $inst] > $hold_join_span} continue
     set input  [sta::find_pin [$inst getName]/A]
     set output [sta::find_pin [$inst getName]/X]
     if {[get_property $output slack_max] < 0.5} continue
@@ -906,6 +949,126 @@ if {$antenna_nets > 0} {
 puts "eco: $antenna_nets antenna nets left"
 
 # ------------------------------------------------------------------------------
+#  Second round on this stage's own extraction
+# ------------------------------------------------------------------------------
+
+# The repairs above read the route stage's extraction, which does not hold the
+# nets that this stage changed: a clock gate's or buffer's pin on a new tap, the
+# split leaves and the hold cells. On trial 24f, after twelve clock gates had
+# moved, the final extraction read hold -0.015 ns at calib1's address and
+# -0.011 ns into newton.determinant_inverse, and setup -0.005 ns, where this
+# stage had repaired to +0.050 ns of hold. So the block is extracted again as
+# the final stage extracts it, and the clock gates' move, sizing and hold
+# repair run once more, with
+# only their new and resized cells placed and their nets routed again. The
+# extraction runs in a session of its own on a copy of the database, since it
+# drops the router's patches in the session that extracts.
+write_db $::build/7_1_eco.first.odb
+set ::env(EXTRACT_DB)   $::build/7_1_eco.first.odb
+set ::env(EXTRACT_SPEF) $::build/7_1_eco.nom.spef
+exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) -log $::build/logs/7_1_eco.extract.log \
+    $::env(FLOW_DIR)/extract_db.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+    read_corner_spef $::build/7_1_eco.nom.spef $corner $::build/7_1_eco.$corner.spef
+}
+set setup_second [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+set hold_second  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
+puts [format "eco: second round reads setup %.3f ns at slow and hold %.3f ns at fast" $setup_second $hold_second]
+
+set masters_second [dict create]
+set places_second  [dict create]
+set pins_second    [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_second $inst [$inst getMaster]
+    dict set places_second $inst [list {*}[$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set pins_second $net [net_pins $net]
+    }
+}
+global_route -start_incremental
+eval $retap_script
+lappend retapped_all {*}$retapped
+repair_timing -setup -setup_margin $eco_margin -sequence sizeup -skip_pin_swap -skip_buffer_removal \
+    -max_utilization 70
+unset_dont_use [get_lib_cells $::hold_cells]
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+set_dont_use [get_lib_cells $::hold_cells]
+set setup_second_repaired [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+set hold_second_repaired  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]
+
+set second_new {}
+set second_resized {}
+foreach inst [$block getInsts] {
+    if {![dict exists $masters_second $inst]} {
+        lappend second_new $inst
+    } elseif {[$inst getMaster] ne [dict get $masters_second $inst]} {
+        lappend second_resized $inst
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $second_new $inst] < 0 && [lsearch -exact $second_resized $inst] < 0
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+set second_restored 0
+foreach inst $second_resized {
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $places_second $inst]} {
+        lassign [dict get $places_second $inst] x y orient
+        $inst swapMaster [dict get $masters_second $inst]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr second_restored
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set second_touched [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $pins_second $net] || [dict get $pins_second $net] ne [net_pins $net]} {
+        dict set second_touched [$net getId] $net
+    }
+}
+foreach inst $second_resized {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set second_touched [$net getId] $net
+        }
+    }
+}
+foreach id [lsort -integer [dict keys $second_touched]] {
+    set wire [[dict get $second_touched $id] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route {*}$route_options
+check_antennas -report_file [report_file 7_1_eco.antenna.txt]
+set antenna_nets [ant::antenna_violation_count]
+for {set round 1} {$antenna_nets > 0 && $round <= 3} {incr round} {
+    repair_antennas $::antenna_cell -ratio_margin 20
+    detailed_route {*}$route_options
+    check_antennas -report_file [report_file 7_1_eco.antenna.txt]
+    set antenna_nets [ant::antenna_violation_count]
+}
+puts "eco: second round: [llength $second_new] cells added, [expr {[llength $second_resized] - $second_restored}] resized\
+    ($second_restored restored), [dict size $second_touched] nets rerouted, $antenna_nets antenna nets left"
+
+# ------------------------------------------------------------------------------
 #  Checkpoint
 # ------------------------------------------------------------------------------
 
@@ -922,6 +1085,14 @@ puts $handle [format "%-32s %d" "cells added" [llength $new_cells]]
 puts $handle [format "%-32s %d" "nets rerouted" [llength [lsort -unique $touched]]]
 puts $handle [format "%-32s %d" "antenna buffers" $antenna_buffers]
 puts $handle [format "%-32s %d" "antenna violations" $antenna_nets]
+puts $handle [format "%-32s %.3f" "second round setup read ns" $setup_second]
+puts $handle [format "%-32s %.3f" "second round hold read ns" $hold_second]
+puts $handle [format "%-32s %.3f" "second round setup repaired ns" $setup_second_repaired]
+puts $handle [format "%-32s %.3f" "second round hold repaired ns" $hold_second_repaired]
+puts $handle [format "%-32s %d" "clock gates moved" [llength $retapped_all]]
+puts $handle [format "%-32s %d" "second round cells added" [llength $second_new]]
+puts $handle [format "%-32s %d" "second round cells resized" [expr {[llength $second_resized] - $second_restored}]]
+puts $handle [format "%-32s %d" "second round nets rerouted" [dict size $second_touched]]
 close $handle
 puts [exec cat [report_file 7_1_eco.stage.txt]]
 
