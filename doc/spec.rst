@@ -671,10 +671,9 @@ earlier repairs prove unneeded once extracted: on run 22, 181 of 1,186 kept at l
 of hold slack at fast with their own delay taken off. Ahead of its hold repair the ECO stage
 therefore removes each hold cell whose path keeps at least 0.10 ns of hold slack at fast and
 at slow without the cell, and 0.5 ns of setup slack, where no other cell so removed lies on
-a path through it, and where the joined net spans at most 200 um (half-perimeter); its
-loads join its input net, which is routed again. On trial 24c a removed cell left an
-``sg13g2_sdfrbpq_1`` driving 437 um to a scan input, at a slew of 1.295 ns against 1 ns.
-Sign-off's frozen check excepts these cells by their names (``hold*``).
+a path through it, and where the joined net spans at most 200 um (half-perimeter), since
+the driver may be weak; its loads join its input net, which is routed again. Sign-off's
+frozen check excepts these cells by their names (``hold*``).
 
 The gated banks are the early extremes of the tree, since the balance acts on a whole bank
 through its gate. Ahead of its sizing, the ECO stage moves the gate of each bank that holds
@@ -692,7 +691,10 @@ that the stage changes: on trial 24f the final extraction read hold -0.015 ns wh
 had repaired to +0.050 ns. The stage therefore extracts the block again in a session of its
 own (``flow/extract_db.tcl``), as the final stage does, and moves gates, sizes and repairs
 hold once more on that extraction, with only the new and resized cells placed and their
-nets routed again.
+nets routed again. In that round a scan input whose slew exceeds 0.8 ns at slow gets an
+``sg13g2_buf_2`` of its own beside its net's driver: on run 24 scan stitching joined
+``calib3_word[29]``, south of calib3, to a scan input north of it, 437 um on one
+``sg13g2_sdfrbpq_1``, and sign-off read 1.295 ns against its limit of 1 ns.
 
 
 6 Floorplan

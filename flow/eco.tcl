@@ -299,11 +299,13 @@ proc eco_hold_through {pin scene} {
     }
     return [get_property $path slack]
 }
-# The cell's loads join its input net, so a cell that drives a long wire stays:
-# on trial 24c a removed cell left calib3_word[29]'s sg13g2_sdfrbpq_1 driving
-# 437 um (0.20 pF, half-perimeter) to a scan input, at a slew of 1.295 ns
-# against sign-off's 1 ns at slow. The joined net's half-perimeter is held to
-# 200 um, about 0.09 pF.
+# The cell's loads join its input net, so a cell whose joined net would span
+# more than 200 um (half-perimeter, about 0.09 pF) stays, since its driver may
+# be weak. The rule was added for trial 24c's slew of 1.295 ns at
+# calib3.write_data[15]'s scan input, whose net, it turned out, was as long
+# from global route on and held no hold cell (the scan-input buffer of the
+# second round below mends it); the rule stays as a guard, and on trial 24d it
+# kept 40 cells that the slack rule alone would have removed.
 set hold_join_span 200.0
 proc eco_joined_span {input_net output_net cell} {
     set xs {}
@@ -988,6 +990,59 @@ foreach net [$block getNets] {
     }
 }
 global_route -start_incremental
+
+# A scan input whose slew on this extraction exceeds 0.8 ns at slow (sign-off's
+# limit there is 1 ns) gets an sg13g2_buf_2 of its own beside its net's driver
+# (the antenna buffer's cell: on trial 24i an sg13g2_buf_4 there stopped the
+# router with DRT-0073, no access point for its output), which
+# takes it and the loads within 20 um of it. On run 24 scan stitching joined
+# calib3_word[29], south of calib3, to calib3.write_data[15]'s scan input north
+# of it, 437 um (half-perimeter) on one sg13g2_sdfrbpq_1 from global route on,
+# and sign-off read 1.295 ns there (trials 24c and 24h). Only scan inputs,
+# whose paths are timed in shift mode alone, are taken.
+set slew_limit 0.8
+set slew_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+    foreach pin_name {SCD SDI} {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set pin [sta::find_pin [$inst getName]/$pin_name]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $slew_limit} continue
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getBTerms]]} {
+            puts [format "eco: %s/%s at %.3f ns of slew has no driver of its own, left as it is" [$inst getName] $pin_name $slew]
+            continue
+        }
+        lassign [center $iterm] px py
+        set moved {}
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} continue
+            lassign [center $other] x y
+            if {abs($x - $px) + abs($y - $py) <= 20.0} {
+                lappend moved $other
+            }
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] slew_buf_$slew_buffers]
+        set buffer_net [odb::dbNet_create $block slew_net_$slew_buffers]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        foreach other $moved {
+            $other disconnect
+            $other connect $buffer_net
+        }
+        lassign [center $driver] x y
+        $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        puts [format "eco: %s/%s at %.3f ns of slew buffered by %s beside %s, %d loads moved" [$inst getName] $pin_name \
+            $slew [$buffer getName] [[$driver getInst] getName] [llength $moved]]
+        incr slew_buffers
+    }
+}
+global_connect
+
 eval $retap_script
 lappend retapped_all {*}$retapped
 repair_timing -setup -setup_margin $eco_margin -sequence sizeup -skip_pin_swap -skip_buffer_removal \
@@ -1090,6 +1145,7 @@ puts $handle [format "%-32s %.3f" "second round hold read ns" $hold_second]
 puts $handle [format "%-32s %.3f" "second round setup repaired ns" $setup_second_repaired]
 puts $handle [format "%-32s %.3f" "second round hold repaired ns" $hold_second_repaired]
 puts $handle [format "%-32s %d" "clock gates moved" [llength $retapped_all]]
+puts $handle [format "%-32s %d" "scan inputs buffered for slew" $slew_buffers]
 puts $handle [format "%-32s %d" "second round cells added" [llength $second_new]]
 puts $handle [format "%-32s %d" "second round cells resized" [expr {[llength $second_resized] - $second_restored}]]
 puts $handle [format "%-32s %d" "second round nets rerouted" [dict size $second_touched]]
