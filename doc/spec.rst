@@ -691,10 +691,12 @@ that the stage changes: on trial 24f the final extraction read hold -0.015 ns wh
 had repaired to +0.050 ns. The stage therefore extracts the block again in a session of its
 own (``flow/extract_db.tcl``), as the final stage does, and moves gates, sizes and repairs
 hold once more on that extraction, with only the new and resized cells placed and their
-nets routed again. In that round a scan input whose slew exceeds 0.8 ns at slow gets an
-``sg13g2_buf_2`` of its own beside its net's driver: on run 24 scan stitching joined
-``calib3_word[29]``, south of calib3, to a scan input north of it, 437 um on one
-``sg13g2_sdfrbpq_1``, and sign-off read 1.295 ns against its limit of 1 ns.
+nets routed again. In that round a scan input whose slew exceeds 0.8 ns at slow moves, with
+the loads within 20 um of it, to the output of a buffer that already repeats its net: on
+run 24 scan stitching joined ``calib3_word[29]``, south of calib3, to a scan input north of
+it, 437 um on one ``sg13g2_sdfrbpq_1``, and sign-off read 1.295 ns against its limit of
+1 ns. A new buffer beside the driver stopped the router with DRT-0073 (no access point) on
+trials 24i and 24j, so none is added.
 
 
 6 Floorplan

@@ -992,16 +992,17 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # A scan input whose slew on this extraction exceeds 0.8 ns at slow (sign-off's
-# limit there is 1 ns) gets an sg13g2_buf_2 of its own beside its net's driver
-# (the antenna buffer's cell: on trial 24i an sg13g2_buf_4 there stopped the
-# router with DRT-0073, no access point for its output), which
-# takes it and the loads within 20 um of it. On run 24 scan stitching joined
-# calib3_word[29], south of calib3, to calib3.write_data[15]'s scan input north
-# of it, 437 um (half-perimeter) on one sg13g2_sdfrbpq_1 from global route on,
-# and sign-off read 1.295 ns there (trials 24c and 24h). Only scan inputs,
-# whose paths are timed in shift mode alone, are taken.
+# limit there is 1 ns) moves, with the loads within 20 um of it, to the output
+# of a non-inverting buffer that already repeats its net, so that no cell is
+# added. On run 24 scan stitching joined calib3_word[29], south of calib3, to
+# calib3.write_data[15]'s scan input north of it, 437 um (half-perimeter) on
+# one sg13g2_sdfrbpq_1, from global route on, and sign-off read 1.295 ns there
+# (trials 24c and 24h). A new buffer beside the driver stopped the router with
+# DRT-0073, no access point for its pins, on trials 24i (sg13g2_buf_4) and 24j
+# (sg13g2_buf_2). Only scan inputs, whose paths are timed in shift mode alone,
+# are taken; one without such a buffer on its net is reported and left.
 set slew_limit 0.8
-set slew_buffers 0
+set slew_moves 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
     foreach pin_name {SCD SDI} {
@@ -1011,37 +1012,39 @@ foreach inst [$block getInsts] {
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         if {$slew <= $slew_limit} continue
         set net [$iterm getNet]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [llength [$net getBTerms]]} {
-            puts [format "eco: %s/%s at %.3f ns of slew has no driver of its own, left as it is" [$inst getName] $pin_name $slew]
+        set repeater ""
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {![$other isOutputSignal] && [string match sg13g2_buf_* [[$cell getMaster] getName]]
+                && [$other getMTerm] eq [[$cell getMaster] findMTerm A] && ![string match spare_* [$cell getName]]} {
+                set output [[$cell findITerm X] getNet]
+                if {$output ne "NULL" && [llength [$output getBTerms]] == 0 && [$output getSigType] eq "SIGNAL"} {
+                    set repeater $cell
+                    break
+                }
+            }
+        }
+        if {$repeater eq ""} {
+            puts [format "eco: %s/%s at %.3f ns of slew has no buffer on its net, left as it is" [$inst getName] $pin_name $slew]
             continue
         }
+        set target [[$repeater findITerm X] getNet]
         lassign [center $iterm] px py
-        set moved {}
+        set moved 0
         foreach other [$net getITerms] {
             if {[$other isOutputSignal]} continue
             lassign [center $other] x y
             if {abs($x - $px) + abs($y - $py) <= 20.0} {
-                lappend moved $other
+                $other disconnect
+                $other connect $target
+                incr moved
             }
         }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] slew_buf_$slew_buffers]
-        set buffer_net [odb::dbNet_create $block slew_net_$slew_buffers]
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $buffer_net
-        foreach other $moved {
-            $other disconnect
-            $other connect $buffer_net
-        }
-        lassign [center $driver] x y
-        $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-        $buffer setPlacementStatus PLACED
-        puts [format "eco: %s/%s at %.3f ns of slew buffered by %s beside %s, %d loads moved" [$inst getName] $pin_name \
-            $slew [$buffer getName] [[$driver getInst] getName] [llength $moved]]
-        incr slew_buffers
+        puts [format "eco: %s/%s at %.3f ns of slew moved with %d loads to %s, the output of %s on its net" \
+            [$inst getName] $pin_name $slew $moved [$target getName] [$repeater getName]]
+        incr slew_moves
     }
 }
-global_connect
 
 eval $retap_script
 lappend retapped_all {*}$retapped
@@ -1145,7 +1148,7 @@ puts $handle [format "%-32s %.3f" "second round hold read ns" $hold_second]
 puts $handle [format "%-32s %.3f" "second round setup repaired ns" $setup_second_repaired]
 puts $handle [format "%-32s %.3f" "second round hold repaired ns" $hold_second_repaired]
 puts $handle [format "%-32s %d" "clock gates moved" [llength $retapped_all]]
-puts $handle [format "%-32s %d" "scan inputs buffered for slew" $slew_buffers]
+puts $handle [format "%-32s %d" "scan inputs moved for slew" $slew_moves]
 puts $handle [format "%-32s %d" "second round cells added" [llength $second_new]]
 puts $handle [format "%-32s %d" "second round cells resized" [expr {[llength $second_resized] - $second_restored}]]
 puts $handle [format "%-32s %d" "second round nets rerouted" [dict size $second_touched]]

@@ -102,6 +102,13 @@ p2     0236fdf  vpd-ptrial       tree         -0.037                            
 22a    265d956  vpd-etrial       final        +0.336     0          +0.030                      0.906       21
 22b    831e655  vpd-etrial       final        +0.028     0          +0.003                      0.906       21
 23     46e70bb  vpd-htrial       final        +0.361     0          +0.029     0         0      0.903       21
+24     ee5492c  vpd-main         placement    -0.143     -0.69                                  0.847       24
+24     ee5492c  vpd-main         tree         -0.500     -2.9       +0.046                      0.898       24
+24     ee5492c  vpd-main         global       -0.302     -1.0       +0.050     0                0.905       24
+24     ee5492c  vpd-main         final        -0.189     -0.4       +0.007                      0.903       24
+24c    a41b174  vpd-main         final        +0.337     0          +0.038     0         0      0.905       24
+24h    039ad0a  vpd-t3           final        +0.096     0          +0.038                                  24
+@24J@
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Runs 20a, 20b and 20 took the spare cells of release 1.4 (``runs/20_release.rst``). Run 20a
@@ -114,6 +121,13 @@ made on it, since ``make spare-report`` failed its pin strip. Run 20 is the rele
 ``--record``. Run 20c rebuilt only the ECO and final stages of run 20 at commit 2e10b76 (the
 SRAM retap on extracted timing), in ``/var/cache/vpd-trial21``; its "final" row is
 sign-off's timing, clock and electrical checks alone.
+
+Run 24 took the ring node's reset tag (commit ee5492c) from an empty folder, with the
+flow's own figures (``runs/24_release.rst``). Trials 24b to 24j rebuilt the ECO stage and
+those after it on run 24's routed database, 24b and 24c in ``/var/cache/vpd-main``, 24d to
+24j in ``/var/cache/vpd-t3``, a copy of it: 24c's "final" row is its whole sign-off run with
+``--record``, which failed on one slew, 24h's the flow's own extraction, and 24j, the
+release run of 1.5, @24JROW@.
 
 Runs 21 to 23 closed release 1.4 (``runs/21_release.rst``). Run 21 took commit fd6cb2b from
 an empty folder; its "final" row is the flow's own extraction with the kit's Liberty, and
