@@ -14,6 +14,12 @@ west edge and rays leave on the east edge. The ring, clocks and resets are on th
 edge and the scan pins on the south edge. The function, ports and registers are given in
 the VPD Block Specification and the VPD Block Interface.
 
+Release 1.5 (trial 24k, ``runs/24_release.rst``) changed the ring node and the ECO stage.
+The tables and figures below are run 23's, release 1.4, and were not regenerated for
+release 1.5; its hand-off views were built and compared with sign-off by ``make
+views-timing`` (``runs/24_release.rst``, section 3), and the ports, pins and outline are
+unchanged.
+
 Figures that come from a run name that run. Run 23 is the release run of 1.4, with the
 spare cells of section 9: the flow of commit 46e70bb, through detailed route from an empty
 folder (run 22) and from the ECO stage on in a copy of that folder, to GDS and the

@@ -9,12 +9,12 @@ VPD 1.5 Release Note
 1 Contents
 ==========
 
-Release 1.5 of the VPD block is commit @COMMIT@, the commit that adds trial 24j's
-``runs/signoff.csv`` (``runs/24_release.rst``). It holds the RTL of commit ee5492c, whose
+Release 1.5 of the VPD block is the commit that adds trial 24k's ``runs/signoff.csv``
+(``runs/24_release.rst``). It holds the RTL of commit ee5492c, whose
 ring node shows a core reset to the ring until the ring has seen it, with the flow of
-commit 1817f36, taken by run 24 to detailed route from an empty folder and by trial 24j
+commit 892468c, taken by run 24 to detailed route from an empty folder and by trial 24k
 from the ECO stage on, to GDS and the hand-off views, and signed off on its final database
-with @VERDICT@. It replaces release 1.4 (commit 5c2f4e0) and contains the same kinds of
+with SIGNOFF PASS (30 checks). It replaces release 1.4 (commit 5c2f4e0) and contains the same kinds of
 files. Views and databases are built, never committed.
 
 2 Changes from release 1.4
@@ -51,9 +51,50 @@ The changes are the following:
 3 Sign-off
 ==========
 
-@SIGNOFF@
+The results of trial 24k are given in the following table, with run 23 (release 1.4).
+
+======================  =========================  =================================
+Item                    Run 23                     Trial 24k
+======================  =========================  =================================
+Sign-off verdict        SIGNOFF PASS, 30 checks    SIGNOFF PASS, 30 checks
+Setup WNS, slow         +0.361 ns (kit +0.054)     +0.280 ns (kit +0.152)
+Hold WNS, fast          +0.029 ns (kit +0.004)     +0.061 ns (kit +0.034)
+Clock skew, slow        0.580 ns                   0.742 ns
+Clock-tree cells        1,371                      1,397
+Hold cells              1,134                      1,541 (target 1,300, missed)
+Clock power             10.02 mW                   10.11 mW
+Workload power          31.12 mW                   31.28 mW
+Clock-pin slew, typ     85 ps                      124 ps
+SRAM clock advance      0.271 to 0.489 ns          0.173 to 0.526 ns (calib1, calib2
+                                                   under 0.25 ns, missed)
+Spare cells             1,716, 2.69%               1,716, 24,255 um2, 2.66%
+DRC, LVS, antennas      no marker                  no marker
+======================  =========================  =================================
+
+The figures are those of the whole sign-off run with ``--record`` on trial 24k's final
+database, of ``make kit-liberty``, ``make check-scan`` and ``make spare-report``, and of
+the own scripts run on it (implementation report, clock power, hold cells, stage margins,
+RC correlation, views timing). ``make repeat-check`` and ``make signoff`` from a clean
+checkout were not run on this release.
 
 4 Open items
 ============
 
-@OPEN@
+The open items are listed in ``signoff/pending`` with their figures and causes. They are
+the following:
+
+- SRAM clock advance: calib1 0.173 ns and calib2 0.245 ns against 0.25 to 0.55 ns, a
+  regression against release 1.4. The ECO stage's gate move put a bank's gate on calib1's
+  tap; calib2's drop was not examined.
+- Hold cells: 1,541 against 1,300, a regression against release 1.4 (1,134), from the hold
+  repair on the paths into the twelve banks that the gate move put later.
+- Clock skew: 0.742 ns at slow against 0.25 ns (release 1.4: 0.580 ns).
+- RC correlation: 45.6% of 8,210 nets over 100 um within 5% (95% required) and 870 of the
+  worst 1,000 endpoints within 150 ps (all required; largest gap +515 ps).
+
+Listed: the stage margins of run 23 were missed at the tree and global route, and are
+seeded again from trial 24k; ``ring_in_*`` setup of the block Liberty lies 103.5, 74.2 and
+332.1 ps over sign-off at slow, typical and fast, listed residuals of ``make views-timing``.
+
+Not checked by sign-off: the kit's density rules, which apply after fill; the block holds
+no fill, and the chip's assembly fills over it (``runs/17_release.rst``, section 11).

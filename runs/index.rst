@@ -108,7 +108,7 @@ p2     0236fdf  vpd-ptrial       tree         -0.037                            
 24     ee5492c  vpd-main         final        -0.189     -0.4       +0.007                      0.903       24
 24c    a41b174  vpd-main         final        +0.337     0          +0.038     0         0      0.905       24
 24h    039ad0a  vpd-t3           final        +0.096     0          +0.038                                  24
-@24J@
+24k    892468c  vpd-t3           final        +0.280     0          +0.061     0         0      0.911       24
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Runs 20a, 20b and 20 took the spare cells of release 1.4 (``runs/20_release.rst``). Run 20a
@@ -123,11 +123,12 @@ SRAM retap on extracted timing), in ``/var/cache/vpd-trial21``; its "final" row 
 sign-off's timing, clock and electrical checks alone.
 
 Run 24 took the ring node's reset tag (commit ee5492c) from an empty folder, with the
-flow's own figures (``runs/24_release.rst``). Trials 24b to 24j rebuilt the ECO stage and
+flow's own figures (``runs/24_release.rst``). Trials 24b to 24k rebuilt the ECO stage and
 those after it on run 24's routed database, 24b and 24c in ``/var/cache/vpd-main``, 24d to
-24j in ``/var/cache/vpd-t3``, a copy of it: 24c's "final" row is its whole sign-off run with
-``--record``, which failed on one slew, 24h's the flow's own extraction, and 24j, the
-release run of 1.5, @24JROW@.
+24k in ``/var/cache/vpd-t3``, a copy of it. 24c's "final" row is its whole sign-off run with
+``--record``, which failed on one slew, and 24h's is the flow's own extraction; 24b, 24i
+and 24j were stopped. Trial 24k is the release run of 1.5, and its "final" row is the whole
+sign-off run with ``--record``.
 
 Runs 21 to 23 closed release 1.4 (``runs/21_release.rst``). Run 21 took commit fd6cb2b from
 an empty folder; its "final" row is the flow's own extraction with the kit's Liberty, and

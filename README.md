@@ -12,17 +12,19 @@ is implemented flat in IHP SG13G2 with nine 512x64 SRAMs, at 120 MHz at the slow
 
 ## Targets and results
 
-The RTL was frozen at commit f7b37ca and changed once after that, at commit ec4b18c, for a
-finding of sign-off's RTL-against-netlist check (section 6.1 of `doc/spec.rst`). Release
-1.4 adds spare gates and flip-flops in the base layers, so that a later functional change
-can be made in the metal layers alone (section 6.5 of `doc/spec.rst`). Run 23 in `runs/`
-is its release run: the flow of commit 46e70bb at 8 threads, through detailed route from
-an empty folder (run 22, commit 0236fdf, whose stages up to there are the same scripts),
-and from the ECO stage on in a copy of that folder, to GDS and the hand-off views; the
-whole sign-off run with `--record` on its final database gave SIGNOFF PASS
-(`runs/signoff.csv`, `runs/21_release.rst`). Every figure below is run 23's unless a row
-says otherwise, with run 18 (release 1.3) beside it. Release 1.4 is commit 5c2f4e0, which
-holds run 23's record (`doc/release_1.4.rst`).
+The RTL was frozen at commit f7b37ca and changed twice after that: at commit ec4b18c, for a
+finding of sign-off's RTL-against-netlist check (section 6.1 of `doc/spec.rst`), and at
+commit ee5492c, whose ring node shows a core reset to the ring until the ring has seen it,
+so that a request reported not accepted after a short core reset is never carried out
+(section 5.5 of `doc/spec.rst`). Release 1.4 added spare gates and flip-flops in the base
+layers (section 6.5). The change of ee5492c adds flops in both clock domains, so it was
+taken through a new run of the flow, not by a metal-only change: run 24 took ee5492c from
+an empty folder at 8 threads, and trial 24k rebuilt the ECO stage and those after it on
+run 24's routed database with the ECO stage of commit 892468c, to GDS and the hand-off
+views (`runs/24_release.rst`). The whole sign-off run with `--record` on 24k's final
+database gave SIGNOFF PASS with 30 checks (`runs/signoff.csv`). Every figure below is 24k's unless a row
+says otherwise, with run 23 (release 1.4) beside it. Release 1.5 is the commit that holds
+24k's record (`doc/release_1.5.rst`).
 
 Timing is given with two characterizations of the kit's corners: the ORFS platform's copy of
 the standard-cell and SRAM Liberty (standard cells 0.1.3), which sign-off reads, and the
@@ -31,30 +33,30 @@ extraction. The kit's is the later characterization and binds.
 
 | Target | Required | Sign-off's Liberty | Kit's Liberty | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner, 5% derate, 250 ps | WNS >= 0 at 8.333 ns | +0.361 ns (run 18: +0.192) | +0.054 ns (run 18: +0.141) | closed |
-| Setup, typical and fast corners, func | WNS >= 0 | +2.678 and +3.118 ns | +2.672 and +3.112 ns | closed |
-| Setup, shift mode, slow | WNS >= 0 | +19.704 ns | +19.618 ns | closed |
-| Hold, every corner, both modes | >= 0 | +0.029 ns (fast) | +0.004 ns (fast) | closed |
+| core_clk setup, slow corner, 5% derate, 250 ps | WNS >= 0 at 8.333 ns | +0.280 ns (run 23: +0.361) | +0.152 ns (run 23: +0.054) | closed |
+| Setup, typical and fast corners, func | WNS >= 0 | +3.406 and +4.033 ns | +3.177 and +4.009 ns | closed |
+| Setup, shift mode, slow | WNS >= 0 | +19.643 ns | +19.526 ns | closed |
+| Hold, every corner, both modes | >= 0 | +0.061 ns (fast) | +0.034 ns (fast) | closed |
 
 The clock tree, spare and power figures are given in the following table. Clock power is
 sign-off's figure on the workload at typical, with the gates' activity carried through to
 the banks below them.
 
-| Target | Required | Run 18 | Run 23 | Source | State |
+| Target | Required | Run 23 | Trial 24k | Source | State |
 |---|---|---|---|---|---|
-| core_clk skew, slow, all registers | <= 0.25 ns | 0.654 ns | 0.580 ns | `make implementation-report` | open |
-| SRAM clock advance, slow | 0.25 to 0.55 ns | 0.256 to 0.463 ns | 0.271 to 0.489 ns | `make implementation-report` | closed |
-| Clock-tree cells | <= 1,400 | 1,369 | 1,371 | `make implementation-report` | closed |
-| Hold cells | <= 1,300 | 1,252 | 1,134 | `make implementation-report` | closed |
-| Clock power, workload, typical | <= 15.0 mW | 10.8 mW | 10.02 mW | sign-off, `make clock-power` | closed |
-| Workload power | release 1.4: at most 1.0 mW over run 18 | 31.32 mW | 31.12 mW (-0.20) | sign-off, `make clock-power` | closed |
-| Clock-pin slew at typical | <= 150 ps | 78 ps | 85 ps | sign-off | closed |
-| Spare cells | >= 1,000, <= 3% of the cell area | - | 1,716 cells, 24,255 um2, 2.69% | `make spare-report` | closed |
-| Spare reach, Manhattan | every kind of gate within 150 um, a flop group within 400 um | - | 137.0 um and 387.5 um | `make spare-report` | closed |
+| core_clk skew, slow, all registers | <= 0.25 ns | 0.580 ns | 0.742 ns | `make implementation-report` | open |
+| SRAM clock advance, slow | 0.25 to 0.55 ns | 0.271 to 0.489 ns | 0.173 to 0.526 ns: calib1 0.173, calib2 0.245 | `make implementation-report` | open |
+| Clock-tree cells | <= 1,400 | 1,371 | 1,397 | `make implementation-report` | closed |
+| Hold cells | <= 1,300 | 1,134 | 1,541 | `make implementation-report` | open |
+| Clock power, workload, typical | <= 15.0 mW | 10.02 mW | 10.11 mW | sign-off, `make clock-power` | closed |
+| Workload power | at most 1.0 mW over run 18 (31.32 mW) | 31.12 mW (-0.20) | 31.28 mW (-0.04) | sign-off, `make clock-power` | closed |
+| Clock-pin slew at typical | <= 150 ps | 85 ps | 124 ps | sign-off | closed |
+| Spare cells | >= 1,000, <= 3% of the cell area | 1,716 cells, 2.69% | 1,716 cells, 24,255 um2, 2.66% | `make spare-report` | closed |
+| Spare reach, Manhattan | every kind of gate within 150 um, a flop group within 400 um | 137.0 um and 387.5 um | 137.0 um and 392.0 um | `make spare-report` | closed |
 
 The other targets are given in the following table.
 
-| Target | Required | Measured (run 23) | Source | State |
+| Target | Required | Measured (trial 24k) | Source | State |
 |---|---|---|---|---|
 | ring_clk, 25 MHz | met | met | sign-off | closed |
 | Throughput | >= 333 rays per 1,000 cycles | 333 | bench, workload run | closed |
@@ -63,84 +65,94 @@ The other targets are given in the following table.
 | Slew, capacitance, fanout | Liberty and SDC limits | electrical passes | sign-off | closed |
 | Outline | die 4,025,000 to 4,026,000 um2, aspect 1.9 to 2.1 | 2,824.80 x 1,425.06 um, 4,025,509 um2, 1.98 | sign-off goals | closed |
 | Pins, macros, keep-outs, layers, chains | the plan's | all pass | `scripts/check_floorplan.tcl` | closed |
-| Static IR drop | <= 3% per rail | 0.043% (0.513 mV) | sign-off | closed |
-| DRC, LVS, antennas | no marker | no marker: 0 DRC markers (862 rules), LVS clean, antennas clean | sign-off | closed |
-| RTL against netlist, equivalence, gate-level bench, crossings | pass | pass | sign-off | closed |
-| ECO after routing | logic, placement, ports and outline kept | no logic, port, pin or outline change; no placed cell moved; 154 cells added, 178 hold cells removed (`hold*`, excepted with its reason) | sign-off frozen | closed |
-| Size | about 50,000 placed cells (first planned at 32,000; limit 64,000) | 51,486 placed (1,716 of them spares), 53,993 routed | flow reports | closed |
-| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, lines 97.4% and branches 96.8%, mutants 90.0% | sign-off | closed |
-| Scan | 8 chains, 0-6 within 5% | 8 chains of 6,347 flops, every chain shifted on the final netlist, 120 spare flops off the chains | `make check-scan` | closed |
-| Stage margins | each checkpoint meets its margin | every checkpoint meets the margins seeded from run 20 and, in `make signoff` on 5c2f4e0, those seeded again from run 23 | `make stage-margins` | closed |
-| Final and GDS stages repeat | same bytes from the routed database | 4 files equal (GDS 6d9433b2...) | `make repeat-check` | closed |
-| Block Liberty against sign-off | each interface within 50 ps at each corner and mode | within 6.6 to 36.6 ps, but ring_in_* setup +92.1 ps at slow (listed residual) | `make views-timing` | listed |
-| RC correlation, nets over 100 um | 95% within 5% | 45.5% of 8,124 nets | `make rc-correlation` | open |
-| RC correlation, worst 1,000 endpoints | all within 150 ps | 842 within 150 ps, largest gap -577 ps | `make rc-correlation` | open |
+| Static IR drop | <= 3% per rail | 0.071% (0.849 mV, VDD), 0.056% (VSS) | sign-off | closed |
+| DRC, LVS, antennas | no marker | no marker: 0 DRC markers (862 rules), LVS clean (165,766 instances, 54,700 nets), antennas clean | sign-off | closed |
+| RTL against netlist, equivalence, gate-level bench, crossings | pass | pass (5 of 21,978 compare points rest on 20,000 random cycles) | sign-off | closed |
+| ECO after routing | logic, placement, ports and outline kept | no logic, placement, port, pin or outline change; 547 cells added, 183 hold cells removed (`hold*`, excepted with its reason) | sign-off frozen | closed |
+| Size | about 50,000 placed cells (first planned at 32,000; limit 64,000) | 51,486 placed (1,716 of them spares), 54,405 routed | flow reports | closed |
+| Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, lines 98.3% and branches 97.2%, mutants 90.0% (control 100%) | sign-off | closed |
+| Ring requests against short core resets | a request reported not accepted has no effect | lock bench core_reset run passes; node bench 40,000 requests pass | sign-off bench, `make check-ring-reset` | closed |
+| Scan | 8 chains, 0-6 within 5% | 8 chains, every chain shifted on the final netlist, 120 spare flops off the chains | `make check-scan` | closed |
+| Stage margins | each checkpoint meets its margin | tree -0.500 and global route -0.302 ns missed run 23's margins (-0.290, -0.110); seeded again from trial 24k | `make stage-margins` | listed |
+| Final and GDS stages repeat | same bytes from the routed database | not run on trial 24k (run 23: 4 files equal) | `make repeat-check` | not run |
+| Block Liberty against sign-off | each interface within 50 ps at each corner and mode | within 6.6 to 35.8 ps, but ring_in_* setup +103.5 ps at slow, +74.2 ps at typical and +332.1 ps at fast (listed residuals; run 23: +92.1 ps at slow only) | `make views-timing` | listed |
+| RC correlation, nets over 100 um | 95% within 5% | 45.6% of 8,210 nets | `make rc-correlation` | open |
+| RC correlation, worst 1,000 endpoints | all within 150 ps | 870 within 150 ps, largest gap +515 ps | `make rc-correlation` | open |
 
 ## Status
 
-Run 23 took the spare cells through the whole flow: 96 gate groups of 13 gates (inverter,
-NAND2, NOR2, AOI21, OAI21, XOR2, XNOR2, MUX2, two buffers, a delay cell, two antenna
-diodes) and 15 groups of eight spare scan flops, each on a register-tree leaf of its own,
-with 348 tie cells of their own (`runs/20_release.rst`, `runs/21_release.rst`). The whole
-sign-off run with `--record` gave SIGNOFF PASS with 30 checks; setup and hold pass with the
-kit's Liberty at every corner and in both modes; `make spare-report` passes its 15 checks;
-the scan chains shift on the final netlist; the final and GDS stages repeat byte for byte.
-Against run 20, the first release run with the spares, three changes close the release's
-figures (`runs/21_release.rst`):
+Release 1.5 carries the ring node's reset tag (commit ee5492c): a core reset is shown to
+the ring until the ring has echoed its tag, so a request reported not accepted after a
+short core reset is never carried out (interface, section 6.2, which now gives the bound
+of ten ring_clk edges). The lock's `core_reset` run and the node bench pass on it.
 
-- the tree builder's root and delay buffers are `sg13g2_buf_8` in place of `sg13g2_buf_16`,
-  which took the clock from 11.25 to 10.02 mW and the workload to 0.20 mW below run 18
-  (trial p2; swapping the delay buffers after the tree, trial p1, and sizing the spare
-  leaves down were tried and not taken);
-- the ECO stage retaps an SRAM whose clock advance on the route stage's extraction lies
-  outside 0.30 to 0.52 ns, through a copy of a full tap's driver where needed, which puts
-  every SRAM at 0.271 to 0.489 ns (run 20: calib3 0.192, calib4 0.179 ns);
-- the ECO stage removes hold cells of the earlier stages that the extraction shows not
-  needed (178 on run 23, each keeping 0.10 ns of hold slack without its delay), which
-  brings the hold cells from 1,312 to 1,134 against 1,300.
+Run 24 took ee5492c from an empty folder and ended at setup -0.189 ns with the kit's
+Liberty and two SRAMs early, each for a cause in the clock tree (`runs/24_release.rst`).
+Trials 24b to 24k changed only the ECO stage, on run 24's routed database:
 
-Open, each in `signoff/pending` with its figure and cause:
+- a clock gate whose bank holds a register with less than 0.20 ns of setup slack moves to
+  a later tap, where the bank's launched paths keep 0.25 ns (twelve gates on 24k);
+- an SRAM behind a clock buffer of its own moves that buffer's input to an earlier tap
+  (calib3 and calib4, from 0.217 and 0.062 ns on the route stage's extraction);
+- a second round extracts the block in a session of its own and moves gates, sizes and
+  repairs hold again, since the first round's repairs read an extraction without the nets
+  that it changed;
+- a scan input over 0.8 ns of slew moves to a buffer that already repeats its net (a scan
+  net stitched across calib3, 1.295 ns at sign-off on trials 24c and 24h).
 
-- Clock skew: 0.580 ns at slow over all registers against 0.25 ns (run 20: 0.567, run 18:
-  0.654 ns), after four attempts in release 1.3.
-- RC correlation: 45.5% of 8,124 nets and 842 of the worst 1,000 endpoints. No per-layer
-  table moves the nets' deviation below about 12% (`runs/11_trials.rst`).
+The whole sign-off run with `--record` on 24k gave SIGNOFF PASS with 30 checks; setup and hold pass with the
+kit's Liberty at every corner and in both modes (+0.152 and +0.034 ns). Against release
+1.4 three figures regressed, each open in `signoff/pending` with its cause:
 
-`make signoff` from a clean checkout of commit 5c2f4e0, which holds run 23's
-`runs/signoff.csv` and the stage margins seeded from run 23, with `build/` on run 23's
-folder, rebuilt only the global-route stage (its margin input had changed), whose database
-came out the same bytes, so no later stage was rebuilt. It gave SIGNOFF PASS with 31
-checks, the record's 18 figures equal, and every own step passed but the RC correlation
-and the implementation report's skew, both open on the pending list, for which it exits
-non-zero (`runs/21_release.rst`, section 12).
+- SRAM clock advance: calib1 0.173 ns and calib2 0.245 ns against 0.25 ns. The gate move
+  put `newton.n2_sum_bank`'s gate on calib1's tap after the SRAM check had read calib1 at
+  0.318 ns; calib2's drop was not examined.
+- Hold cells: 1,541 against 1,300 (run 23: 1,134), added by the two hold repairs on the
+  paths into the twelve banks that moved later.
+- Clock skew: 0.742 ns at slow against 0.25 ns (run 23: 0.580 ns), open since release 1.3.
+
+Also open: the RC correlation, 45.6% of 8,210 nets and 870 of the worst 1,000 endpoints,
+as before (`runs/11_trials.rst`). The stage margins of run 23 were missed at the tree
+(-0.500 against -0.290 ns) and global route (-0.302 against -0.110 ns), which foretold
+run 24's setup miss; they are seeded again from trial 24k. `make repeat-check` and `make
+signoff` from a clean checkout were not run on this release for want of time.
 
 Not checked by sign-off: the kit's density rules, which apply after fill. The block holds
 no metal or Activ fill, and the kit's density deck run on its own on run 18's GDS fails
 every minimum; the chip's assembly fills over the block (`runs/17_release.rst`, section 11).
 
-The hand-off views were timed in both modes on run 23: the block Liberty, written at
-stated conditions, lies within 6.6 to 36.6 ps of sign-off at every interface, corner and
-mode, apart from `ring_in_*` setup, 92.1 ps over it at slow because the model is written
-with the kit's Liberty (a listed residual of `make views-timing`).
+The hand-off views were timed in both modes on trial 24k: the block Liberty, written at
+stated conditions, lies within 6.6 to 35.8 ps of sign-off at every interface, corner and
+mode, apart from `ring_in_*` setup, 103.5, 74.2 and 332.1 ps over it at slow, typical and
+fast, because the model is written with the kit's Liberty (listed residuals of `make
+views-timing`; run 23 had only the slow one, at 92.1 ps). The fast figure was not examined
+further.
 
-Listed weaknesses that fail no check: hold at fast is +0.004 ns with the kit's Liberty (a
-scan path between two gated banks, on which no hold cell was removed; run 20: +0.032 ns),
-because the ECO stage repairs hold before it splits wide leaf nets; setup with the kit's
-Liberty is +0.054 ns (run 20: +0.108 ns); the ECO stage's hold-cell removal rests on the
-route stage's extraction and a guard of 0.10 ns, not on a proof, and sign-off's frozen
-check excepts the removed cells by name; `clksram_0` stays on the tree without a load after
-calib2's retap (4.3 uW); three surviving mutants, each in a state that the design cannot
-reach (`runs/10_closing.rst`), and two whose equivalence proofs need the configuration's
-`patience = 3` (`runs/14_release.rst`); 2 of the equivalence check's 21,957 compare points
-rest on 20,000 random cycles, not a full proof; the ECO stage's setup repair is limited to
-sizes that fit in place; the global-route table's Metal1 and Metal2 resistance stands in
-for the global route's layer errors, and is used only from global route on.
+Listed weaknesses that fail no check: the ECO stage's gate moves and SRAM buffer move rest
+on estimates of tap arrival and 0.19 ns a millimetre of wire, checked only by the next
+extraction, and they take no account of the SRAMs and other loads on a tap that they load
+(calib1 on 24k); the hold-cell removal rests on the route stage's extraction and a guard of
+0.10 ns, not on a proof, and sign-off's frozen check excepts the removed cells by name; its
+span rule of 200 um was added on a wrong diagnosis and kept as a guard; the node bench
+models metastability as a random one-cycle early or late resolution within 2 ns of an
+edge, and the bound of ten ring_clk edges rests on reasoning over the synchronizers, the
+bench's largest measured figure being seven; dropping the `!request_seen` term of the
+core's ready condition is not caught by the node bench, since the registered ready already
+gives one cycle over the synchronizers' one-cycle skew; three surviving mutants, each in a
+state that the design cannot reach (`runs/10_closing.rst`), and two whose equivalence
+proofs need the configuration's `patience = 3` (`runs/14_release.rst`); 5 of the
+equivalence check's 21,978 compare points rest on 20,000 random cycles, not a full proof;
+the ECO stage's setup repair is limited to sizes that fit in place; the global-route
+table's Metal1 and Metal2 resistance stands in for the global route's layer errors, and is
+used only from global route on.
 
 ## Release
 
-Release 1.4 (`doc/release_1.4.rst`, commit 5c2f4e0, run 23) is the release. Release 1.3
-(commit 67c5b33, run 18), release 1.2 (commit eb6d0dc, run 14) and release 1.1 (commit
-30176de, run 10) are superseded.
+Release 1.5 (`doc/release_1.5.rst`, trial 24k) is the release, the commit that holds 24k's
+`runs/signoff.csv`. Release 1.4 (commit 5c2f4e0, run 23), release 1.3 (commit 67c5b33,
+run 18), release 1.2 (commit eb6d0dc, run 14) and release 1.1 (commit 30176de, run 10) are
+superseded. Release 1.4 remains the last release whose SRAM advance and hold-cell figures
+met their targets.
 
 ## Using the repository
 
