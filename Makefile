@@ -398,6 +398,24 @@ views-timing-case: $(SIGNOFF_OUT)/report.json $(VIEWS)/$(TOP)_slow.lib tests/cas
 	    { echo "views-timing failed the late out_valid for another reason"; cat $(VIEWS_CASES)/out_valid_late.log; exit 1; }
 	@echo "views-timing rejects a block Liberty with out_valid 0.1 ns late"
 
+# A known residual must stand only while the kit's cell Liberty alone gives
+# it: with the kit's swap figures made equal to sign-off's, the ring_in_*
+# setup residual at slow must fail. It reads the last views-timing results.
+VIEWS_RESULTS  := build/views_timing
+SWAP_CASE      := $(VIEWS_CASES)/swap
+
+.PHONY: views-timing-swap-case
+views-timing-swap-case: $(VIEWS_RESULTS)/views_timing.txt
+	@rm -rf $(SWAP_CASE) && mkdir -p $(SWAP_CASE)
+	@cp $(VIEWS_RESULTS)/views_*_slow.txt $(VIEWS_RESULTS)/views_swap_slow_*.txt $(SWAP_CASE)/
+	@cp $(SWAP_CASE)/views_swap_slow_signoff.txt $(SWAP_CASE)/views_swap_slow_kit.txt
+	@if VIEWS_CORNERS=slow VIEWS_MODES=func $(PYTHON) scripts/doc/views_compare.py $(VIEWS) $(SIGNOFF_OUT) $(SWAP_CASE) \
+	    > $(SWAP_CASE)/swap.log 2>&1; then \
+	    echo "views-timing passed the ring_in_* residual with no difference between the two Liberty files"; exit 1; fi
+	@grep -q "^FAIL  liberty      func slow ring_in_\* setup .*kit's cell Liberty alone gives +0.0 ps" $(SWAP_CASE)/swap.log || \
+	    { echo "views-timing failed the swap case for another reason"; cat $(SWAP_CASE)/swap.log; exit 1; }
+	@echo "views-timing rejects a known residual that the kit's cell Liberty does not give"
+
 # The spare cells of the final database against those of placement
 .PHONY: spare-report spare-report-cases
 spare-report:

@@ -49,6 +49,18 @@ if {[info commands ::read_liberty] eq ""} {
                 }
             }
         }
+        foreach swap {signoff kit} {
+            set ::env(VIEWS_SESSION)  swap
+            set ::env(VIEWS_CORNER)   $corner
+            set ::env(VIEWS_MODE)     func
+            set ::env(VIEWS_SWAP_LIB) $swap
+            set log $results/views_timing_swap_${swap}_$corner.log
+            file delete $results/views_swap_${corner}_$swap.txt
+            if {[catch {exec [setting OPENROAD openroad] -no_init -no_splash -exit -threads [setting THREADS 2] \
+                    -log $log [info script] >@ stdout 2>@ stderr}]} {
+                stop session "the swap session of $corner with the $swap Liberty failed (log $log)"
+            }
+        }
         set ::env(CORNER)      $corner
         set ::env(MODEL)       $models/${top}_$corner.lib
         set ::env(ABSTRACT)    $views/$top.lef
@@ -76,8 +88,8 @@ if {$corner ni {slow typ fast}} {
     stop corner "VIEWS_CORNER is '$corner', not one of slow typ fast"
 }
 set session [setting VIEWS_SESSION views]
-if {$session ni {views signoff}} {
-    stop session "VIEWS_SESSION is '$session', not views or signoff"
+if {$session ni {views signoff swap}} {
+    stop session "VIEWS_SESSION is '$session', not views, signoff or swap"
 }
 set mode [setting VIEWS_MODE ""]
 if {$mode ni {func shift}} {
@@ -99,7 +111,7 @@ file mkdir $results
 # with sign-off's own Liberty, database, parasitics and constraints of the
 # corner, as its timing script names them, and the midpoint must come out as
 # recorded.
-if {$session eq "signoff"} {
+if {$session in {signoff swap}} {
 
     # Sign-off's own files of the corner
     set folder [file dirname $record]
@@ -117,6 +129,21 @@ if {$session eq "signoff"} {
         }
     }
 
+    # The swap session reads the kit's cell Liberty in place of sign-off's
+    set swap [setting VIEWS_SWAP_LIB signoff]
+    if {$session eq "swap" && $swap eq "kit"} {
+        if {![file exists $flow_build/tech/tech.tcl]} {
+            stop tech "no $flow_build/tech/tech.tcl"
+        }
+        source $flow_build/tech/tech.tcl
+        set cells [lsearch -all -glob $libraries *sg13g2_stdcell_*]
+        if {[llength $cells] != 1 || ![file exists $::cell_lib($corner)]} {
+            stop swap "$folder/sta.tcl names [llength $cells] cell Liberty files, or no $::cell_lib($corner)"
+        }
+        lset libraries [lindex $cells 0] $::cell_lib($corner)
+    } elseif {$swap ni {signoff kit}} {
+        stop swap "VIEWS_SWAP_LIB is '$swap', not signoff or kit"
+    }
     foreach library $libraries {
         read_liberty $library
     }
@@ -132,8 +159,50 @@ if {$session eq "signoff"} {
     read_spef $parasitics
     sta::set_path_divider /
 
-    # Early and late arrival at each reference register
     source /opt/signoff/sdc.tcl
+
+    # Worst slack of each interface and check on sign-off's own database,
+    # parasitics and constraints, with sign-off's cell Liberty or the kit's:
+    # their difference is what the Liberty alone gives.
+    if {$session eq "swap"} {
+        set rows {}
+        foreach {interface patterns} {in_* {in_*} out_* {out_*} ring_in_* {ring_in_*} ring_out_* {ring_out_*}
+                                      scan_* {scan_in* scan_out*}} {
+            foreach {check side} {setup max hold min late max early min} {
+                set ports [get_ports -quiet $patterns -filter [expr {$check in {setup hold} ? "direction == input"
+                                                                                          : "direction == output"}]]
+                if {$ports eq ""} {
+                    continue
+                }
+                set worst ""
+                foreach port $ports {
+                    set option [expr {$check in {setup hold} ? "-from" : "-to"}]
+                    foreach end [find_timing_paths $option $port -path_delay $side -group_path_count 1 \
+                                     -endpoint_path_count 1] {
+                        set slack [sta::time_sta_ui [$end slack]]
+                        if {$worst eq "" || $slack < $worst} {
+                            set worst $slack
+                        }
+                    }
+                }
+                if {$worst eq ""} {
+                    stop swap "no $check path of $interface"
+                }
+                lappend rows [format "swap %-10s %-5s %.4f" $interface $check $worst]
+            }
+        }
+        set path $results/views_swap_${corner}_$swap.txt
+        set handle [open $path w]
+        puts $handle "# $corner corner, func mode: worst slack of each interface on sign-off's database, parasitics and\
+            constraints, with $swap cell Liberty; ns"
+        puts $handle [join $rows "\n"]
+        puts $handle "end"
+        close $handle
+        puts "views_timing: $corner worst slacks with the $swap cell Liberty in $path"
+        exit 0
+    }
+
+    # Early and late arrival at each reference register
     sta::worst_slack_cmd max
     set rows {}
     set handle [open $record]
@@ -319,6 +388,7 @@ proc port_figures {} {
                 set ends [find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
             }
             set value ""
+            set endpoint ""
             foreach end $ends {
                 if {![$end is_check] && ![$end is_output_delay]} {
                     continue
@@ -328,13 +398,18 @@ proc port_figures {} {
                 if {$launch ne $capture} {
                     stop paths "$name has a $side path from $launch to $capture"
                 }
-                set value [worse $check $value [figure $end $check]]
+                set new [worse $check $value [figure $end $check]]
+                if {$new ne $value} {
+                    set value $new
+                    set endpoint [get_full_name [$end pin]]
+                }
             }
             if {$value eq ""} {
                 stop paths "$name has no $check path"
             }
             dict set figures $name clock $capture
             dict set figures $name $check $value
+            dict set figures $name endpoint_$check $endpoint
         }
     }
     return $figures
@@ -391,7 +466,8 @@ set listed [listed_figures]
 set path $results/views_timing_${mode}_$corner.txt
 set handle [open $path w]
 puts $handle "# $corner corner, $mode mode: kit Liberty, $netlist, $parasitics, $constraints; ns and pF"
-puts $handle "# port rows: plain (no derate, no driver), derated, block (the SDC in full), listed (paths that sign-off lists)"
+puts $handle "# port rows: plain (no derate, no driver), derated, block (the SDC in full), listed (paths that sign-off lists),\
+    endpoint of the block figure's path"
 dict for {name entry} $::ports {
     lassign $entry interface port direction
     if {$direction eq "output"} {
@@ -411,6 +487,7 @@ dict for {name entry} $::ports {
         } else {
             lappend row -
         }
+        lappend row [dict get $block $name endpoint_$check]
         puts $handle [join $row " "]
     }
 }

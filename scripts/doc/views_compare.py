@@ -30,11 +30,13 @@ LIMIT = 0.050
 # Known residuals of the block Liberty, by interface and check, each with
 # its measured cause. A residual passes only while the Liberty stays within
 # LIMIT of the views at the same port, so that the views' own difference
-# from sign-off is all that remains.
+# from sign-off is all that remains, and within LIMIT of what the kit's cell
+# Liberty alone gives at the interface on sign-off's own database (the swap
+# sessions of scripts/views_timing.tcl), so that the Liberty is its cause.
 KNOWN = {
-    ("ring_in_*", "setup"): "the model is written with the kit's Liberty, whose pin-capacitance ranges, taken at"
-                            " their upper bound on late paths, load the ring input's gate chain 5 to 11% more than"
-                            " sign-off's Liberty",
+    ("ring_in_*", "setup"): "the model is written with the kit's cell Liberty, whose pin-capacitance ranges, taken"
+                            " at their upper bound on late paths, load the ring input's gate chain 5 to 11% more"
+                            " than sign-off's Liberty",
 }
 
 
@@ -82,12 +84,12 @@ def read_views(path):
     for where, fields, line in read_rows(path):
         if fields[0] == "load" and len(fields) == 3:
             loads[fields[1]] = number(fields[2], where)
-        elif fields[0] == "port" and len(fields) == 9:
+        elif fields[0] == "port" and len(fields) == 10:
             interface, name, clock, check = fields[1:5]
             values = [number(field, where) for field in fields[5:8]]
             listed = None if fields[8] == "-" else number(fields[8], where)
             entry = ports.setdefault(name, {"interface": interface, "clock": clock})
-            entry[check] = dict(zip(("plain", "derated", "block"), values), listed=listed)
+            entry[check] = dict(zip(("plain", "derated", "block"), values), listed=listed, endpoint=fields[9])
         else:
             fail("unparsed line in %s: %s" % (where, line))
     if not ports:
@@ -115,6 +117,30 @@ def read_reading(path):
     if not figures:
         fail("%s holds no figures" % path)
     return figures
+
+
+def read_swap(path):
+    slacks = {}
+    for where, fields, line in read_rows(path):
+        if fields[0] != "swap" or len(fields) != 4 or fields[2] not in CHECKS:
+            fail("unparsed line in %s: %s" % (where, line))
+        slacks[(fields[1], fields[2])] = number(fields[3], where)
+    if not slacks:
+        fail("%s holds no slacks" % path)
+    return slacks
+
+
+# What the kit's cell Liberty alone gives at each interface and check, on
+# sign-off's database, parasitics and constraints in func mode: sign-off's
+# worst slack less the kit's, in the figures' sense (positive where the
+# kit's Liberty makes the figure more pessimistic, so that early outputs
+# turn the sign).
+def swap_figures(results, corner):
+    own = read_swap(os.path.join(results, "views_swap_%s_signoff.txt" % corner))
+    kit = read_swap(os.path.join(results, "views_swap_%s_kit.txt" % corner))
+    if set(own) != set(kit):
+        fail("the swap sessions of %s time different interfaces and checks" % corner)
+    return {key: (own[key] - kit[key]) * (-1.0 if key[1] == "early" else 1.0) for key in own}
 
 
 # ----------------------------------------------------------------------------
@@ -190,10 +216,11 @@ def read_record(signoff_out, mode, corner):
 
 # Figures in the model's terms from sign-off's slacks and port budgets. Setup
 # checks and late output paths count from the reference register's late
-# arrival, hold checks and early output paths from its early arrival.
+# arrival, hold checks and early output paths from its early arrival. Each
+# figure comes with the endpoint of the path that gives it.
 def signoff_figures(record, arrivals, ports):
     path, periods, uncertainty, delays, references, slacks = record
-    figures = {}
+    figures, endpoints = {}, {}
     roles = {"setup": "setup", "hold": "hold", "output setup": "late", "output hold": "early"}
     for side, role, slack, endpoint, startpoint in slacks:
         name = startpoint if role in ("setup", "hold") else endpoint
@@ -227,7 +254,9 @@ def signoff_figures(record, arrivals, ports):
             value = latency + delay + margin + slack
         old = figures.get((name, check))
         figures[(name, check)] = value if old is None else worst(check, (old, value))
-    return figures
+        if figures[(name, check)] == value:
+            endpoints[(name, check)] = endpoint
+    return figures, endpoints
 
 
 # ----------------------------------------------------------------------------
@@ -255,7 +284,7 @@ def compare(signoff_out, results, mode, corner):
     loads, ports = read_views(os.path.join(results, "views_timing_%s_%s.txt" % (mode, corner)))
     arrivals = read_arrivals(os.path.join(results, "views_reference_%s_%s.txt" % (mode, corner)))
     reading = read_reading(os.path.join(results, "views_liberty_%s.txt" % corner))
-    signoff = signoff_figures(read_record(signoff_out, mode, corner), arrivals, ports)
+    signoff, signoff_ends = signoff_figures(read_record(signoff_out, mode, corner), arrivals, ports)
     rows = {}
     for name, entry in ports.items():
         for check in CHECKS:
@@ -269,7 +298,19 @@ def compare(signoff_out, results, mode, corner):
             figure = entry[check]
             listed = figure["listed"]
             final = signoff.get((name, check))
-            shown = listed is not None and abs(listed - figure["block"]) <= SAME
+            # The Liberty is compared with sign-off at a port only where both
+            # list the port's worst path: the views' listing gives the
+            # block's figure, and sign-off's figure ends where the block's
+            # path ends. Sign-off lists the worst path to each endpoint only,
+            # so where two inputs' paths to one endpoint lie close, it can
+            # list the other input there, and its figure for this input then
+            # comes from a shorter path to another endpoint (on trial 24k at
+            # fast, ring_in_data[2]'s worst path ends at
+            # ring_out_data[6]$_DFF_PN0_/D, sign-off lists it only to
+            # ring_out_data[3]$_DFF_PN0_/D, and the two figures were 332 ps
+            # apart).
+            shown = listed is not None and abs(listed - figure["block"]) <= SAME \
+                and (check in ("late", "early") or signoff_ends.get((name, check)) == figure["endpoint"])
             rows[(name, check)] = {
                 "interface": entry["interface"], "clock": entry["clock"], "liberty": liberty,
                 "block": figure["block"], "listed": listed, "signoff": final,
@@ -293,6 +334,7 @@ def main():
     lines.append("# sign-off: its slacks in timing/MODE, turned into the same terms; listed: the paths that sign-off lists")
 
     groups, largest_rows, checks = [], [], []
+    swaps = {corner: swap_figures(results, corner) for corner in CORNERS}
     for mode in MODES:
         for corner in CORNERS:
             rows = compare(signoff_out, results, mode, corner)
@@ -338,12 +380,20 @@ def main():
                     elif (interface, check) in KNOWN:
                         own, at = largest([(row["liberty_views"], name) for (name, each), row in mine.items()
                                            if each == check])
+                        if (interface, check) not in swaps[corner]:
+                            fail("the swap sessions of %s give no %s %s slack" % (corner, interface, check))
+                        swap = swaps[corner][(interface, check)]
                         if abs(own) > LIMIT:
                             checks.append(("FAIL", item, "%s ps at %s, and %s ps from the views at %s" % (
                                 signed(value), where, signed(own), at)))
+                        elif abs(value - swap) > LIMIT:
+                            checks.append(("FAIL", item, "%s ps at %s, and the kit's cell Liberty alone gives %s ps"
+                                           " on sign-off's database" % (signed(value), where, signed(swap))))
                         else:
-                            checks.append(("KNOWN", item, "%s ps at %s, %s ps from the views; %s" % (
-                                signed(value), where, signed(own), KNOWN[(interface, check)])))
+                            checks.append(("KNOWN", item, "%s ps at %s, %s ps from the views, %s ps from the kit's"
+                                           " cell Liberty alone on sign-off's database; %s" % (
+                                               signed(value), where, signed(own), signed(swap),
+                                               KNOWN[(interface, check)])))
                     else:
                         checks.append(("FAIL", item, "%s ps at %s, over %.0f ps" % (signed(value), where,
                                                                                    1000.0 * LIMIT)))
@@ -372,6 +422,15 @@ def main():
             cells += [ps(value), where]
         lines.append("%-6s %-6s %-11s %10s %-22s %9s %-22s %13s %-22s %5d %7d %8d" % (
             mode, corner, interface, *cells, count, hidden, unlisted))
+
+    lines.append("")
+    lines.append("Kit's cell Liberty against sign-off's on sign-off's database, func mode, worst slack of each"
+                 " interface (ps, positive where the kit's is more pessimistic)")
+    lines.append("%-6s %-11s %8s %8s %8s %8s" % ("corner", "interface", *CHECKS))
+    for corner in CORNERS:
+        for interface in INTERFACES:
+            lines.append("%-6s %-11s %8s %8s %8s %8s" % (corner, interface, *[
+                signed(swaps[corner].get((interface, check))) for check in CHECKS]))
 
     lines.append("")
     lines.append("Block Liberty against sign-off, largest difference of each interface and check")
