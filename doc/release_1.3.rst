@@ -12,7 +12,8 @@ VPD 1.3 Release Note
 Release 1.3 of the VPD block is commit 67c5b33, the commit that adds run 18's
 ``runs/signoff.csv`` (``runs/17_release.rst``). It is the RTL of commit ec4b18c,
 unchanged, with the flow of commit 7396e95, taken by run 18 from a clean checkout to GDS and
-the hand-off views, and signed off on its final database with SIGNOFF PASS. It replaces
+the hand-off views. The sign-off command gave SIGNOFF PASS on its final database; the clock
+skew and the RC correlation stayed open, so the block was not signed off. It replaces
 release 1.2 (commit eb6d0dc) and contains the same kinds of files: the RTL, the reference
 model and its cases, the locked testbench, the constraints, the flow from synthesis to GDS
 and the hand-off views, the baseline of the flow's set-up for other SG13G2 blocks

@@ -13,7 +13,8 @@ Release 1.4 of the VPD block is commit 5c2f4e0, the commit that adds run 23's
 ``runs/signoff.csv`` (``runs/21_release.rst``). It is the RTL of commit ec4b18c, unchanged,
 with the flow of commit 46e70bb, taken by run 23 to GDS and the hand-off views (through
 detailed route from an empty folder as run 22, from the ECO stage on in a copy of that
-folder) and signed off on its final database with SIGNOFF PASS. It replaces release 1.3
+folder). The sign-off command gave SIGNOFF PASS on its final database; the clock skew and
+the RC correlation stayed open, so the block was not signed off. It replaces release 1.3
 (commit 67c5b33) and contains the same kinds of files. The block now carries spare gates
 and flip-flops in its base layers, so that a later functional change can be made in the
 metal layers alone (``doc/spec.rst``, section 6.5, and ``doc/integration.rst``, section

@@ -13,9 +13,12 @@ Release 1.5 of the VPD block is the commit that adds trial 24k's ``runs/signoff.
 (``runs/24_release.rst``). It holds the RTL of commit ee5492c, whose
 ring node shows a core reset to the ring until the ring has seen it, with the flow of
 commit 892468c, taken by run 24 to detailed route from an empty folder and by trial 24k
-from the ECO stage on, to GDS and the hand-off views, and signed off on its final database
-with SIGNOFF PASS (30 checks). It replaces release 1.4 (commit 5c2f4e0) and contains the same kinds of
-files. Views and databases are built, never committed.
+from the ECO stage on, to GDS and the hand-off views. The sign-off command gave SIGNOFF
+PASS (30 checks) on its final database, but the block is not signed off: the
+implementation report fails on the SRAM clock advance and the hold cells, and the clock
+skew and the RC correlation stay open (section 4). It replaces release 1.4 (commit
+5c2f4e0) and contains the same kinds of files. Views and databases are built, never
+committed. Release 1.6 replaces it.
 
 2 Changes from release 1.4
 ==========================

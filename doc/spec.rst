@@ -676,20 +676,39 @@ the driver may be weak; its loads join its input net, which is routed again. Sig
 frozen check excepts these cells by their names (``hold*``).
 
 The gated banks are the early extremes of the tree, since the balance acts on a whole bank
-through its gate. Ahead of its sizing, the ECO stage moves the gate of each bank that holds
-a register with less than 0.20 ns of setup slack on the extraction to the earliest ungated
-tap within 400 um, with spare fanout, that shifts the gate by the lack plus 0.05 ns (tap
-arrival and 0.19 ns a millimetre of wire), where the registers of the bank keep 0.25 ns of
-setup slack on the paths that they launch. Hold paths into the bank lose the shift and go to
-the hold repair. No cell is added or removed. On run 24 ``newton.n2_sum_bank``'s gate hung
-on a delay chain that reached it at 1.620 ns against a mean register arrival of about
-2.47 ns, and its registers missed setup by 0.255 ns on paths from a bank that arrived
-0.35 ns later.
+through its gate. Ahead of its sizing, the ECO stage takes the time that an endpoint with
+less than 0.20 ns of setup slack on the extraction lacks from the clock, in two ways, the
+cheaper first. Each register that launches such a path moves its clock pin, or the input
+of the leaf buffer that drives it with all of that buffer's registers, up its own branch of
+the tree, never to its clock gate's output or above, so that it launches earlier; it keeps
+0.25 ns of setup slack at its own inputs, and at most as many paths that it launches fall
+under the hold margin at fast as it mends endpoints. Failing that, the gate of the
+endpoint's bank moves to a later tap of the ungated tree within 400 um, where the bank's
+launched paths keep 0.25 ns. A bank that meets setup moves only where none of its
+registers' inputs falls under the hold margin; a failing bank takes the smallest move that
+brings its worst path to 0.05 ns, since each step of shift costs it hold paths. No move
+loads a net on an SRAM's clock path, takes a register past the earliest or latest core_clk
+register, or leaves a net without a load, and no cell is added or removed. Shifts are
+estimated from the new driver's arrival and 0.19 ns a millimetre of wire. On run 24 every
+path under 0 ns ran from ``newton.n2.product`` into ``newton.high_shifted``: the product
+banks were the latest of the tree, their gates on a delay buffer with seven loads, and the
+capture bank ``newton.n2_sum_bank`` was among the earliest. Trial 24k, whose rule moved only
+gates, moved that bank's 181 registers 0.70 ns later, put it on calib1's tap and cost 526
+hold cells; the rule above moves seven product registers up one level and the bank by a
+third as much.
+
+The SRAM check runs again in the second round below, on the stage's own extraction. Then,
+in that round, a register-tree leaf more than 0.55 ns after the earliest core_clk register
+(late arrival at slow) moves its buffer's input to a tap within 300 um that advances it by
+the excess, and a gate of core_clk whose registers lie more than 0.56 ns before the latest
+moves to a later tap that brings them up by the shortfall, each only where no hold path
+falls under the margin and setup keeps 0.25 ns. The leaf splits keep the tree within its
+1,400 cells, less two for the second round's SRAM step.
 
 The repairs of the ECO stage read the route stage's extraction, which does not hold the nets
 that the stage changes: on trial 24f the final extraction read hold -0.015 ns where the stage
 had repaired to +0.050 ns. The stage therefore extracts the block again in a session of its
-own (``flow/extract_db.tcl``), as the final stage does, and moves gates, sizes and repairs
+own (``flow/extract_db.tcl``), as the final stage does, and moves clocks, sizes and repairs
 hold once more on that extraction, with only the new and resized cells placed and their
 nets routed again. In that round a scan input whose slew exceeds 0.8 ns at slow moves, with
 the loads within 20 um of it, to the output of a buffer that already repeats its net: on

@@ -95,39 +95,89 @@ proc eco_arrival {name} {
 }
 
 # ------------------------------------------------------------------------------
-#  Early gated banks on failing setup paths
+#  Clock moves for setup: launching registers earlier, gated banks later
 # ------------------------------------------------------------------------------
 
-# A register that has less than 0.20 ns of setup slack on the extraction and
-# whose clock comes through a clock gate takes the delay that it lacks from the
-# clock, ahead of the sizing below: the gate's
-# clock pin moves to the earliest tap of the ungated tree, with spare fanout,
-# within 400 um, that gives it enough. The gated banks are the early extremes of the tree (section 5.8 of
-# the specification): on run 24 newton.n2_sum_bank's gate hung on a delay chain
-# that reached it at 1.620 ns, against a mean register arrival of about 2.47 ns
-# at slow, and its registers missed setup by 0.255 ns on paths from
-# newton.n2.product, whose bank arrived 0.35 ns later. The move is made only
-# where every register of the bank keeps 0.25 ns of setup slack on the paths
-# that it launches after the shift (the target and the guard below, so that a
-# move makes no new endpoint for the step: on trial 24g, with 0.15 ns, three
-# seed.s2 banks moved 0.08 to 0.10 ns later and their paths into
-# newton.in_water ended at -0.020 ns), and the estimate of the shift (tap driver
-# arrival and 0.19 ns a millimetre of wire, the slope of run 24's clknet_3_7_1
-# to clksram_0) is at least the lack plus 0.05 ns. Hold paths into the bank
-# lose the shift and go to the hold repair below. No cell is added or removed.
-# The target of 0.20 ns allows for what the paths lose from here to the final
-# extraction: on trial 24d newton.n1.product, at +0.101 ns here, ended at
-# -0.006 ns. The step comes ahead of the sizing, whose changes can be taken
-# back below when a resized cell no longer fits: on trial 24e a bank that read
-# under 0.20 ns on the extraction was not moved after the sizing, and ended at
-# -0.041 ns.
+# An endpoint with less than 0.20 ns of setup slack on the extraction takes
+# the time that it lacks from the clock, ahead of the sizing below, in two
+# ways, the cheaper first:
+#
+# - A register that launches such a path moves its clock pin up its own
+#   branch of the tree (to the input net of the clock buffer that drives it,
+#   or higher, but never to its clock gate's output or above), so that it
+#   launches earlier; or that buffer's input moves up, with all the registers
+#   that it drives. A gate's output takes no new load: on trial 25a five
+#   registers put on newton.n2.unit[1].core.phase_register[1]'s
+#   sg13g2_slgcp_1 took its slew from 0.14 to 0.52 ns, and they launched no
+#   earlier than before. No net is left without a load, since the router
+#   stops on a driver with no guide (DRT-0222, trial 25a).
+#   Only that register's paths change. On run 24 every path under 0 ns started
+#   in newton.n2.product, the latest banks of the tree (their gates hung on a
+#   delay buffer with seven loads, 0.28 ns), 0.34 ns behind the gates'
+#   outputs; the registers' own data inputs had over 3 ns of setup slack, and
+#   the paths that they launch, bar scan inputs, over 1 ns of hold slack. The
+#   whole bank could not move, since other registers of it had 0.37 ns.
+# - Failing that, the clock gate of the endpoint's bank moves to a later tap
+#   of the ungated tree. This moves every register of the bank, and every hold
+#   path into the bank loses the shift: on trial 24k newton.n2_sum_bank's 181
+#   registers moved 0.70 ns later, where 141 of their data and scan inputs had
+#   less than 0.15 ns of hold slack at fast, and the two hold repairs added 526
+#   cells.
+#
+# Both moves are weighed before they are made:
+#
+# - Hold: a move's hold cost is the number of data and scan inputs whose hold
+#   slack at fast, less the move's shift at fast, falls under the hold
+#   repair's margin of 0.05 ns (for a launching register, the inputs that it
+#   drives; for a bank, its registers' own inputs). A launching register moves
+#   only where that cost is no more than the number of endpoints under the
+#   target that it mends. A bank whose registers all keep 0 ns of setup slack
+#   moves only at no hold cost; a failing one moves at any cost, since setup
+#   must close.
+# - Skew: no register ends earlier than the earliest core_clk register, or
+#   later than the latest, by estimate.
+# - SRAMs: no net on the clock path of an SRAM takes a new load, so that no
+#   SRAM clock arrives later. On trial 24k newton.n2_sum_bank's gate was put on
+#   calib1's tap, clknet_4_9_0_core_clk_regs, after the SRAM check had read
+#   calib1 at 0.318 ns, and sign-off read 0.173 ns.
+# - Setup of the other paths: a launching register keeps 0.25 ns of setup
+#   slack at its own data inputs, and a bank keeps 0.25 ns on the paths that
+#   its registers launch (on trial 24g, with 0.15 ns, three seed.s2 banks moved
+#   0.08 to 0.10 ns later and their paths into newton.in_water ended at
+#   -0.020 ns).
+#
+# A move's shift is estimated from the new driver's arrival and 0.19 ns a
+# millimetre of wire at slow (half that at fast), the slope of run 24's
+# clknet_3_7_1 to clksram_0. The move taken is the smallest that brings the
+# worst path to the target plus 0.05 ns; where none does within the limits,
+# the largest, of 0.05 ns at least (the banks' step then reads what is left).
+# A failing bank takes the smallest shift that brings its worst path to
+# 0.05 ns instead, since each step of shift costs it hold endpoints. The target of 0.20 ns allows for what
+# the paths lose from here to the final extraction: on trial 24d
+# newton.n1.product, at +0.101 ns here, ended at -0.006 ns. The moves come
+# ahead of the sizing, whose changes can be taken back below when a resized
+# cell no longer fits: on trial 24e a bank that read under 0.20 ns on the
+# extraction was not moved after the sizing, and ended at -0.041 ns. No cell is
+# added or removed.
 set retap_target 0.20
 set retap_keep   0.25
 set retap_guard  0.05
 set retap_reach  400.0
 set retap_wire   0.19
+set retap_hold   0.05
 set gate_masters {sg13g2_lgcp_1 sg13g2_slgcp_1}
 
+proc eco_find_inst {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ ""} $name]]]
+    }
+    return $inst
+}
 proc eco_clock_gate {inst} {
     set net [[$inst findITerm CLK] getNet]
     for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
@@ -165,28 +215,268 @@ proc eco_bank_registers {gate} {
     }
     return $registers
 }
+# Earliest and latest clock arrival at slow over the core_clk registers,
+# through buffers and clock gates, spares left out
+proc eco_core_arrivals {} {
+    set low 1e30
+    set high -1e30
+    set pending [list [[ord::get_db_block] findNet core_clk]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match spare_* [$inst getName]] || [string match clkspare_* [$inst getName]]} {
+                continue
+            }
+            if {[$master getName] in $::gate_masters} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {[$master isSequential]} {
+                set arrival [eco_arrival [$inst getName]/[[$iterm getMTerm] getName]]
+                set low  [expr {min($low, $arrival)}]
+                set high [expr {max($high, $arrival)}]
+            } elseif {[$master getName] in $::clock_cells} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return [list $low $high]
+}
+# Nets on the clock path of an SRAM, from its clock pin up to the clock port
+proc eco_sram_clock_nets {} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set iterm [$inst findITerm A_CLK]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        while {$net ne "NULL" && ![dict exists $nets $net]} {
+            dict set nets $net 1
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::clock_cells} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    return $nets
+}
+proc eco_arrival_fast {name} {
+    return [get_property [sta::find_pin $name] arrival_min_rise]
+}
+# Data and scan inputs of the registers given whose hold slack falls under the
+# margin once their clock comes later by the shift given (ns at fast)
+proc eco_hold_cost_capture {registers shift} {
+    set cost 0
+    foreach register $registers {
+        foreach iterm [$register getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"
+                || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+            set pin [sta::find_pin [$register getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "NULL"} continue
+            set slack [get_property $pin slack_min]
+            if {$slack ne "" && $slack < 1e10 && $slack - $shift < $::retap_hold} {
+                incr cost
+            }
+        }
+    }
+    return $cost
+}
+# Endpoints driven by the registers given whose hold slack at fast falls under
+# the margin once they launch earlier by the shift given
+proc eco_hold_cost_launch {registers shift} {
+    set endpoints {}
+    foreach register $registers {
+        foreach path [find_timing_paths -from [sta::find_pin [$register getName]/CLK] -path_delay min -scene fast \
+                -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$shift + $::retap_hold}]] {
+            lappend endpoints [get_full_name [get_property $path endpoint]]
+        }
+    }
+    return [llength [lsort -unique $endpoints]]
+}
+# Endpoints under the setup target on paths from the registers given
+proc eco_setup_endpoints {registers} {
+    set endpoints {}
+    foreach register $registers {
+        foreach path [find_timing_paths -from [sta::find_pin [$register getName]/CLK] -path_delay max -scene slow \
+                -group_path_count 1000 -endpoint_path_count 1 -slack_max $::retap_target] {
+            lappend endpoints [get_full_name [get_property $path endpoint]]
+        }
+    }
+    return [llength [lsort -unique $endpoints]]
+}
+proc eco_failing_paths {} {
+    return [find_timing_paths -path_delay max -scene slow -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $::retap_target]
+}
+proc eco_path_register {pin} {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+        return ""
+    }
+    set inst [eco_find_inst [string range $name 0 [expr {[string last / $name] - 1}]]]
+    if {$inst eq "NULL"} {
+        puts "eco: pin $name has no instance in the database"
+        return ""
+    }
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+        return ""
+    }
+    return $inst
+}
 
-# The step runs here on the route stage's extraction and again in the second
+# The moves run here on the route stage's extraction and again in the second
 # round below on this stage's own, from the same script.
 set retap_script {
+lassign [eco_core_arrivals] core_earliest core_latest
+set sram_nets [eco_sram_clock_nets]
+set retap_loads [dict create]
+set retapped {}
+set advanced {}
+
+# Launching registers, each on its own: every register that starts a path
+# under the target, not only the worst start of each endpoint, since a carry
+# chain has several (on run 24 newton.n2.product[97] to [99] and [128] to
+# [131] started paths under 0 ns into newton.high_shifted[20] to [25]). The
+# step is repeated, up to four passes, while it moves a register, since the
+# paths of a moved register's neighbours then come to the top.
+for {set pass 1} {$pass <= 4} {incr pass} {
+set moves [llength $advanced]
+set units [dict create]
+foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 2000 -endpoint_path_count 20 \
+        -unique_paths_to_endpoint -slack_max $retap_target] {
+    set register [eco_path_register [get_property $path startpoint]]
+    if {$register eq ""} continue
+    dict lappend units $register [get_property $path slack]
+}
+set units [lsort -real -index 1 [lmap {unit slacks} $units {list $unit [tcl::mathfunc::min {*}$slacks]}]]
+foreach {unit worst} [concat {*}$units] {
+    set name [$unit getName]
+    set need [expr {$retap_target - $worst + $retap_guard}]
+    set options {}
+    # The register's own clock pin, and the input of the clock buffer that
+    # drives it where that buffer drives registers only (all of them move).
+    set movers [list [list [$unit findITerm CLK] [list $unit]]]
+    set leaf_driver [[[$unit findITerm CLK] getNet] getFirstOutput]
+    if {$leaf_driver ne "NULL" && [[[$leaf_driver getInst] getMaster] getName] in $::clock_cells} {
+        set leaf [$leaf_driver getInst]
+        set loads {}
+        foreach iterm [[$leaf_driver getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"
+                || [string match spare_* [$inst getName]] || [[$inst getMaster] getName] in $gate_masters} {
+                set loads {}
+                break
+            }
+            lappend loads $inst
+        }
+        if {$loads ne {}} {
+            lappend movers [list [$leaf findITerm A] $loads]
+        }
+    }
+    foreach mover $movers {
+        lassign $mover pin registers
+        if {[eco_load_count [$pin getNet]] < 2} continue
+        set pin_name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+        set now [eco_arrival $pin_name]
+        set now_fast [eco_arrival_fast $pin_name]
+        set capture 1e30
+        set earliest 1e30
+        foreach register $registers {
+            set earliest [expr {min($earliest, [eco_arrival [$register getName]/CLK])}]
+            foreach iterm [$register getITerms] {
+                if {[$iterm isOutputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"
+                    || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+                set slack [get_property [sta::find_pin [$register getName]/[[$iterm getMTerm] getName]] slack_max]
+                if {$slack ne "" && $slack < $capture} {
+                    set capture $slack
+                }
+            }
+        }
+        set room [expr {min($capture - $retap_keep, $earliest - $core_earliest)}]
+        set reach [expr {[eco_clock_gate $unit] ne "" ? $retap_reach : $retap_reach / 2.0}]
+        lassign [center $pin] px py
+        set net [$pin getNet]
+        for {set level 0} {$level < 12} {incr level} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::clock_cells} break
+            set net [[[$driver getInst] findITerm A] getNet]
+            if {$net eq "NULL"} break
+            set up [$net getFirstOutput]
+            if {$up eq "NULL" || [[[$up getInst] getMaster] getName] ni $::clock_cells} break
+            if {[dict exists $sram_nets $net]} continue
+            if {![dict exists $retap_loads $net]} {
+                dict set retap_loads $net [eco_load_count $net]
+            }
+            if {[dict get $retap_loads $net] >= 8} continue
+            lassign [center $up] x y
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance > $reach} continue
+            set up_name [[$up getInst] getName]/[[$up getMTerm] getName]
+            set shift [expr {$now - [eco_arrival $up_name] - $retap_wire * $distance / 1000.0}]
+            set shift_fast [expr {$now_fast - [eco_arrival_fast $up_name] - $retap_wire * $distance / 2000.0}]
+            if {$shift < $retap_guard || $shift > $room} continue
+            lappend options [list $pin $registers $net $shift $shift_fast $capture]
+        }
+    }
+    # Preferred: the smallest shift that reaches the need, then the largest
+    # short of it; the first of these whose hold cost passes is taken.
+    set ordered {}
+    foreach option [lsort -real -increasing -index 3 $options] {
+        if {[lindex $option 3] >= $need} {
+            lappend ordered $option
+        }
+    }
+    foreach option [lsort -real -decreasing -index 3 $options] {
+        if {[lindex $option 3] < $need} {
+            lappend ordered $option
+        }
+    }
+    set taken ""
+    set tried 0
+    foreach option $ordered {
+        if {[incr tried] > 4} break
+        lassign $option pin registers net shift shift_fast capture
+        set mended [eco_setup_endpoints $registers]
+        set cost [eco_hold_cost_launch $registers $shift_fast]
+        if {$cost <= $mended} {
+            set taken $option
+            break
+        }
+        puts [format "eco: %s not moved for %s by %.3f ns: %d hold endpoints for %d setup endpoints" \
+            [[$pin getInst] getName] $name $shift $cost $mended]
+    }
+    if {$taken eq ""} {
+        if {$options eq {}} {
+            puts [format "eco: no net up the clock of %s advances it by %.3f ns or more (worst setup %.3f ns)" \
+                $name $retap_guard $worst]
+        }
+        continue
+    }
+    set old_net [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    dict incr retap_loads $net
+    if {[dict exists $retap_loads $old_net]} {
+        dict incr retap_loads $old_net -1
+    }
+    foreach register $registers {
+        lappend advanced [$register getName]
+    }
+    puts [format "eco: %s moved from %s to %s for %s, launching %d registers %.3f ns earlier by estimate (worst setup\
+        %.3f ns, %d endpoints under the target, own setup slack %.3f ns, %d hold endpoints)" [[$pin getInst] getName] \
+        [$old_net getName] [$net getName] $name [llength $registers] $shift $worst $mended $capture $cost]
+}
+if {[llength $advanced] == $moves} break
+}
+
+# Gated banks
 set retap_gates [dict create]
 set retap_other 0
-foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $retap_target] {
-    set name [get_full_name [get_property $path endpoint]]
-    set slack [get_property $path slack]
-    set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ ""} $inst_name]]]
-    }
-    if {$inst eq "NULL"} {
-        puts "eco: endpoint $name has no instance in the database"
-    }
-    if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+foreach path [eco_failing_paths] {
+    set inst [eco_path_register [get_property $path endpoint]]
+    if {$inst eq ""} {
         incr retap_other
         continue
     }
@@ -195,31 +485,39 @@ foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 10
         incr retap_other
         continue
     }
+    set slack [get_property $path slack]
     if {![dict exists $retap_gates $gate] || $slack < [dict get $retap_gates $gate]} {
         dict set retap_gates $gate $slack
     }
 }
 set tree_nets [eco_tree_nets]
-set retap_loads [dict create]
-set retapped {}
 dict for {gate worst} $retap_gates {
     set clock_pin [$gate findITerm CLK]
     set old_net [$clock_pin getNet]
+    if {[eco_load_count $old_net] < 2} {
+        puts "eco: [$gate getName] is the only load of [$old_net getName], left there"
+        continue
+    }
     set now [eco_arrival [$gate getName]/CLK]
-    set need [expr {$retap_target - $worst + $retap_guard}]
+    set now_fast [eco_arrival_fast [$gate getName]/CLK]
+    set need  [expr {$retap_target - $worst + $retap_guard}]
+    set floor [expr {max($retap_guard, $retap_guard - $worst)}]
+    set registers [eco_bank_registers $gate]
     set launch 1e30
-    foreach register [eco_bank_registers $gate] {
+    set latest -1e30
+    foreach register $registers {
+        set latest [expr {max($latest, [eco_arrival [$register getName]/CLK])}]
         foreach iterm [$register getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
                 set launch [expr {min($launch, [get_property [sta::find_pin [$register getName]/[[$iterm getMTerm] getName]] slack_max])}]
             }
         }
     }
-    set room [expr {$launch - $retap_keep}]
+    set room [expr {min($launch - $retap_keep, $core_latest - $latest)}]
     lassign [center $clock_pin] px py
-    set best ""
+    set options {}
     foreach net $tree_nets {
-        if {$net eq $old_net} continue
+        if {$net eq $old_net || [dict exists $sram_nets $net]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         if {![dict exists $retap_loads $net]} {
@@ -229,30 +527,65 @@ dict for {gate worst} $retap_gates {
         lassign [center $driver] x y
         set distance [expr {abs($px - $x) + abs($py - $y)}]
         if {$distance > $retap_reach} continue
-        set shift [expr {[eco_arrival [[$driver getInst] getName]/X] + $retap_wire * $distance / 1000.0 - $now}]
-        if {$shift < $need || $shift > $room} continue
-        if {$best eq "" || $shift < $best_shift} {
-            set best $net
-            set best_shift $shift
+        set driver_name [[$driver getInst] getName]/X
+        set shift [expr {[eco_arrival $driver_name] + $retap_wire * $distance / 1000.0 - $now}]
+        set shift_fast [expr {[eco_arrival_fast $driver_name] + $retap_wire * $distance / 2000.0 - $now_fast}]
+        if {$shift < $floor || $shift > $room} continue
+        lappend options [list $net $shift $shift_fast]
+    }
+    # A failing bank takes the smallest shift that brings its worst path to
+    # 0.05 ns, which costs the fewest hold endpoints, and leaves the rest to
+    # the sizing; a bank that meets setup takes the smallest shift that
+    # reaches the target, else the largest, and only at no hold cost.
+    set ordered {}
+    if {$worst < 0.0} {
+        set ordered [lsort -real -increasing -index 1 $options]
+    } else {
+        foreach option [lsort -real -increasing -index 1 $options] {
+            if {[lindex $option 1] >= $need} {
+                lappend ordered $option
+            }
+        }
+        foreach option [lsort -real -decreasing -index 1 $options] {
+            if {[lindex $option 1] < $need} {
+                lappend ordered $option
+            }
         }
     }
-    if {$best eq ""} {
+    if {$ordered eq {}} {
         puts [format "eco: no tap within %.0f um shifts %s by %.3f to %.3f ns (worst setup %.3f ns)" $retap_reach \
-            [$gate getName] $need $room $worst]
+            [$gate getName] $floor $room $worst]
         continue
     }
+    set taken ""
+    set tried 0
+    foreach option $ordered {
+        lassign $option net shift shift_fast
+        set cost [eco_hold_cost_capture $registers $shift_fast]
+        if {$worst < 0.0 || $cost == 0} {
+            set taken $option
+            break
+        }
+        puts [format "eco: %s not moved by %.3f ns: %d hold endpoints, and its worst setup is %.3f ns" \
+            [$gate getName] $shift $cost $worst]
+        if {[incr tried] >= 4} break
+    }
+    if {$taken eq ""} continue
     $clock_pin disconnect
-    $clock_pin connect $best
-    dict incr retap_loads $best
+    $clock_pin connect $net
+    dict incr retap_loads $net
     lappend retapped [$gate getName]
-    puts [format "eco: %s moved from %s to %s, clock %.3f ns later by estimate (worst setup %.3f ns, launch slack %.3f ns)" \
-        [$gate getName] [$old_net getName] [$best getName] $best_shift $worst $launch]
+    puts [format "eco: %s moved from %s to %s, clock %.3f ns later by estimate (worst setup %.3f ns, launch slack %.3f ns,\
+        %d hold endpoints)" [$gate getName] [$old_net getName] [$net getName] $shift $worst $launch $cost]
 }
-puts "eco: [llength $retapped] clock gates moved to later taps for setup, $retap_other failing endpoints not behind a gate"
+puts "eco: [llength $advanced] launching registers advanced and [llength $retapped] clock gates moved to later taps\
+    for setup, $retap_other endpoints under the target not behind a gate"
 }
 set retapped_all {}
+set advanced_all {}
 eval $retap_script
 lappend retapped_all {*}$retapped
+lappend advanced_all {*}$advanced
 
 # The sizing of the setup repair (section above)
 repair_timing -setup -setup_margin $eco_margin -sequence sizeup -skip_pin_swap -skip_buffer_removal \
@@ -448,6 +781,15 @@ proc eco_sram_registers {sram} {
     }
     return [lsort -unique $registers]
 }
+proc eco_tree_cell_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(clk[a-z]+|delaybuf)} [$inst getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
 set sram_low     0.30
 set sram_high    0.52
 set sram_accept  0.54
@@ -459,6 +801,14 @@ set sram_wire    0.0001
 set sram_buffer_delay 0.17
 set sram_buffers {}
 set sram_taps [dict create]
+# The tree's budget (section 5.8 of the specification), which the SRAM
+# buffers and the leaf splits below keep
+set tree_budget 1400
+# The step runs here on the route stage's extraction and again in the second
+# round on this stage's own, from the same script: on trial 25b calib1 read
+# 0.318 ns here and 0.231 ns at the final extraction, after the hold repair,
+# the leaf splits and the second round's moves.
+set sram_script {
 set sram_rows {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -619,6 +969,10 @@ foreach row $sram_rows {
                 puts "eco: no buffered tap brings [$other_inst getName] to $sram_low to $sram_accept ns"
                 continue
             }
+            if {[eco_tree_cell_count] + 2 > $tree_budget} {
+                puts "eco: [$other_inst getName] not buffered: the tree has no cell left in its budget"
+                continue
+            }
             # A tap without spare fanout serves through a copy of its driver on
             # the same input net, beside the driver, which drives the SRAM
             # buffers alone and so arrives no later than the tap.
@@ -664,6 +1018,10 @@ foreach row $sram_rows {
         puts "eco: [$other_inst getName] moved from [$old_net getName] to [$best getName]"
     }
 }
+}
+set sram_moves_all {}
+eval $sram_script
+lappend sram_moves_all {*}$sram_moves
 
 # ------------------------------------------------------------------------------
 #  Wide leaf nets
@@ -715,11 +1073,22 @@ proc net_load_count {net} {
     }
     return $count
 }
+# The splits keep the tree within its budget of 1,400 cells (counted as the
+# implementation report counts them, clk* and delaybuf*), less two for the
+# SRAM step of the second round, which can add a buffer and a tap copy: on
+# trial 25b the stage split 26 leaves and left 1,402 cells.
+set tree_reserve 2
+set tree_room [expr {$tree_budget - $tree_reserve - [eco_tree_cell_count]}]
 set upstream_loads [dict create]
 set split {}
 set skipped 0
 foreach entry [lsort -real -decreasing -index 4 $wide] {
     lassign $entry net inst loads axis extent
+    if {[llength $split] >= $tree_room} {
+        puts "eco: [$net getName] spans [format %.0f $extent] um but the tree has no cell left in its budget"
+        incr skipped
+        continue
+    }
     set upstream [[$inst findITerm A] getNet]
     if {![dict exists $upstream_loads $upstream]} {
         dict set upstream_loads $upstream [net_load_count $upstream]
@@ -732,7 +1101,8 @@ foreach entry [lsort -real -decreasing -index 4 $wide] {
     dict incr upstream_loads $upstream
     lappend split [lrange $entry 0 3]
 }
-puts "eco: [expr {[llength $split] + $skipped}] leaf nets span over $span um, [llength $split] split, $skipped without spare fanout"
+puts "eco: [expr {[llength $split] + $skipped}] leaf nets span over $span um, [llength $split] split, $skipped without spare\
+    fanout or budget"
 
 # ------------------------------------------------------------------------------
 #  Edit
@@ -1048,6 +1418,123 @@ foreach inst [$block getInsts] {
 
 eval $retap_script
 lappend retapped_all {*}$retapped
+lappend advanced_all {*}$advanced
+eval $sram_script
+lappend sram_moves_all {*}$sram_moves
+
+# Late leaves. A register tree leaf whose registers arrive more than 0.55 ns
+# after the earliest core_clk register (late arrival at slow) moves its
+# buffer's input to the tap of the ungated tree within 500 um, with spare
+# fanout, that advances it by the excess or more, least first (tap arrival
+# and 0.19 ns a millimetre of wire), where its registers keep 0.25 ns of
+# setup slack at their own inputs and no more paths that they launch fall
+# under the hold margin than it moves registers. On trial 25b the latest
+# registers were the eight of calib_store.control and calib3's and calib4's
+# enable, read and write registers, 0.589 ns after the earliest at
+# sign-off's midpoint, against
+# release 1.4's 0.580 ns: their leaf buffer stood 366 um from the buffer that
+# drives it, and the wire took 0.14 ns. The nearest tap that fitted lay
+# 495 um away (clknet_3_7_1_core_clk_regs, 0.48 ns earlier by estimate), so
+# the reach is 500 um, that of the SRAM buffers' move above; the registers'
+# paths into calib3's and calib4's control pins then fall under the hold
+# margin at fast, eight endpoints for eight registers.
+# Early registers are not moved: on trial 25c the same rule for early gated
+# banks moved 25 gates and raised the earliest register by 0.011 ns.
+set skew_goal 0.55
+set skew_reach 500.0
+lassign [eco_core_arrivals] core_earliest core_latest
+set sram_nets [eco_sram_clock_nets]
+set skew_taps [eco_tree_nets]
+set late_leaves [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [$master getName] in $gate_masters
+        || [string match spare_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"
+        || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+    set arrival [eco_arrival [$inst getName]/CLK]
+    if {$arrival <= $core_earliest + $skew_goal || $arrival > $core_latest} continue
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::clock_cells} {
+        puts [format "eco: %s arrives %.3f ns after the earliest register, not behind a clock buffer" [$inst getName] \
+            [expr {$arrival - $core_earliest}]]
+        continue
+    }
+    dict lappend late_leaves [$driver getInst] $arrival
+}
+set skew_moves 0
+dict for {leaf arrivals} $late_leaves {
+    set need [expr {[tcl::mathfunc::max {*}$arrivals] - $core_earliest - $skew_goal}]
+    set registers {}
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"
+            || [string match spare_* [$inst getName]] || [[$inst getMaster] getName] in $gate_masters} {
+            set registers {}
+            break
+        }
+        lappend registers $inst
+    }
+    if {$registers eq {}} {
+        puts "eco: late leaf [$leaf getName] drives other cells than registers, left as it is"
+        continue
+    }
+    set capture 1e30
+    set earliest 1e30
+    foreach register $registers {
+        set earliest [expr {min($earliest, [eco_arrival [$register getName]/CLK])}]
+        foreach iterm [$register getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm isClocked] || [$iterm getNet] eq "NULL"
+                || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+            set slack [get_property [sta::find_pin [$register getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {$slack ne "" && $slack < $capture} {
+                set capture $slack
+            }
+        }
+    }
+    set room [expr {min($capture - $retap_keep, $earliest - $core_earliest)}]
+    set pin [$leaf findITerm A]
+    set now [eco_arrival [$leaf getName]/A]
+    set now_fast [eco_arrival_fast [$leaf getName]/A]
+    lassign [center $pin] px py
+    set options {}
+    foreach net $skew_taps {
+        if {$net eq [$pin getNet] || $net eq [[$leaf findITerm X] getNet]} continue
+        set up [$net getFirstOutput]
+        if {$up eq "NULL" || [[[$up getInst] getMaster] getName] ni $::clock_cells} continue
+        if {[dict exists $sram_nets $net] || [eco_load_count $net] >= 8} continue
+        lassign [center $up] x y
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance > $skew_reach} continue
+        set up_name [[$up getInst] getName]/X
+        set shift [expr {$now - [eco_arrival $up_name] - $retap_wire * $distance / 1000.0}]
+        set shift_fast [expr {$now_fast - [eco_arrival_fast $up_name] - $retap_wire * $distance / 2000.0}]
+        if {$shift < $need || $shift > $room} continue
+        lappend options [list $net $shift $shift_fast]
+    }
+    set taken ""
+    foreach option [lsort -real -increasing -index 1 $options] {
+        lassign $option net shift shift_fast
+        set cost [eco_hold_cost_launch $registers $shift_fast]
+        if {$cost <= [llength $registers]} {
+            set taken $option
+            break
+        }
+    }
+    if {$taken eq "" || [eco_load_count [$pin getNet]] < 2} {
+        puts [format "eco: late leaf %s (%d registers, %.3f ns over) has no tap within 500 um that advances it by %.3f to\
+            %.3f ns at a hold cost of one endpoint a register or less" [$leaf getName] [llength $registers] $need $need $room]
+        continue
+    }
+    set old_net [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    incr skew_moves
+    puts [format "eco: late leaf %s moved from %s to %s, %d registers %.3f ns earlier by estimate (%.3f ns over,\
+        %d hold endpoints)" [$leaf getName] [$old_net getName] [$net getName] [llength $registers] $shift $need $cost]
+}
+
+
 repair_timing -setup -setup_margin $eco_margin -sequence sizeup -skip_pin_swap -skip_buffer_removal \
     -max_utilization 70
 unset_dont_use [get_lib_cells $::hold_cells]
@@ -1136,7 +1623,7 @@ puts $handle [format "%-32s %.3f" "hold wns fast extracted ns" $hold_start]
 puts $handle [format "%-32s %.3f" "setup wns slow repaired ns" $setup_repaired]
 puts $handle [format "%-32s %.3f" "hold wns fast repaired ns" $hold_repaired]
 puts $handle [format "%-32s %d" "clock nets split" $count]
-puts $handle [format "%-32s %d" "SRAM clock pins moved" [llength $sram_moves]]
+puts $handle [format "%-32s %d" "SRAM clock pins moved" [llength $sram_moves_all]]
 puts $handle [format "%-32s %d" "cells resized" [expr {[llength $resized] - $restored}]]
 puts $handle [format "%-32s %d" "resized cells restored" $restored]
 puts $handle [format "%-32s %d" "cells added" [llength $new_cells]]
@@ -1148,6 +1635,8 @@ puts $handle [format "%-32s %.3f" "second round hold read ns" $hold_second]
 puts $handle [format "%-32s %.3f" "second round setup repaired ns" $setup_second_repaired]
 puts $handle [format "%-32s %.3f" "second round hold repaired ns" $hold_second_repaired]
 puts $handle [format "%-32s %d" "clock gates moved" [llength $retapped_all]]
+puts $handle [format "%-32s %d" "launching registers advanced" [llength $advanced_all]]
+puts $handle [format "%-32s %d" "late leaves advanced" $skew_moves]
 puts $handle [format "%-32s %d" "scan inputs moved for slew" $slew_moves]
 puts $handle [format "%-32s %d" "second round cells added" [llength $second_new]]
 puts $handle [format "%-32s %d" "second round cells resized" [expr {[llength $second_resized] - $second_restored}]]
