@@ -14,23 +14,19 @@ west edge and rays leave on the east edge. The ring, clocks and resets are on th
 edge and the scan pins on the south edge. The function, ports and registers are given in
 the VPD Block Specification and the VPD Block Interface.
 
-Release 1.5 (trial 24k, ``runs/24_release.rst``) changed the ring node and the ECO stage.
-The tables and figures below are run 23's, release 1.4, and were not regenerated for
-release 1.5; its hand-off views were built and compared with sign-off by ``make
-views-timing`` (``runs/24_release.rst``, section 3), and the ports, pins and outline are
-unchanged.
-
-Figures that come from a run name that run. Run 23 is the release run of 1.4, with the
-spare cells of section 9: the flow of commit 46e70bb, through detailed route from an empty
-folder (run 22) and from the ECO stage on in a copy of that folder, to GDS and the
-hand-off views, and a whole sign-off run on its final database (``signoff run
-signoff/vpd.toml --record``) with the verdict SIGNOFF PASS (``runs/21_release.rst``). Run
-18 closed release 1.3 in the same way from commit 7396e95. Figures come from sign-off's
+Figures that come from a run name that run. Trial 25d is the release run of 1.6: the RTL
+of commit ee5492c (the ring node's reset tag, release 1.5) with the flow of commit
+68419ad, through detailed route from an empty folder (run 24, ``runs/24_release.rst``) and
+from the ECO stage on in a copy of that folder, to GDS and the hand-off views, and a whole
+sign-off run on its final database (``signoff run signoff/vpd.toml --record``) with the
+verdict SIGNOFF PASS (``runs/25_release.rst``). Run 23 is the release run of 1.4, with the
+spare cells of section 9 (``runs/21_release.rst``). Run 18 closed release 1.3 from commit
+7396e95. The ports, pins and outline are unchanged since release 1.0. Figures come from sign-off's
 report and from the placement report. Run 18v rebuilt the hand-off views of run 18's
 database with the block Liberty of section 3.2. The rows of the insertion-delay and
 port-timing tables, apart from sign-off's, are printed by
 ``scripts/doc/integration_tables.py`` from a run's ``vpd.port_timing.txt`` (``make
-views``), run 23's for release 1.4. Release 1.2's rows (run 14) stand in
+views``), trial 25d's for release 1.6; run 23's rows stand in the notes of commit 370c4ab. Release 1.2's rows (run 14) stand in
 the notes of commit 0dbbf2b, read at a zero transition on the clock pins.
 
 
@@ -89,21 +85,21 @@ chip adds its own driver and derate.
 ==================================  =============  ======  ======  ======
 Figure (ns)                         Run            slow    typ     fast
 ==================================  =============  ======  ======  ======
-core_clk, model, earliest pin       run 23         1.615   1.024   0.701
-core_clk, model, latest pin         run 23         2.426   1.603   1.130
-core_clk, mean register, pin        run 23         2.146   1.359   0.919
-core_clk, mean register, block      run 23         2.205   1.389   0.935
-core_clk, mean register, sign-off   run 23         2.206   1.390   0.936
-ring_clk, model, earliest pin       run 23         0.831   0.537   0.359
-ring_clk, model, latest pin         run 23         0.949   0.595   0.402
-ring_clk, mean register, pin        run 23         0.881   0.564   0.381
-ring_clk, mean register, block      run 23         0.935   0.590   0.398
-ring_clk, mean register, sign-off   run 23         0.935   0.591   0.399
+core_clk, model, earliest pin       trial 25d      1.745   1.108   0.760
+core_clk, model, latest pin         trial 25d      2.560   1.609   1.086
+core_clk, mean register, pin        trial 25d      2.234   1.417   0.961
+core_clk, mean register, block      trial 25d      2.291   1.447   0.980
+core_clk, mean register, sign-off   trial 25d      2.292   1.448   0.980
+ring_clk, model, earliest pin       trial 25d      0.825   0.530   0.351
+ring_clk, model, latest pin         trial 25d      0.987   0.619   0.411
+ring_clk, mean register, pin        trial 25d      0.878   0.561   0.378
+ring_clk, mean register, block      trial 25d      0.930   0.587   0.395
+ring_clk, mean register, sign-off   trial 25d      0.931   0.587   0.395
 ==================================  =============  ======  ======  ======
 
 Inside its own tree the block clocks its SRAMs ahead of the surrounding registers, by 0.40
-to 0.55 ns at the slow corner on the tree's own estimates, and on run 23 by 0.271 to 0.489 ns
-with sign-off's parasitics, after the ECO stage's retap on extracted timing (``make implementation-report``). Nothing of this is seen
+to 0.55 ns at the slow corner on the tree's own estimates, and on trial 25d by 0.324 to
+0.449 ns with sign-off's parasitics, after the ECO stage's retap on extracted timing (``make implementation-report``). Nothing of this is seen
 at the pins.
 
 
@@ -164,43 +160,46 @@ itself, since every arc is written at the transition given. The block's clock in
 are mostly wire, and a lumped pin capacitance would read the clock up to 0.04 ns late at
 slow, so the arcs are set from the chip's own reading of the model (``make views``).
 
-The worst figure of each interface on run 23 is given in the following table, the model
+The worst figure of each interface on trial 25d is given in the following table, the model
 as the chip reads it first and the block under its SDC second. ``make views-timing``
 compares both with sign-off at every port, in both modes.
 
 =====================================  =============  ===============  ===============  ===============
 Figure (ns), model / block             Run            slow             typ              fast
 =====================================  =============  ===============  ===============  ===============
-``in_*`` setup                         run 23         -0.550 / -0.550  -0.404 / -0.404  -0.309 / -0.309
-``in_*`` hold                          run 23         1.637 / 1.637    1.056 / 1.056    0.739 / 0.739
-``out_*`` clock-to-output, late        run 23         4.323 / 4.323    2.690 / 2.690    1.769 / 1.769
-``out_*`` clock-to-output, early       run 23         3.050 / 2.981    1.941 / 1.888    1.315 / 1.272
-``ring_in_*`` setup                    run 23         2.394 / 2.394    1.404 / 1.404    0.858 / 0.858
-``ring_in_*`` hold                     run 23         0.580 / 0.580    0.354 / 0.354    0.239 / 0.239
-``ring_out_*`` clock-to-output, late   run 23         1.951 / 1.951    1.177 / 1.177    0.752 / 0.752
-``ring_out_*`` clock-to-output, early  run 23         1.510 / 1.488    0.924 / 0.908    0.601 / 0.589
-``scan_in[6:0]`` setup                 run 23         -0.489 / -0.489  -0.336 / -0.336  -0.234 / -0.234
-``scan_in[6:0]`` hold                  run 23         1.717 / 1.717    1.061 / 1.061    0.722 / 0.722
-``scan_in[7]`` setup                   run 23         -0.017 / -0.017  -0.008 / -0.008  -0.003 / -0.003
-``scan_in[7]`` hold                    run 23         0.314 / 0.314    0.184 / 0.184    0.129 / 0.129
-``scan_out[6:0]`` late                 run 23         3.888 / 3.888    2.437 / 2.437    1.618 / 1.618
-``scan_out[6:0]`` early                run 23         2.791 / 2.740    1.749 / 1.709    1.170 / 1.138
-``scan_out[7]`` late                   run 23         2.583 / 2.583    1.622 / 1.622    1.076 / 1.076
-``scan_out[7]`` early                  run 23         2.296 / 2.251    1.445 / 1.411    0.965 / 0.938
-``scan_en``, ``test_mode`` setup       run 23         2.054 / 2.054    1.273 / 1.273    0.769 / 0.769
-``scan_en``, ``test_mode`` hold        run 23         1.529 / 1.529    0.980 / 0.980    0.681 / 0.681
+``in_*`` setup                         trial 25d      -0.519 / -0.519  -0.365 / -0.365  -0.286 / -0.286
+``in_*`` hold                          trial 25d      1.815 / 1.815    1.161 / 1.161    0.808 / 0.808
+``out_*`` clock-to-output, late        trial 25d      4.389 / 4.389    2.710 / 2.710    1.784 / 1.784
+``out_*`` clock-to-output, early       trial 25d      2.915 / 2.852    1.851 / 1.802    1.254 / 1.214
+``ring_in_*`` setup                    trial 25d      2.498 / 2.498    1.538 / 1.538    0.959 / 0.959
+``ring_in_*`` hold                     trial 25d      0.340 / 0.340    0.239 / 0.239    0.177 / 0.177
+``ring_out_*`` clock-to-output, late   trial 25d      1.794 / 1.795    1.107 / 1.107    0.723 / 0.723
+``ring_out_*`` clock-to-output, early  trial 25d      1.512 / 1.495    0.929 / 0.914    0.606 / 0.594
+``scan_in[6:0]`` setup                 trial 25d      -0.763 / -0.763  -0.509 / -0.510  -0.357 / -0.357
+``scan_in[6:0]`` hold                  trial 25d      1.794 / 1.794    1.155 / 1.155    0.807 / 0.807
+``scan_in[7]`` setup                   trial 25d      -0.073 / -0.073  -0.047 / -0.047  -0.028 / -0.028
+``scan_in[7]`` hold                    trial 25d      0.374 / 0.374    0.225 / 0.225    0.155 / 0.155
+``scan_out[6:0]`` late                 trial 25d      3.853 / 3.853    2.422 / 2.422    1.630 / 1.630
+``scan_out[6:0]`` early                trial 25d      2.999 / 2.946    1.875 / 1.833    1.243 / 1.210
+``scan_out[7]`` late                   trial 25d      2.724 / 2.724    1.704 / 1.705    1.123 / 1.123
+``scan_out[7]`` early                  trial 25d      2.404 / 2.358    1.503 / 1.468    1.000 / 0.971
+``scan_en``, ``test_mode`` setup       trial 25d      2.143 / 2.142    1.357 / 1.357    0.815 / 0.815
+``scan_en``, ``test_mode`` hold        trial 25d      1.792 / 1.792    1.153 / 1.153    0.797 / 0.797
 =====================================  =============  ===============  ===============  ===============
 
 The model holds one clock-to-output table for each output, taken from the latest path. Its
-early clock-to-output lies up to 71 ps later than the block's own earliest paths at slow
-(``out_iodine[10]``), 54 ps at typ and 45 ps at fast. The chip's hold checks at the output
+early clock-to-output lies up to 68 ps later than the block's own earliest paths at slow
+(``out_valid``), 50 ps at typ and 40 ps at fast (trial 25d). The chip's hold checks at the output
 framer, at the next ring node and at the scan receiver therefore take 0.07 ns off the
 model's early clock-to-output.
 
-Against sign-off the model lies within 37 ps at every interface, corner and mode on run 23
-(6.6 to 36.6 ps), apart from ``ring_in_*`` setup, which reads 92 ps more than sign-off at
-slow (66 ps at typ, 53 ps at fast; run 18v: 100, 71 and 54 ps). That is the difference between the kit's Liberty, which binds, and the Liberty
-that sign-off reads, on a chain of small gates after ``ring_in_data[0]`` (section 8).
+Against sign-off the model lies within 36 ps at every interface, corner and mode on trial
+25d (6.6 to 35.9 ps), apart from ``ring_in_*`` setup, which reads 103.5 ps more than
+sign-off at slow (74.1 ps at typ, 58.7 ps at fast; run 23: 92.1, 66.4 and 53.4 ps). That is
+the difference between the kit's cell Liberty, which binds, and the Liberty that sign-off
+reads, on the chain of small gates from ``ring_in_frame`` to ``ring_node.readback``:
+timed on sign-off's own database, parasitics and constraints, the kit's cell Liberty alone
+takes 117.2, 84.4 and 66.2 ps off that interface's setup slack (section 8).
 
 The model also carries arcs that the block's own timing does not check. Each reset port has
 a setup arc to its own clock (core_rst_n 1.411 ns and ring_rst_n 1.169 ns at the slow
@@ -289,7 +288,8 @@ Block drop, worst rail               run 18          0.053% (VSS, 0.639 mV)
                                      run 14          0.069% (VSS, 0.826 mV)
 Share of 3% left to the chip         run 18          2.95%
                                      run 14          2.93%
-Power of the sustained workload      run 23          31.1 mW (clock 10.0 mW)
+Power of the sustained workload      trial 25d       31.3 mW (clock 10.1 mW)
+                                     run 23          31.1 mW (clock 10.0 mW)
                                      run 18          31.3 mW (clock 10.8 mW)
                                      run 14          40.0 mW (clock 19.3 mW)
 ===================================  ==============  ============================================
@@ -312,6 +312,7 @@ The chain lengths are given in the following table.
 =============  ====================================  ==============  ==============
 Run            Source                                Chains 0 to 6   Chain 7
 =============  ====================================  ==============  ==============
+trial 25d      placement report (run 24)             895 to 896      87
 run 23         placement report                      894 to 895      84
 run 18         placement report                      894 to 895      84
 run 14         placement report                      894 to 895      84
@@ -319,9 +320,9 @@ run 14         placement report                      894 to 895      84
 run 04         run record                            862 to 895
 =============  ====================================  ==============  ==============
 
-On run 18 and on run 23, ``make check-scan`` on the final database traced the same
-lengths, 6,347 flops in all, and shifted every chain without an error; on run 23 the 120
-spare flops stay off the chains.
+On run 18, run 23 and trial 25d, ``make check-scan`` on the final database shifted every
+chain without an error (6,347 flops on runs 18 and 23, 6,354 on trial 25d, whose ring node
+holds seven flops more); the 120 spare flops stay off the chains.
 
 6.2 Shift protocol
 ------------------
@@ -417,8 +418,8 @@ bound on early ones, while the Liberty that sign-off reads gives one value. The 
 difference is on ``ring_in_*`` setup, whose chain of small gates is loaded 5 to 11% more.
 The Liberty model follows the views within 0.1 ps on every setup, hold and late
 clock-to-output arc. Inside the block the kit's Liberty reads less setup slack than
-sign-off's (run 23: +0.054 against +0.361 ns with sign-off's own parasitics; run 18: +0.141
-against +0.192 ns), so a chip
+sign-off's (trial 25d: +0.095 against +0.389 ns with sign-off's own parasitics; run 23:
++0.054 against +0.361 ns), so a chip
 that times the views flat should expect that much less.
 
 The SDC files are resolved copies without comments. The commented sources, with the reason
@@ -438,10 +439,11 @@ leaf buffer of each flop group is ``clkspare_fNN``. ``make spare-report`` lists 
 kind, name and place, its tie-off and the coverage, from the final database.
 
 A functional change after release 1.4 is made in the metal layers alone, as a release of
-its own on this release's database, in outline as follows. On run 23, the release run, the
-final database's sha256 is ``5628a04789f1fa1b31437f82081edf0b89936a4507ba00b1e21f12bef0d2afa4``
-and the GDS's ``6d9433b203adc820fb0835abb0a44a398fb0c99e251da47f4ea076eb9358eec1``
-(``runs/21_release.rst``, section 10); ``make spare-report`` on it writes the listing of
+its own on this release's database, in outline as follows. On trial 25d, the release run
+of 1.6, the final database's sha256 is
+``15e8507a2511e477ae0f78816303db8618b888b756c728c6239607bdb156d00e`` and the GDS's
+``b468816c72b7222ed1abe28fd31b14f4cdf52b8b46ff9e688f5dc8ead2201a9a``
+(``runs/25_release.rst``, section 3); ``make spare-report`` on it writes the listing of
 every spare by group, kind, name, cell, place and orientation
 (``build/rc/spare_report_8_final.cells.txt``).
 

@@ -109,6 +109,9 @@ p2     0236fdf  vpd-ptrial       tree         -0.037                            
 24c    a41b174  vpd-main         final        +0.337     0          +0.038     0         0      0.905       24
 24h    039ad0a  vpd-t3           final        +0.096     0          +0.038                                  24
 24k    892468c  vpd-t3           final        +0.280     0          +0.061     0         0      0.911       24
+25b    working  vpd-r25          final        +0.111     0          +0.036                      0.907       25
+25c    working  vpd-r25          final        +0.074     0          +0.027                      0.907       25
+25d    68419ad  vpd-r25          final        +0.389     0          +0.044     0         0      0.907       25
 =====  =======  ===============  ===========  =========  =========  =========  ========  =====  ==========  ======
 
 Runs 20a, 20b and 20 took the spare cells of release 1.4 (``runs/20_release.rst``). Run 20a
@@ -129,6 +132,13 @@ those after it on run 24's routed database, 24b and 24c in ``/var/cache/vpd-main
 ``--record``, which failed on one slew, and 24h's is the flow's own extraction; 24b, 24i
 and 24j were stopped. Trial 24k is the release run of 1.5, and its "final" row is the whole
 sign-off run with ``--record``.
+
+Trials 25a to 25d rebuilt the ECO stage and those after it on run 24's routed database
+again, in ``/var/cache/vpd-r25``, a copy of 24k's folder, from the working tree of the ECO
+stage's mend (``runs/25_release.rst``). 25a stopped in its second round's routing;
+25b's and 25c's "final" rows are the flow's own extraction with the kit's Liberty. Trial 25d
+is the release run of 1.6, at commit 68419ad, and its "final" row is the whole sign-off run
+with ``--record``.
 
 Runs 21 to 23 closed release 1.4 (``runs/21_release.rst``). Run 21 took commit fd6cb2b from
 an empty folder; its "final" row is the flow's own extraction with the kit's Liberty, and

@@ -19,12 +19,16 @@ so that a request reported not accepted after a short core reset is never carrie
 (section 5.5 of `doc/spec.rst`). Release 1.4 added spare gates and flip-flops in the base
 layers (section 6.5). The change of ee5492c adds flops in both clock domains, so it was
 taken through a new run of the flow, not by a metal-only change: run 24 took ee5492c from
-an empty folder at 8 threads, and trial 24k rebuilt the ECO stage and those after it on
-run 24's routed database with the ECO stage of commit 892468c, to GDS and the hand-off
-views (`runs/24_release.rst`). The whole sign-off run with `--record` on 24k's final
-database gave SIGNOFF PASS with 30 checks (`runs/signoff.csv`). Every figure below is 24k's unless a row
-says otherwise, with run 23 (release 1.4) beside it. Release 1.5 is the commit that holds
-24k's record (`doc/release_1.5.rst`).
+an empty folder at 8 threads (`runs/24_release.rst`), and trial 25d rebuilt the ECO stage
+and those after it on run 24's routed database with the ECO stage of commit 68419ad, to
+GDS and the hand-off views (`runs/25_release.rst`). The whole sign-off run with `--record`
+on 25d's final database gave SIGNOFF PASS with 30 checks (`runs/signoff.csv`). Every
+figure below is 25d's unless a row says otherwise, with run 23 (release 1.4) beside it.
+Release 1.6 is the commit that holds 25d's record (`doc/release_1.6.rst`).
+
+The block is not signed off: the clock skew and the RC correlation are open in
+`signoff/pending` (tables below), so `make signoff` exits non-zero for those two items
+although the sign-off command passes.
 
 Timing is given with two characterizations of the kit's corners: the ORFS platform's copy of
 the standard-cell and SRAM Liberty (standard cells 0.1.3), which sign-off reads, and the
@@ -33,30 +37,30 @@ extraction. The kit's is the later characterization and binds.
 
 | Target | Required | Sign-off's Liberty | Kit's Liberty | State |
 |---|---|---|---|---|
-| core_clk setup, slow corner, 5% derate, 250 ps | WNS >= 0 at 8.333 ns | +0.280 ns (run 23: +0.361) | +0.152 ns (run 23: +0.054) | closed |
-| Setup, typical and fast corners, func | WNS >= 0 | +3.406 and +4.033 ns | +3.177 and +4.009 ns | closed |
+| core_clk setup, slow corner, 5% derate, 250 ps | WNS >= 0 at 8.333 ns | +0.389 ns (run 23: +0.361) | +0.095 ns (run 23: +0.054) | closed |
+| Setup, typical and fast corners, func | WNS >= 0 | +3.365 and +4.053 ns | +3.157 and +4.025 ns | closed |
 | Setup, shift mode, slow | WNS >= 0 | +19.643 ns | +19.526 ns | closed |
-| Hold, every corner, both modes | >= 0 | +0.061 ns (fast) | +0.034 ns (fast) | closed |
+| Hold, every corner, both modes | >= 0 | +0.044 ns (fast) | +0.016 ns (fast) | closed |
 
 The clock tree, spare and power figures are given in the following table. Clock power is
 sign-off's figure on the workload at typical, with the gates' activity carried through to
 the banks below them.
 
-| Target | Required | Run 23 | Trial 24k | Source | State |
+| Target | Required | Run 23 | Trial 25d | Source | State |
 |---|---|---|---|---|---|
-| core_clk skew, slow, all registers | <= 0.25 ns | 0.580 ns | 0.742 ns | `make implementation-report` | open |
-| SRAM clock advance, slow | 0.25 to 0.55 ns | 0.271 to 0.489 ns | 0.173 to 0.526 ns: calib1 0.173, calib2 0.245 | `make implementation-report` | open |
-| Clock-tree cells | <= 1,400 | 1,371 | 1,397 | `make implementation-report` | closed |
-| Hold cells | <= 1,300 | 1,134 | 1,541 | `make implementation-report` | open |
-| Clock power, workload, typical | <= 15.0 mW | 10.02 mW | 10.11 mW | sign-off, `make clock-power` | closed |
-| Workload power | at most 1.0 mW over run 18 (31.32 mW) | 31.12 mW (-0.20) | 31.28 mW (-0.04) | sign-off, `make clock-power` | closed |
-| Clock-pin slew at typical | <= 150 ps | 85 ps | 124 ps | sign-off | closed |
-| Spare cells | >= 1,000, <= 3% of the cell area | 1,716 cells, 2.69% | 1,716 cells, 24,255 um2, 2.66% | `make spare-report` | closed |
+| core_clk skew, slow, all registers | <= 0.25 ns | 0.580 ns | 0.541 ns (trial 24k: 0.742) | `make implementation-report` | open |
+| SRAM clock advance, slow | 0.25 to 0.55 ns | 0.271 to 0.489 ns | 0.324 to 0.449 ns (trial 24k: calib1 0.173, calib2 0.245) | `make implementation-report` | closed |
+| Clock-tree cells | <= 1,400 | 1,371 | 1,398 | `make implementation-report` | closed |
+| Hold cells | <= 1,300 | 1,134 | 1,287 (trial 24k: 1,541) | `make implementation-report` | closed |
+| Clock power, workload, typical | <= 15.0 mW | 10.02 mW | 10.14 mW | sign-off, `make clock-power` | closed |
+| Workload power | at most 1.0 mW over run 18 (31.32 mW) | 31.12 mW (-0.20) | 31.30 mW (-0.02) | sign-off, `make clock-power` | closed |
+| Clock-pin slew at typical | <= 150 ps | 85 ps | 81 ps | sign-off | closed |
+| Spare cells | >= 1,000, <= 3% of the cell area | 1,716 cells, 2.69% | 1,716 cells, 24,255 um2, 2.67% | `make spare-report` | closed |
 | Spare reach, Manhattan | every kind of gate within 150 um, a flop group within 400 um | 137.0 um and 387.5 um | 137.0 um and 392.0 um | `make spare-report` | closed |
 
 The other targets are given in the following table.
 
-| Target | Required | Measured (trial 24k) | Source | State |
+| Target | Required | Measured (trial 25d) | Source | State |
 |---|---|---|---|---|
 | ring_clk, 25 MHz | met | met | sign-off | closed |
 | Throughput | >= 333 rays per 1,000 cycles | 333 | bench, workload run | closed |
@@ -65,94 +69,103 @@ The other targets are given in the following table.
 | Slew, capacitance, fanout | Liberty and SDC limits | electrical passes | sign-off | closed |
 | Outline | die 4,025,000 to 4,026,000 um2, aspect 1.9 to 2.1 | 2,824.80 x 1,425.06 um, 4,025,509 um2, 1.98 | sign-off goals | closed |
 | Pins, macros, keep-outs, layers, chains | the plan's | all pass | `scripts/check_floorplan.tcl` | closed |
-| Static IR drop | <= 3% per rail | 0.071% (0.849 mV, VDD), 0.056% (VSS) | sign-off | closed |
-| DRC, LVS, antennas | no marker | no marker: 0 DRC markers (862 rules), LVS clean (165,766 instances, 54,700 nets), antennas clean | sign-off | closed |
+| Static IR drop | <= 3% per rail | 0.071% (0.848 mV, VDD), 0.056% (VSS) | sign-off | closed |
+| DRC, LVS, antennas | no marker | no marker: 0 DRC markers (862 rules), LVS clean (165,724 instances, 54,447 nets), antennas clean | sign-off | closed |
 | RTL against netlist, equivalence, gate-level bench, crossings | pass | pass (5 of 21,978 compare points rest on 20,000 random cycles) | sign-off | closed |
-| ECO after routing | logic, placement, ports and outline kept | no logic, placement, port, pin or outline change; 547 cells added, 183 hold cells removed (`hold*`, excepted with its reason) | sign-off frozen | closed |
-| Size | about 50,000 placed cells (first planned at 32,000; limit 64,000) | 51,486 placed (1,716 of them spares), 54,405 routed | flow reports | closed |
+| ECO after routing | logic, placement, ports and outline kept | no logic, placement, port, pin or outline change; 262 cells added, 151 hold cells removed (`hold*`, excepted with its reason), 1 resized | sign-off frozen | closed |
+| Size | about 50,000 placed cells (first planned at 32,000; limit 64,000) | 51,486 placed (1,716 of them spares), 54,148 routed | flow reports | closed |
 | Bench, coverage, mutants | pass, 90%, 85% and 70% | pass, lines 98.3% and branches 97.2%, mutants 90.0% (control 100%) | sign-off | closed |
 | Ring requests against short core resets | a request reported not accepted has no effect | lock bench core_reset run passes; node bench 40,000 requests pass | sign-off bench, `make check-ring-reset` | closed |
 | Scan | 8 chains, 0-6 within 5% | 8 chains, every chain shifted on the final netlist, 120 spare flops off the chains | `make check-scan` | closed |
-| Stage margins | each checkpoint meets its margin | tree -0.500 and global route -0.302 ns missed run 23's margins (-0.290, -0.110); seeded again from trial 24k | `make stage-margins` | listed |
-| Final and GDS stages repeat | same bytes from the routed database | not run on trial 24k (run 23: 4 files equal) | `make repeat-check` | not run |
-| Block Liberty against sign-off | each interface within 50 ps at each corner and mode | within 6.6 to 35.8 ps, but ring_in_* setup +103.5 ps at slow, +74.2 ps at typical and +332.1 ps at fast (listed residuals; run 23: +92.1 ps at slow only) | `make views-timing` | listed |
-| RC correlation, nets over 100 um | 95% within 5% | 45.6% of 8,210 nets | `make rc-correlation` | open |
-| RC correlation, worst 1,000 endpoints | all within 150 ps | 870 within 150 ps, largest gap +515 ps | `make rc-correlation` | open |
+| Stage margins | each checkpoint meets its margin | every checkpoint meets the margins seeded from trial 24k (losses to sign-off's +0.389 ns: place -0.532, tree -0.889, global route -0.691 ns) | `make stage-margins` | closed |
+| Final and GDS stages repeat | same bytes from the routed database | 4 files equal byte for byte, and equal to the flow's own (GDS sha256 b468816c...) | `make repeat-check` | closed |
+| Block Liberty against sign-off | each interface within 50 ps at each corner and mode | within 6.6 to 35.9 ps, but ring_in_* setup +103.5, +74.1 and +58.7 ps at slow, typical and fast, where the kit's cell Liberty alone gives +117.2, +84.4 and +66.2 ps on sign-off's database (known residuals; run 23: +92.1, +66.4 and +53.4 ps) | `make views-timing` | listed |
+| RC correlation, nets over 100 um | 95% within 5% | 45.7% of 8,215 nets | `make rc-correlation` | open |
+| RC correlation, worst 1,000 endpoints | all within 150 ps | 902 within 150 ps, largest gap +512 ps | `make rc-correlation` | open |
 
 ## Status
 
-Release 1.5 carries the ring node's reset tag (commit ee5492c): a core reset is shown to
+Release 1.6 carries the ring node's reset tag (commit ee5492c): a core reset is shown to
 the ring until the ring has echoed its tag, so a request reported not accepted after a
-short core reset is never carried out (interface, section 6.2, which now gives the bound
-of ten ring_clk edges). The lock's `core_reset` run and the node bench pass on it.
+short core reset is never carried out (interface, section 6.2, which gives the bound of
+ten ring_clk edges). The lock's `core_reset` run and the node bench pass on it.
 
 Run 24 took ee5492c from an empty folder and ended at setup -0.189 ns with the kit's
-Liberty and two SRAMs early, each for a cause in the clock tree (`runs/24_release.rst`).
-Trials 24b to 24k changed only the ECO stage, on run 24's routed database:
+Liberty (`runs/24_release.rst`). Release 1.5 (trial 24k) closed it in the ECO stage by
+moving clock gates later, and fell back from release 1.4 on the SRAM clock advance
+(calib1 0.173 ns), the hold cells (1,541) and the skew (0.742 ns): one gate move had put a
+181-register bank 0.70 ns later, onto calib1's tap, over 141 inputs with little hold
+slack. Trials 25a to 25d changed only the ECO stage again, on run 24's routed database
+(`runs/25_release.rst`); the stage of commit 68419ad:
 
-- a clock gate whose bank holds a register with less than 0.20 ns of setup slack moves to
-  a later tap, where the bank's launched paths keep 0.25 ns (twelve gates on 24k);
-- an SRAM behind a clock buffer of its own moves that buffer's input to an earlier tap
-  (calib3 and calib4, from 0.217 and 0.062 ns on the route stage's extraction);
-- a second round extracts the block in a session of its own and moves gates, sizes and
-  repairs hold again, since the first round's repairs read an extraction without the nets
-  that it changed;
-- a scan input over 0.8 ns of slew moves to a buffer that already repeats its net (a scan
-  net stitched across calib3, 1.295 ns at sign-off on trials 24c and 24h).
+- advances each register that launches a path under 0.20 ns up its own branch of the
+  tree (its clock pin, or its leaf buffer's input), before any bank is moved later, since
+  every failing path of run 24 started in the latest banks of the tree;
+- weighs every move: a bank that meets setup moves only at no hold cost, a failing one by
+  the least shift; no move loads a net on an SRAM's clock path, passes the earliest or
+  latest register, takes a gate's output or leaves a net without a load;
+- measures the SRAM clock advance again in its second round, on its own extraction;
+- keeps the tree within its 1,400 cells in the leaf splits, and moves the latest
+  register-tree leaf forward where it lies more than 0.55 ns after the earliest register.
 
-The whole sign-off run with `--record` on 24k gave SIGNOFF PASS with 30 checks; setup and hold pass with the
-kit's Liberty at every corner and in both modes (+0.152 and +0.034 ns). Against release
-1.4 three figures regressed, each open in `signoff/pending` with its cause:
+On trial 25d every SRAM lies within 0.324 to 0.449 ns, the block holds 1,287 hold cells
+and 1,398 tree cells, and the skew is 0.541 ns, each of them again within what release
+1.4 met. The whole sign-off run with `--record` on 25d gave SIGNOFF PASS with 30 checks;
+setup and hold pass with the kit's Liberty at every corner and in both modes (+0.095 and
++0.016 ns). Every own script passes on 25d but two items, open in `signoff/pending`:
 
-- SRAM clock advance: calib1 0.173 ns and calib2 0.245 ns against 0.25 ns. The gate move
-  put `newton.n2_sum_bank`'s gate on calib1's tap after the SRAM check had read calib1 at
-  0.318 ns; calib2's drop was not examined.
-- Hold cells: 1,541 against 1,300 (run 23: 1,134), added by the two hold repairs on the
-  paths into the twelve banks that moved later.
-- Clock skew: 0.742 ns at slow against 0.25 ns (run 23: 0.580 ns), open since release 1.3.
+- Clock skew: 0.541 ns at slow against 0.25 ns (run 23: 0.580 ns), open since release 1.3.
+- RC correlation: 45.7% of 8,215 nets and 902 of the worst 1,000 endpoints, as before
+  (`runs/11_trials.rst`).
 
-Also open: the RC correlation, 45.6% of 8,210 nets and 870 of the worst 1,000 endpoints,
-as before (`runs/11_trials.rst`). The stage margins of run 23 were missed at the tree
-(-0.500 against -0.290 ns) and global route (-0.302 against -0.110 ns), which foretold
-run 24's setup miss; they are seeded again from trial 24k. `make repeat-check` and `make
-signoff` from a clean checkout were not run on this release for want of time.
+`make repeat-check` built the final and GDS stages twice from 25d's ECO database: all four
+files equal. `make signoff` from a clean checkout of the release commit was not yet run
+when that commit was made; its result is recorded in `runs/25_release.rst`, section 3.
 
 Not checked by sign-off: the kit's density rules, which apply after fill. The block holds
 no metal or Activ fill, and the kit's density deck run on its own on run 18's GDS fails
 every minimum; the chip's assembly fills over the block (`runs/17_release.rst`, section 11).
 
-The hand-off views were timed in both modes on trial 24k: the block Liberty, written at
-stated conditions, lies within 6.6 to 35.8 ps of sign-off at every interface, corner and
-mode, apart from `ring_in_*` setup, 103.5, 74.2 and 332.1 ps over it at slow, typical and
-fast, because the model is written with the kit's Liberty (listed residuals of `make
-views-timing`; run 23 had only the slow one, at 92.1 ps). The fast figure was not examined
-further.
+The hand-off views were timed in both modes on trial 25d: the block Liberty, written at
+stated conditions, lies within 6.6 to 35.9 ps of sign-off at every interface, corner and
+mode, apart from `ring_in_*` setup, 103.5, 74.1 and 58.7 ps over it at slow, typical and
+fast (run 23: 92.1, 66.4 and 53.4 ps). The model is written with the kit's cell Liberty:
+timed on sign-off's own database, parasitics and constraints, the kit's cell Liberty alone
+takes 117.2, 84.4 and 66.2 ps off `ring_in_*` setup, and `make views-timing` passes such a
+residual only within 50 ps of that figure. Release 1.5's +332.1 ps at fast compared two
+different paths: sign-off lists the worst path to each endpoint only, and listed another
+input at `ring_in_data[2]`'s worst endpoint, so the check now compares a port only where
+sign-off lists the same endpoint for it.
 
-Listed weaknesses that fail no check: the ECO stage's gate moves and SRAM buffer move rest
-on estimates of tap arrival and 0.19 ns a millimetre of wire, checked only by the next
-extraction, and they take no account of the SRAMs and other loads on a tap that they load
-(calib1 on 24k); the hold-cell removal rests on the route stage's extraction and a guard of
-0.10 ns, not on a proof, and sign-off's frozen check excepts the removed cells by name; its
-span rule of 200 um was added on a wrong diagnosis and kept as a guard; the node bench
-models metastability as a random one-cycle early or late resolution within 2 ns of an
-edge, and the bound of ten ring_clk edges rests on reasoning over the synchronizers, the
-bench's largest measured figure being seven; dropping the `!request_seen` term of the
-core's ready condition is not caught by the node bench, since the registered ready already
-gives one cycle over the synchronizers' one-cycle skew; three surviving mutants, each in a
-state that the design cannot reach (`runs/10_closing.rst`), and two whose equivalence
-proofs need the configuration's `patience = 3` (`runs/14_release.rst`); 5 of the
-equivalence check's 21,978 compare points rest on 20,000 random cycles, not a full proof;
-the ECO stage's setup repair is limited to sizes that fit in place; the global-route
-table's Metal1 and Metal2 resistance stands in for the global route's layer errors, and is
-used only from global route on.
+The ECO stage of release 1.5, which moved gates later only, is the `flow/eco.tcl` of
+commit 892468c; a copy of it is kept as `flow/superseded/eco_892468c.tcl`, outside the
+build and CI.
+
+Listed weaknesses that fail no check: the ECO stage's clock moves rest on estimates of
+tap arrival and 0.19 ns a millimetre of wire, and their hold and skew weighing on the
+timing before the move, checked only by the next extraction; hold at fast with the kit's
+Liberty is +0.016 ns, on calib1's read enable; the hold-cell removal rests on the route
+stage's extraction and a guard of 0.10 ns, not on a proof, and sign-off's frozen check
+excepts the removed cells by name; its span rule of 200 um was added on a wrong diagnosis
+and kept as a guard; the node bench models metastability as a random one-cycle early or
+late resolution within 2 ns of an edge, and the bound of ten ring_clk edges rests on
+reasoning over the synchronizers, the bench's largest measured figure being seven;
+dropping the `!request_seen` term of the core's ready condition is not caught by the node
+bench, since the registered ready already gives one cycle over the synchronizers'
+one-cycle skew; three surviving mutants, each in a state that the design cannot reach
+(`runs/10_closing.rst`), and two whose equivalence proofs need the configuration's
+`patience = 3` (`runs/14_release.rst`); 5 of the equivalence check's 21,978 compare points
+rest on 20,000 random cycles, not a full proof; the ECO stage's setup repair is limited to
+sizes that fit in place; the global-route table's Metal1 and Metal2 resistance stands in
+for the global route's layer errors, and is used only from global route on.
 
 ## Release
 
-Release 1.5 (`doc/release_1.5.rst`, trial 24k) is the release, the commit that holds 24k's
-`runs/signoff.csv`. Release 1.4 (commit 5c2f4e0, run 23), release 1.3 (commit 67c5b33,
-run 18), release 1.2 (commit eb6d0dc, run 14) and release 1.1 (commit 30176de, run 10) are
-superseded. Release 1.4 remains the last release whose SRAM advance and hold-cell figures
-met their targets.
+Release 1.6 (`doc/release_1.6.rst`, trial 25d) is the release, the commit that holds 25d's
+`runs/signoff.csv`. Release 1.5 (commit 370c4ab, trial 24k), release 1.4 (commit 5c2f4e0, run 23), release
+1.3 (commit 67c5b33, run 18), release 1.2 (commit eb6d0dc, run 14) and release 1.1 (commit
+30176de, run 10) are superseded. No release is signed off: the clock skew and the RC
+correlation have been open since release 1.3.
 
 ## Using the repository
 
@@ -174,7 +187,7 @@ the scan shift simulation, each own check also against its failing input.
 | `make spare-report` | the spares of the final database by kind, group and place, their tie-off, the reach of each kind and any spare that a stage touched, with a listing of every spare (`make spare-report-cases`: its checks against a removed group and a loaded spare output) |
 | `make layout-picture` | `runs/layout.png` from the final GDS, with the spare groups marked |
 | `make kit-liberty` | sign-off's slack check again with the kit's Liberty, every corner and mode (`KIT_OUT`) |
-| `make rc-correlation`, `stage-margins`, `implementation-report`, `clock-power`, `hold-cells`, `views-timing` | own scripts against a sign-off run's parasitics and report (`SIGNOFF_OUT`): RC fit, stage margins, tree and hold figures, clock power by part and the workload's rise over release 1.3, hold cells by endpoint class, the hand-off views' and block Liberty's port timing in both modes (`views-timing-case`: its check against a bad Liberty; `clock-power-case`: the workload's rise over release 1.3 checked against a reference of 30.0 mW, which it must reject) |
+| `make rc-correlation`, `stage-margins`, `implementation-report`, `clock-power`, `hold-cells`, `views-timing` | own scripts against a sign-off run's parasitics and report (`SIGNOFF_OUT`): RC fit, stage margins, tree and hold figures, clock power by part and the workload's rise over release 1.3, hold cells by endpoint class, the hand-off views' and block Liberty's port timing in both modes (`views-timing-case`: its check against a bad Liberty; `views-timing-swap-case`: a known residual that the kit's cell Liberty does not give, which it must reject; `clock-power-case`: the workload's rise over release 1.3 checked against a reference of 30.0 mW, which it must reject) |
 
 Stages are redone when the content of their inputs changes (`flow/stamp.py`), and the
 thread count is pinned (`NUM_CORES`, default 8) so that runs repeat. The thread count is a
