@@ -692,11 +692,8 @@ register, or leaves a net without a load, and no cell is added or removed. Shift
 estimated from the new driver's arrival and 0.19 ns a millimetre of wire. On run 24 every
 path under 0 ns ran from ``newton.n2.product`` into ``newton.high_shifted``: the product
 banks were the latest of the tree, their gates on a delay buffer with seven loads, and the
-capture bank ``newton.n2_sum_bank`` was among the earliest. Trial 24k, whose rule moved only
-gates, moved that bank's 181 registers 0.70 ns later, put it on calib1's tap and cost 526
-hold cells. On trial 25d the rule above moved the product registers up one level of their
-banks (about 0.10 ns each), and the bank, still failing, 0.348 ns by estimate; the block
-ended with 1,287 hold cells and every SRAM within 0.324 to 0.449 ns.
+capture bank ``newton.n2_sum_bank``, whose 181 registers have 141 data and scan inputs with
+under 0.15 ns of hold slack at fast, was among the earliest.
 
 The SRAM check runs again in the second round below, on the stage's own extraction. Then,
 in that round, a register-tree leaf more than 0.55 ns after the earliest core_clk register

@@ -48,10 +48,10 @@ the banks below them.
 
 | Target | Required | Run 23 | Trial 25d | Source | State |
 |---|---|---|---|---|---|
-| core_clk skew, slow, all registers | <= 0.25 ns | 0.580 ns | 0.541 ns (trial 24k: 0.742) | `make implementation-report` | open |
-| SRAM clock advance, slow | 0.25 to 0.55 ns | 0.271 to 0.489 ns | 0.324 to 0.449 ns (trial 24k: calib1 0.173, calib2 0.245) | `make implementation-report` | closed |
+| core_clk skew, slow, all registers | <= 0.25 ns | 0.580 ns | 0.541 ns | `make implementation-report` | open |
+| SRAM clock advance, slow | 0.25 to 0.55 ns | 0.271 to 0.489 ns | 0.324 to 0.449 ns | `make implementation-report` | closed |
 | Clock-tree cells | <= 1,400 | 1,371 | 1,398 | `make implementation-report` | closed |
-| Hold cells | <= 1,300 | 1,134 | 1,287 (trial 24k: 1,541) | `make implementation-report` | closed |
+| Hold cells | <= 1,300 | 1,134 | 1,287 | `make implementation-report` | closed |
 | Clock power, workload, typical | <= 15.0 mW | 10.02 mW | 10.14 mW | sign-off, `make clock-power` | closed |
 | Workload power | at most 1.0 mW over run 18 (31.32 mW) | 31.12 mW (-0.20) | 31.30 mW (-0.02) | sign-off, `make clock-power` | closed |
 | Clock-pin slew at typical | <= 150 ps | 85 ps | 81 ps | sign-off | closed |
@@ -91,16 +91,11 @@ short core reset is never carried out (interface, section 6.2, which gives the b
 ten ring_clk edges). The lock's `core_reset` run and the node bench pass on it.
 
 Run 24 took ee5492c from an empty folder and ended at setup -0.189 ns with the kit's
-Liberty (`runs/24_release.rst`). Release 1.5 (trial 24k) closed it in the ECO stage by
-moving clock gates later, and fell back from release 1.4 on the SRAM clock advance
-(calib1 0.173 ns), the hold cells (1,541) and the skew (0.742 ns): one gate move had put a
-181-register bank 0.70 ns later, onto calib1's tap, over 141 inputs with little hold
-slack. Trials 25a to 25d changed only the ECO stage again, on run 24's routed database
-(`runs/25_release.rst`); the stage of commit 68419ad:
+Liberty (`runs/24_release.rst`); trial 25d closed it in the ECO stage on run 24's routed
+database (`runs/25_release.rst`). The ECO stage (section 5.8 of `doc/spec.rst`):
 
 - advances each register that launches a path under 0.20 ns up its own branch of the
-  tree (its clock pin, or its leaf buffer's input), before any bank is moved later, since
-  every failing path of run 24 started in the latest banks of the tree;
+  tree (its clock pin, or its leaf buffer's input), before any bank is moved later;
 - weighs every move: a bank that meets setup moves only at no hold cost, a failing one by
   the least shift; no move loads a net on an SRAM's clock path, passes the earliest or
   latest register, takes a gate's output or leaves a net without a load;
@@ -109,9 +104,8 @@ slack. Trials 25a to 25d changed only the ECO stage again, on run 24's routed da
   register-tree leaf forward where it lies more than 0.55 ns after the earliest register.
 
 On trial 25d every SRAM lies within 0.324 to 0.449 ns, the block holds 1,287 hold cells
-and 1,398 tree cells, and the skew is 0.541 ns, each of them again within what release
-1.4 met. The whole sign-off run with `--record` on 25d gave SIGNOFF PASS with 30 checks;
-setup and hold pass with the kit's Liberty at every corner and in both modes (+0.095 and
+and 1,398 tree cells, and the skew is 0.541 ns. The whole sign-off run with `--record` on
+25d gave SIGNOFF PASS with 30 checks; setup and hold pass with the kit's Liberty at every corner and in both modes (+0.095 and
 +0.016 ns). Every own script passes on 25d but two items, open in `signoff/pending`:
 
 - Clock skew: 0.541 ns at slow against 0.25 ns (run 23: 0.580 ns), open since release 1.3.
@@ -132,10 +126,9 @@ mode, apart from `ring_in_*` setup, 103.5, 74.1 and 58.7 ps over it at slow, typ
 fast (run 23: 92.1, 66.4 and 53.4 ps). The model is written with the kit's cell Liberty:
 timed on sign-off's own database, parasitics and constraints, the kit's cell Liberty alone
 takes 117.2, 84.4 and 66.2 ps off `ring_in_*` setup, and `make views-timing` passes such a
-residual only within 50 ps of that figure. Release 1.5's +332.1 ps at fast compared two
-different paths: sign-off lists the worst path to each endpoint only, and listed another
-input at `ring_in_data[2]`'s worst endpoint, so the check now compares a port only where
-sign-off lists the same endpoint for it.
+residual only within 50 ps of that figure. It compares a port with sign-off only where
+sign-off lists the same endpoint for it, since sign-off lists the worst path to each
+endpoint only.
 
 The ECO stage of release 1.5, which moved gates later only, is the `flow/eco.tcl` of
 commit 892468c; a copy of it is kept as `flow/superseded/eco_892468c.tcl`, outside the
