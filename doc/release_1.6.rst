@@ -77,8 +77,9 @@ The figures are those of the whole sign-off run with ``--record`` on trial 25d's
 database, and of ``make kit-liberty``, ``make check-scan``, ``make spare-report`` and the
 own scripts run against that sign-off run (implementation report, clock power, hold cells,
 stage margins, RC correlation, views timing). ``make repeat-check`` passes
-(four files equal byte for byte). ``make signoff`` from a clean checkout of this commit was
-not yet run when it was made (``runs/25_release.rst``, section 3).
+(four files equal byte for byte). ``make signoff`` from a clean checkout of this commit gave
+SIGNOFF PASS with 31 checks and the record's figures equal; every own step passed but the
+clock skew and the RC correlation (``runs/25_release.rst``, section 3).
 
 4 Open items
 ============

@@ -161,8 +161,14 @@ The own steps on trial 25d, each against that sign-off run (``SIGNOFF_OUT`` set 
 the final database, DEF, netlist and GDS were equal byte for byte in both builds and to
 the flow's own (GDS sha256 ``b468816c...``).
 
-``make signoff`` from a clean checkout of the release commit had not yet run when that
-commit was made.
+``make signoff`` from a clean checkout of the release commit, c0a159a (``/work/rel16``,
+with ``build`` on ``/var/cache/vpd-r25``), rebuilt nothing, since every stage's inputs
+had the same content, and ran the sign-off command and the own steps. Sign-off gave
+SIGNOFF PASS with 31 checks, the record check finding its 18 figures equal to
+``runs/signoff.csv``. Every own step passed but two, each open on the pending list:
+``rc-correlation`` (two rows) and ``implementation-report`` (the clock skew). The
+implementation report passed the SRAM advance (0.324 to 0.449 ns) and the hold cells
+(1,287). The target exits non-zero for those two items: the block is not signed off.
 
 4 The ``ring_in_*`` residual
 ============================

@@ -113,8 +113,9 @@ and 1,398 tree cells, and the skew is 0.541 ns. The whole sign-off run with `--r
   (`runs/11_trials.rst`).
 
 `make repeat-check` built the final and GDS stages twice from 25d's ECO database: all four
-files equal. `make signoff` from a clean checkout of the release commit was not yet run
-when that commit was made; its result is recorded in `runs/25_release.rst`, section 3.
+files equal. `make signoff` from a clean checkout of the release commit (c0a159a, build on
+25d's folder, nothing rebuilt) gave SIGNOFF PASS with 31 checks and the record's 18 figures
+equal; every own step passed but the two open items, so it exits non-zero for those two.
 
 Not checked by sign-off: the kit's density rules, which apply after fill. The block holds
 no metal or Activ fill, and the kit's density deck run on its own on run 18's GDS fails
