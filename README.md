@@ -155,7 +155,7 @@ for the global route's layer errors, and is used only from global route on.
 
 ## Release
 
-Release 1.6 (`doc/release_1.6.rst`, trial 25d) is the release, the commit that holds 25d's
+Release 1.6 (`doc/release_1.6.rst`, trial 25d) is the release, commit c0a159a, which holds 25d's
 `runs/signoff.csv`. Release 1.5 (commit 370c4ab, trial 24k), release 1.4 (commit 5c2f4e0, run 23), release
 1.3 (commit 67c5b33, run 18), release 1.2 (commit eb6d0dc, run 14) and release 1.1 (commit
 30176de, run 10) are superseded. No release is signed off: the clock skew and the RC
