@@ -202,9 +202,9 @@ timed on sign-off's own database, parasitics and constraints, the kit's cell Lib
 takes 117.2, 84.4 and 66.2 ps off that interface's setup slack (section 8).
 
 The model also carries arcs that the block's own timing does not check. Each reset port has
-a setup arc to its own clock (core_rst_n 1.411 ns and ring_rst_n 1.169 ns at the slow
-corner, run 18v), while the block bounds the resets with ``set_max_delay`` of one core
-period and treats them as asynchronous. ``scan_en`` and ``test_mode`` have arcs to
+a setup arc to its own clock (at the slow corner in trial 25d's model, core_rst_n
+1.607 ns rising and 1.386 ns falling, ring_rst_n 1.062 ns rising), while the block bounds
+the resets with ``set_max_delay`` of one core period and treats them as asynchronous. ``scan_en`` and ``test_mode`` have arcs to
 ring_clk, which the block bounds in the same way because they are static in each mode. The
 chip bounds these ports as the block does and need not meet those arcs. These arcs are left
 as the model writer gives them, without the derate.
@@ -284,9 +284,11 @@ corner). The figures are given in the following table.
 ===================================  ==============  ============================================
 Figure                               Run             Value
 ===================================  ==============  ============================================
-Block drop, worst rail               run 18          0.053% (VSS, 0.639 mV)
+Block drop, worst rail               trial 25d       0.071% (VDD, 0.848 mV; VSS 0.056%, 0.669 mV)
+                                     run 18          0.053% (VSS, 0.639 mV)
                                      run 14          0.069% (VSS, 0.826 mV)
-Share of 3% left to the chip         run 18          2.95%
+Share of 3% left to the chip         trial 25d       2.93%
+                                     run 18          2.95%
                                      run 14          2.93%
 Power of the sustained workload      trial 25d       31.3 mW (clock 10.1 mW)
                                      run 23          31.1 mW (clock 10.0 mW)
@@ -409,13 +411,19 @@ File                       Content                                              
 
 The kit has no tap cell and the flow places no decap, so filler is the only cell left out of
 the logical netlist. The SPEF is the flow's own extraction with the kit's nominal rules,
-not sign-off's. The views' own port timing was measured on run 18v (``make views-timing``,
-``runs/19_views.rst``), each corner and mode in a session of its own with the kit's
-Liberty, ``vpd.v``, the view's SPEF and ``vpd_func.sdc`` or ``vpd_shift.sdc``. It lies
-within 100 ps of sign-off's port timing in both modes, because the kit's Liberty gives
-input pins a capacitance range, whose upper bound OpenSTA takes on late paths and lower
-bound on early ones, while the Liberty that sign-off reads gives one value. The largest
-difference is on ``ring_in_*`` setup, whose chain of small gates is loaded 5 to 11% more.
+not sign-off's. The views' own port timing is measured by ``make views-timing``, each
+corner and mode in a session of its own with the kit's Liberty, ``vpd.v``, the view's SPEF
+and ``vpd_func.sdc`` or ``vpd_shift.sdc``. On trial 25d it lies within 104 ps of
+sign-off's port timing in both modes, at the worst figure of every port group and at every
+port where sign-off lists the same endpoint; where sign-off lists another endpoint for a
+port, the two figures belong to different paths and are not compared (eight of the 18
+``ring_in_*`` port checks in each corner and mode). The difference comes from the kit's
+Liberty, which gives input pins a capacitance range, whose upper bound OpenSTA takes on
+late paths and lower bound on early ones, while the Liberty that sign-off reads gives one
+value. The largest difference is on ``ring_in_*`` setup, 103.5 ps at slow, 74.1 ps at
+typical and 58.7 ps at fast, whose chain of small gates the kit's Liberty loaded 5 to 11%
+more on run 18v; on trial 25d the kit's cell Liberty alone, on sign-off's own database,
+takes 117.2, 84.4 and 66.2 ps off that setup slack (section 3).
 The Liberty model follows the views within 0.1 ps on every setup, hold and late
 clock-to-output arc. Inside the block the kit's Liberty reads less setup slack than
 sign-off's (trial 25d: +0.095 against +0.389 ns with sign-off's own parasitics; run 23:

@@ -697,11 +697,11 @@ under 0.15 ns of hold slack at fast, was among the earliest.
 
 The SRAM check runs again in the second round below, on the stage's own extraction. Then,
 in that round, a register-tree leaf more than 0.55 ns after the earliest core_clk register
-(late arrival at slow) moves its buffer's input to a tap within 300 um that advances it by
-the excess, and a gate of core_clk whose registers lie more than 0.56 ns before the latest
-moves to a later tap that brings them up by the shortfall, each only where no hold path
-falls under the margin and setup keeps 0.25 ns. The leaf splits keep the tree within its
-1,400 cells, less two for the second round's SRAM step.
+(late arrival at slow) moves its buffer's input to a tap within 500 um that advances it by
+the excess, where its registers keep 0.25 ns of setup slack at their own inputs and no more
+of the paths that they launch fall under the hold margin than it moves registers. Early
+registers are not moved. The leaf splits keep the tree within its 1,400 cells, less two
+for the second round's SRAM step.
 
 The repairs of the ECO stage read the route stage's extraction, which does not hold the nets
 that the stage changes: on trial 24f the final extraction read hold -0.015 ns where the stage
